@@ -1,0 +1,165 @@
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it,
+and the corrected plan was checked again where it had changed. The table keeps
+every fault that was shown with a failing case: R1 to R13 from the first
+review and S1 to S4 from the second. Bench runs are named by their plusarg
+(``+test=NAME``) of the top-level testbench ``tb/zfe_tb.sv``, and flow runs by
+their record in ``runs/``. A run marked as planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A cue at window start 13 reads chirp 0 of frame F for bin 0, a new
+       frame's chirp 0 is written in cycle 100, and bins 1 to 15 read frame
+       F+1. Later partitions change frame at later bins, so the sum and the
+       angle mix two frames.
+     - high
+     - Frame fence. The first beat of a frame waits until every earlier cue
+       has finished reading, and later cues wait for the frame's last beat.
+     - ``+test=fence``
+   * - R2
+     - ``scan_en`` fed the clock gate enables on the 833 ps clock but was
+       budgeted at 2 ns, so capture timing failed by about 1.2 ns. A change in
+       state 1 gave group A a shift and groups B and C a capture, and two
+       thirds of the chains lost a bit.
+     - high
+     - The controller samples ``scan_en`` once a test frame and switches the
+       gate pattern and every scan enable between the C pulse and the next A
+       pulse. The multicycle paths carry a reason and an assertion.
+     - Capture-mode timing at both corners (sign-off timing). Planned: scan
+       shift simulation switching shift, capture, shift.
+   * - R3
+     - The SRAM Liberty view charges 1.345 pJ on every clock edge, so 48
+       macros clocked in every cycle draw about 155 mW and the top's IR share
+       fails.
+     - high
+     - The SRAM wrapper gates each macro's clock with its chip enable. Each
+       SRAM is charged at least 2 mW at one access a cycle, scaled by its
+       access rate.
+     - ``+test=workload`` for the activity. Planned: IR runs of both levels
+       with power per SRAM.
+   * - R4
+     - At six lanes a window at group 15 reads banks 3 and 7 in every cycle,
+       so a cube beat for those banks stalls the shared cube stream for as
+       long as cues keep coming.
+     - high
+     - Settled by the fix of R1. The top never forwards a beat while a cue
+       reads, so the writer never waits.
+     - ``+test=fence``, ``+test=cube_rate``
+   * - R5
+     - The next cue restarts the running peak 128 cycles after it starts (64
+       at six lanes) while the angle zoom still reads the previous cue's peak
+       values, so a long angle zoom reads the wrong cue.
+     - medium
+     - At a cue's last cell the peak's tags and twelve values are copied into
+       the angle zoom's own registers, and the angle zoom finishes within the
+       shortest cue time.
+     - ``+test=peaks``
+   * - R6
+     - Carrying twelve peak values, sums, cube words and cue fields east needs
+       about 430 signals in a central channel of about 580 usable tracks,
+       and no other east-west route exists.
+     - medium
+     - Each column keeps its own channels' values and passes only the partial
+       sum and tags east. The twelve values go serially to the angle zoom.
+     - Global route of the top at its first placed run, with no overflow in
+       the central channel.
+   * - R7
+     - A reset of the engine after the header of a configuration packet leaves
+       the payload upstream, and the decoder takes it as a header, making a
+       false cue or a wrong register write.
+     - medium
+     - Every cue-stream beat carries a header mark. After a reset or an
+       unknown header, payload is dropped until the next header. Truncated and
+       over-long packets are dropped.
+     - ``+test=packets``, ``+test=reset_traffic``
+   * - R8
+     - With the gate enables held at 1 by case analysis, OpenSTA passes no edge
+       through an ASAP7 clock gate, so the flow's repair sees no register.
+     - medium
+     - The flow times one SDC with ``test_mode`` and ``scan_en`` free. The
+       sign-off modes hold them by case analysis.
+     - Placed runs of the partition and the top, whose timing reports show
+       paths through the controller's gates.
+   * - R9
+     - A 140 x 117 um partition leaves 0.080 um² for each logic cell at 53%,
+       below every usable gate, so it would place near 57%.
+     - medium
+     - Partitions are 146 x 121 um and the die 486 x 266 um.
+     - Placed runs of the partition, utilization after the first synthesis.
+   * - R10
+     - Binding the top's phase groups to regions gives about 870 flops in the
+       east and 660 in the west, so equal chains per phase cannot stay within
+       10%.
+     - medium
+     - The top's registers are shared among the three gates by flop count,
+       starting from the nearest column.
+     - Planned: chain map script.
+   * - R11
+     - With 3, 5 or 6 lanes, whole rounds give 2,752, 1,664 or 1,408 cycles a
+       cue, above ``8192/LANES``.
+     - low
+     - The last round of a cue is filled with the first items of the next
+       cue, which are on the other channel.
+     - ``+test=workload`` (throughput against ``8192/LANES``)
+   * - R12
+     - Hits H1 and H2 arrive back to back, and cue 1 peaks on H2's target.
+       H2 is not in cue 1's comparison set, so the tracker gets a target that
+       was already reported.
+     - low
+     - None. The set follows cue order, so the outcome does not depend on
+       queue timing. The specification lists the case as a known limit.
+     - ``+test=duplicates``
+   * - R13
+     - A reset asserted synchronously reaches the ports two or three cycles
+       late, so ``cue_tready`` accepts cues that the reset then destroys, and
+       ``det_tvalid`` can be 1 with random data at power-up.
+     - low
+     - Revised by S2. The ports are closed by registers on ``clk`` before the
+       units enter reset. A transfer that completes before they close is lost
+       with the rest of the state.
+     - ``+test=reset_traffic``, ``+test=reset_min``. Planned: four-state
+       simulation after reset.
+   * - S1
+     - A reset in mid-frame let cues read a mix of two frames, lost beats that
+       had been accepted, and after power-up let the first cue read SRAM that
+       was never written.
+     - high
+     - ``cube_tuser[10]`` marks a frame's first beat. After a reset, beats are
+       dropped until the mark, and cues wait for a complete frame. A new mark
+       while a frame is open abandons that frame.
+     - ``+test=fence``, ``+test=reset_traffic``
+   * - S2
+     - Port gating taken straight from the asynchronously cleared synchronizer
+       switched ``cube_tready`` and ``det_tvalid`` between clock edges into
+       running neighbours, and opened the ports before the units left reset.
+     - high
+     - The port gates are registers on ``clk`` that close one stage before the
+       units enter reset and open one stage after they leave it.
+     - ``+test=reset_traffic``, ``+test=reset_min``
+   * - S3
+     - The fence did not place a frame's first beat among cues accepted in the
+       same cycle, or among cues accepted while that beat waits.
+     - medium
+     - The first beat takes its place at its handshake. A cue accepted in the
+       same cycle counts as earlier, and later cues wait for the frame's end.
+     - ``+test=fence``
+   * - S4
+     - Scan ports were timed against divided clocks whose phase is not seen at
+       the boundary, so a ``scan_en`` change near the sampling state could take
+       effect in different test frames on different dies.
+     - medium
+     - The south-edge output ``scan_frame``, registered on ``clk``, marks
+       counter state 0, and scan timing is given for each phase group from
+       it.
+     - ``+test=shift`` (``scan_frame`` period). Planned: scan shift
+       simulation.

@@ -1,0 +1,605 @@
+Honeyeater-ZFE specification
+============================
+
+Honeyeater-ZFE is the zoom fusion engine of a front radar SoC. A short-range
+hit arrives as a cue. The engine reads a window of four range gates from the
+buffered long-range cube, evaluates 16 Doppler bins for each gate with a
+chirp-z zoom, sums the twelve virtual channels noncoherently, finds the peak,
+zooms in angle on it, and drops the result if it matches a recent short-range
+hit. The ports, formats and arithmetic are given in the interface page. This
+page describes how the engine is built.
+
+The design is implemented in ASAP7 at 1.2 GHz as six identical hardened
+partitions (``zfe_partition``, instances ``u_partition_0`` to
+``u_partition_5``) under one top (``zfe``). Partition ``p`` owns virtual
+channels ``2p`` and ``2p+1`` and sits in column ``p mod 3`` and row ``p / 3``
+(row 0 is north).
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 6
+     - Multiply-accumulate lanes a partition, accepted range 2 to 6.
+   * - ``PART_CHAINS``
+     - 8
+     - Scan chains a partition.
+   * - ``TOP_CHAINS``
+     - 6
+     - Scan chains of the top's own flops, a third in each phase group.
+   * - ``SCAN_PORTS``
+     - 54
+     - ``6 PART_CHAINS + TOP_CHAINS``.
+
+All of them live in ``zfe_pkg``. No instance overrides them.
+
+Partition
+---------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock in ``func``, the phase group's 200 MHz clock in ``shift`` and ``capture``.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top, low active.
+   * - ``cube_tvalid``
+     - in
+     - 1
+     - A cube word for this partition.
+   * - ``cube_tdata``
+     - in
+     - 64
+     - Four samples, as on the top's cube stream.
+   * - ``cube_channel``
+     - in
+     - 1
+     - Local channel, 0 or 1.
+   * - ``cube_chirp``
+     - in
+     - 6
+     - Chirp ``n``.
+   * - ``cube_group``
+     - in
+     - 4
+     - Gate group ``m``.
+   * - ``cube_tready``
+     - out
+     - 1
+     - 1 when out of reset. The writer never waits.
+   * - ``cue_valid``
+     - in
+     - 1
+     - One-cycle pulse that starts a cue.
+   * - ``cue_window``
+     - in
+     - 6
+     - Window start gate, 0 to 60.
+   * - ``cue_zoom_start``
+     - in
+     - 16
+     - Doppler zoom start ``z0``.
+   * - ``cue_zoom_step``
+     - in
+     - 16
+     - Doppler step ``dz``.
+   * - ``cue_ready``
+     - out
+     - 1
+     - 1 when the partition can take a cue (its next-cue slot is free).
+   * - ``res_valid``
+     - out
+     - 1
+     - A result cell.
+   * - ``res_data``
+     - out
+     - 64
+     - ``{Q1, I1, Q0, I0}``, 16 bits each, of local channels 1 and 0.
+   * - ``res_gate``
+     - out
+     - 2
+     - Gate ``w`` within the window.
+   * - ``res_bin``
+     - out
+     - 4
+     - Doppler bin ``k``.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable from the top's test clock controller.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``PART_CHAINS``
+     - Scan chains.
+
+Memories
+~~~~~~~~
+
+Eight ``fakeram_256x64`` macros hold 64 gates by 64 chirps of both local
+channels. A cube word of local channel ``c``, group ``m`` and chirp ``n`` goes
+to bank ``4c + m[1:0]`` at address ``{n, m[3:2]}``. Each macro sits in its own
+``zfe_sram`` wrapper, whose clock gate passes the macro's clock only in cycles
+with the chip enable at 1, because the macro's Liberty view charges 1.345 pJ on
+every clock edge. The macro's read data is valid in the cycle after its
+address and is taken only then.
+
+Window address generator and bank steering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cue has 128 items ``j`` from 0 to 127, with bin ``k = j / 8``, channel
+``c = (j / 4) mod 2`` and gate ``w = j mod 4``. The items of successive cues
+form one stream, and a round gives ``LANES`` consecutive items of that stream
+to the lanes, lane ``i`` taking the ``i``-th. A round runs for 64 cycles, one
+chirp a cycle. Where ``LANES`` does not divide 128, the last round of a cue
+holds the first items of the next cue, and each lane keeps the window and zoom
+start of its own item's cue. With no next cue, those lanes are idle.
+
+In one cycle the lanes read chirp ``n`` of at most two gate groups in each of
+at most two channels of one window, or of two windows on different channels
+at a cue boundary. The bank map puts these words in different banks, so a
+round never needs two words of one bank. Two lanes that need the same word
+share its read.
+
+The read pipeline is: address register, SRAM (one cycle), then an 8:1 bank
+select and a 4:1 sample select into each lane's operand register. From
+``cue_valid`` in an idle partition to the first operand register takes at most
+five cycles.
+
+Lanes and twiddle generators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a phase accumulator, reset to 0 at each round and stepped by
+``d(k)`` each chirp, a sine table giving the twiddle, and a pipelined complex
+multiply-accumulate. At the end of a round each lane hands its two 24-bit sums,
+rounded to 16 bits, to result collection.
+
+Result collection
+~~~~~~~~~~~~~~~~~
+
+Channel 0's result of a cell is held until channel 1's result of the same cell
+is ready. Cells then leave one a cycle in order of bin and gate on ``res_*``.
+All six partitions receive each cue in the same cycle, so they present the
+same cell in the same cycle.
+
+Top
+---
+
+Cube port
+~~~~~~~~~
+
+The cube stream register takes a beat, applies the frame fence, and forwards
+the beat to the owning partition (``cube_tdest / 2``) over a registered bus in
+the central channel. The first beat of a frame is held in the register while
+earlier cues read, and the top never forwards a beat while a cue is reading.
+
+Cue decoder, queue and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder applies the packet rules of the interface page. Taken packets
+enter the eight-entry queue. The issue unit takes the head when the fence, the
+partitions' ``cue_ready``, the FIFO room and the configuration barrier allow,
+and sends the cue over a delay-matched broadcast with the same number of
+register stages to every partition.
+
+Each cue's hit is written at acceptance into a history of 32 entries indexed by
+cue number. At most eight cues can be queued and four in flight, so the seven
+hits before a cue are still there when its detection reaches duplicate
+suppression.
+
+Central channel sum
+~~~~~~~~~~~~~~~~~~~
+
+Each column computes the magnitudes of its four channels, adds its partial sum
+to the one arriving from the west, and passes only the sum and the cell's tags
+east, one register stage a column. Each column keeps its own complex values in
+a short delay line. The east region keeps the running peak and strobes each
+new peak back to the columns, which then hold that cell's values. When a cue's
+last cell has arrived, the peak's tags and sum, and the twelve complex values
+read serially from the columns, are copied into the angle zoom's own registers.
+
+Angle zoom, duplicate suppression and detection FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one-lane angle zoom evaluates 16 angle bins over twelve channels, one
+complex multiply-accumulate a cycle, in about 200 cycles, which is well within
+the shortest cue time of 1,365 cycles at six lanes. Duplicate suppression
+compares the detection with the eight hits of the history, and the survivors
+enter the four-entry FIFO that drives ``det_*``.
+
+Clocks, test and reset
+----------------------
+
+The test clock controller sits next to the clock pin. Its six-state counter
+runs on the free ``clk`` and drives the enables of three clock gates
+(``zfe_clock_gate``), one a phase group. In ``func`` every gate is open. With
+``test_mode`` at 1, the gates pass one pulse in six cycles, in the states given
+on the interface page, so the three 200 MHz clocks ``scan_clk_a``,
+``scan_clk_b`` and ``scan_clk_c`` are 833 ps apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase group
+     - Gated clock
+     - Partitions
+     - ``shift`` edges of ``clk``
+     - ``capture`` edges
+   * - A
+     - ``scan_clk_a``
+     - 0 and 3
+     - ``{1 2 13}``
+     - ``{1 2 13}``
+   * - B
+     - ``scan_clk_b``
+     - 1 and 4
+     - ``{3 4 15}``
+     - ``{1 2 13}``
+   * - C
+     - ``scan_clk_c``
+     - 2 and 5
+     - ``{5 6 17}``
+     - ``{1 2 13}``
+
+The top's registers are shared among the three gates by flop count, starting
+from the nearest column, so that each group holds a third of them. The
+counter, the clock gates, the scan enable register and the reset synchronizer
+run on the free clock and are not scanned.
+
+``rst_n`` enters a two-flop synchronizer (``zfe_reset_sync``) whose flops are
+cleared asynchronously and release on ``clk``. Registered stages then carry the
+reset to the port gates and to every unit as a synchronous reset, because
+ASAP7 scan flops have no asynchronous reset. The port gates close one stage
+before the units enter reset, and open one stage after the units leave it. In
+test modes ``test_mode`` holds the units' reset inactive, so that the scan
+flops of the reset stages are controlled by scan alone.
+
+Floorplan and power
+-------------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+A partition is 146 x 121 um, or 17,666 um². Its eight macros take
+8 x 16.72 x 42.0 = 5,618 um². At the starting utilization of 53%, counting
+standard cells and macros, the core holds 9,363 um² of placed area, which
+leaves 3,745 um² for standard cells. The estimated 4,000 flops are scan flops
+of about 0.36 um² (``SDFHx1``), 1,458 um² together, so each of the other
+20,000 cells may take 0.114 um² on average. That lies between ``NAND2x1``
+(0.087 um²) and ``AO22x1`` (0.131 um²), which a mix of simple gates and adder
+cells can meet. A 140 x 117 um outline would leave 0.080 um² a cell, below
+every usable gate, and would place at about 57%. Each 0.01 um² of mean cell
+area moves the utilization by 1.1 points, so you should compare the first
+synthesis's cell area with this estimate before the first placement.
+
+The macros form four facing pairs. A pair is 2 x 16.72 + 8 = 41.4 um wide with
+its pin channel, and the 2 x 2 block of pairs is 82.9 x 84.0 um. Placed against
+the partition's outer edge, it leaves a strip 37 um deep along the port edge
+and a region 63 um wide beside the block for the bank select, the lanes and the
+twiddle generators.
+
+Die
+~~~
+
+The partitions stand in two rows of three. Across the die, the four channels of
+12 um (west edge, two between columns, east edge) give
+3 x 146 + 4 x 12 = 486 um. Vertically, the central channel of 12 um and the
+6 um channels along the north and south edges give 2 x 121 + 12 + 2 x 6 = 266
+um. The outline is therefore 486 x 266 um (129,276 um²), with an aspect ratio
+of 1.83:1, and no channel is wider than 12 um.
+
+The top's logic lies in the west and east edge channels and the central
+channel, 11,928 um² together. Its estimated 15,000 cells, 2,500 of them flops,
+take about 2,300 um² at the cell sizes above, under 20% of that area, so the
+channels keep most of their tracks for the wires between regions.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - West
+     - cube and cue streams
+     - 149
+     - 1.8 um
+   * - East
+     - detection stream
+     - 67
+     - 4.0 um
+   * - South
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_frame``, scan chains
+     - 5 + 2 ``SCAN_PORTS``
+     - 1.8 um with 132 chains
+
+Central channel
+~~~~~~~~~~~~~~~
+
+East-west wires at the top can run only in the central channel, because the
+partitions own M1 to M6 over their outlines, M7 runs north-south and M8 and M9
+carry supply. The horizontal layers M2, M4 and M6 give 333, 250 and 187 tracks
+across 12 um, 770 together. The global router's layer adjustment of 25% leaves
+about 580 of them.
+
+The table counts the signals that cross the channel's busiest segment, summing
+every group over its whole length, so it is an upper bound. The partial sum
+is carried in 20 bits, the width of ``threshold``. A sample component is at
+most 128 and ``|C| + |S|`` at most 361, so a Doppler zoom result is at most
+11,552 in each component, one magnitude at most 15,884 and the sum of twelve
+at most 190,608, below 2^18.
+
+.. list-table:: Central channel signals (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Signals
+   * - Cube words (data, local channel, chirp, group, a valid for each partition)
+     - east
+     - 81
+   * - Cue broadcast (valid, window start, zoom start, zoom step)
+     - east
+     - 39
+   * - Cue hit and cue number for duplicate suppression
+     - east
+     - 45
+   * - Configuration for the angle zoom, threshold and tolerances
+     - east
+     - 88
+   * - Partial sum and tags (valid, bin, gate)
+     - east
+     - 27
+   * - Peak strobe and serial peak values (I, Q, valid, channel select)
+     - both
+     - 35
+   * - ``cue_ready`` of each partition, FIFO room and cue completion
+     - west
+     - 10
+   * - Total
+     -
+     - 325
+
+About 325 signals use 56% of the usable tracks. Carrying the twelve complex
+peak values in parallel would take 384 wires instead of about 35 and overflow
+the channel, which is why each column keeps its own values and sends them
+serially.
+
+Power grid and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop may reach 3% on each rail at 1.25 times the power of the
+worse workload. The drops of the two levels add along the supply path, from a
+bump through the top's M9, M8 and M7 straps to the partition's M6 supply pins,
+and then through its M5 straps to the M1 rails. The top is given 2.0% and the
+partition 0.4% at the workload's own power. Static drop scales with power, so
+at 1.25 times the shares become 2.5% and 0.5%, or 3.0% together, which uses
+the whole limit. The partition's share is the smaller one because the bumps sit
+on a 50 um grid, about seven over each partition, so its current travels a
+short distance sideways before it reaches the top's straps. Both shares are
+checked by the IR runs of each level.
+
+Each SRAM is charged at least 2 mW at one access a cycle, scaled by its access
+rate. The macro's Liberty view charges 1.345 pJ on each clock edge, rising and
+falling, which is 2.69 pJ a cycle and 3.23 mW at 1.2 GHz, and OpenSTA reports
+that figure for a macro clocked in every cycle. Because the wrapper passes the
+clock only in access cycles, the Liberty figure scales with the access rate
+too and stays 1.6 times the estimate, so an analysis from the Liberty view
+covers it. The macro also leaks 0.13 mW at any rate. All SRAM figures rest on
+the macro's abstract model and are estimates. At four lanes a window that
+spans two gate groups reads its two banks of a channel in every cycle of that
+channel's rounds, so the busiest macro is accessed in half the cycles of a cue.
+At six lanes a window at group 15 reads banks 3 and 7 in every cycle.
+
+Timing budgets
+--------------
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The core clock may reach every register at most 595 ps after the ``clk`` pin,
+with a skew of at most 100 ps. About 300 ps are budgeted at the top, from the
+pin at the middle of the south edge through the test clock controller's gates
+to the six partition clock pins, which lie up to about 300 um away. About
+200 ps are budgeted inside a partition. The 500 ps together leave 95 ps of
+margin. The top's tree is balanced to the same arrival at the six partition
+pins and at the top's registers beside them, so the cue broadcast, the result
+ports and the twelve-channel sum cross the boundaries without skew tuning. With
+an OCV derate of 5%, the unshared clock path of a boundary path (at most
+500 ps) costs it at most 25 ps. The three test clocks run through the same
+trees in ``shift`` and ``capture``.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read runs in one cycle from the macro's clock to the lane's operand
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget
+     - Basis
+   * - Macro access, clock to ``rd_out``
+     - 240 ps
+     - 218 ps typical access with the 10% derate (estimate)
+   * - Wire from the macro pins to the select
+     - 60 ps
+     - estimate
+   * - 8:1 bank select and 4:1 sample select
+     - 120 ps
+     - estimate
+   * - Setup of the operand register and uncertainty
+     - 50 ps
+     - 25 ps setup uncertainty included
+   * - Total
+     - 470 ps
+     -
+   * - Left of 833 ps
+     - 363 ps
+     -
+
+The 363 ps left must cover the wrapper's clock gate, whose delay sits in the
+macro's clock path and adds to the access unless the clock tree balances it,
+and the growth of the select at the slow corner.
+
+Stream ports
+~~~~~~~~~~~~
+
+The port budgets are counted from the mean clock arrival at the port
+registers, in every mode. The block keeps the rest of the cycle less the
+setup uncertainty of 25 ps. Because every stream port is registered next to
+its pin, that remainder covers one pin wire with either a setup time or a
+clock-to-output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Ports
+     - Outside the block
+     - Inside the block
+   * - Cube
+     - ``cube_*``, with ``cube_tready``
+     - 330 ps
+     - 478 ps
+   * - Cue
+     - ``cue_*``, with ``cue_tready``
+     - 375 ps
+     - 433 ps
+   * - Detection
+     - ``det_*``, with ``det_tready``
+     - 450 ps
+     - 358 ps
+
+Scan ports
+~~~~~~~~~~
+
+Scan ports get 40% of the 5 ns shift period, 2,000 ps, against the scan clock
+of their phase group. Because those clocks are divided inside the block, you
+locate them with ``scan_frame``, which is registered on ``clk`` and is 1 in
+counter state 0. Take the rising ``clk`` edge at which ``scan_frame`` rises as
+time 0. ``scan_frame`` itself has the default budget of half a ``clk`` period.
+
+.. list-table:: Scan timing in ``shift``
+   :header-rows: 1
+
+   * - Phase group
+     - Scan clock rises
+     - ``scan_in`` changes
+     - ``scan_out`` valid
+   * - A
+     - 0 ps
+     - 0 to 2,000 ps
+     - 3,000 to 5,000 ps
+   * - B
+     - 833 ps
+     - 833 to 2,833 ps
+     - 3,833 to 5,833 ps
+   * - C
+     - 1,667 ps
+     - 1,667 to 3,667 ps
+     - 4,667 to 6,667 ps
+
+A chain shifts at its group's next rising edge, 5,000 ps after the one in the
+table. Change ``scan_en`` only between 0 and 2,000 ps and hold it for the
+rest of the test frame, so it is stable where the controller samples it in
+state 3. In ``capture`` all three groups pulse at 0 ps.
+
+Cue time and angle zoom
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A cue has 128 items of 64 chirps, or 8,192 lane-cycles, so it takes
+``8192/LANES`` cycles when rounds are filled across cue boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cycles a cue
+     - Time at 1.2 GHz
+   * - 2
+     - 4,096
+     - 3.41 us
+   * - 3
+     - 2,731
+     - 2.28 us
+   * - 4
+     - 2,048
+     - 1.71 us
+   * - 5
+     - 1,638
+     - 1.37 us
+   * - 6
+     - 1,365
+     - 1.14 us
+
+The angle zoom evaluates 16 angle bins over twelve channels, 192 complex
+multiply-accumulates at one a cycle. With the serial read of the twelve peak
+values and its pipeline it takes about 220 cycles (estimate), 16% of the
+shortest cue time, so it always finishes before the next cue's peak is copied.
+A full frame of 12,288 beats takes 12,288 cycles (10.24 us) at one beat a
+cycle, six cue times at four lanes.
+
+Scan chains
+-----------
+
+The flop counts here are estimates until the first synthesis. The six
+partitions hold 24,000 flops and the top 2,500, 26,500 together. A phase group
+clocks two partitions (8,000 flops) and a third of the top (833), or 33% of all
+flops on its shift edge, below the limit of 40%. The controller and reset flops
+on the free clock add a few tens to every edge. Even with all of the top's
+flops in one group, that group would clock 10,500 flops (39.6%), so the
+margin comes from sharing the top's flops by count.
+
+Chains hold at most 250 flops, which takes at least 16 chains a partition and
+at least 10 at the top, raised to 12 so that every phase group gets the same
+number. The chains must also lie within 10% of each other across both levels.
+Sixteen partition chains of 250 and twelve top chains of 208 differ by 17%,
+while 20 partition chains of 200 and 12 top chains of 208 differ by 4%. At the
+estimated flop counts the block therefore needs ``PART_CHAINS`` = 20,
+``TOP_CHAINS`` = 12 and ``SCAN_PORTS`` = 132, and the Sizes table must follow
+this rule at the first synthesis's flop counts. A full load then takes 208
+shift frames, 1.04 us at 200 MHz.
+
+Every chain stays inside one phase group, so no chain needs a lockup latch.
+The chain map lists each chain with its ports, phase group and length, and the
+chain map script checks it against the limits above.
+
+Known limits
+------------
+
+The engine does not correct the following cases.
+
+* Duplicate suppression compares a detection only with its own cue's hit and
+  the hits of the seven cues taken before it. When a later hit, even one
+  already waiting in the queue, reports the same target as the earlier cue's
+  peak, the tracker receives that target twice.
+* The cube holds one frame, with no double buffer. The first beat of a new
+  frame waits, with ``cube_tready`` at 0, until every cue taken before it has
+  finished reading. With a full queue that is about ten cue times, and it has
+  no bound while ``det_tready`` stays 0. Cues taken after that beat wait
+  for the frame's last beat, at least 12,288 cycles later.
+* After a reset, a cue waits until a complete frame has been written. If no
+  frame with a start mark and a last beat arrives, the cue waits without a
+  bound and blocks every cue and configuration packet behind it.
+* A frame counts as complete at its last beat. The engine does not count
+  beats, so a frame sent with beats missing leaves words of the earlier frame
+  (or unwritten words after power-up) in the cube, and cues read them.
