@@ -1,0 +1,443 @@
+// Honeyeater-ZFE top
+module zfe (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // cube stream
+  input  logic [63:0]                    cube_tdata,
+  input  logic [3:0]                     cube_tdest,
+  input  logic [10:0]                    cube_tuser,
+  input  logic                           cube_tlast,
+  input  logic                           cube_tvalid,
+  output logic                           cube_tready,
+
+  // cue stream
+  input  logic [63:0]                    cue_tdata,
+  input  logic                           cue_tlast,
+  input  logic                           cue_tvalid,
+  output logic                           cue_tready,
+
+  // detection stream
+  output logic [63:0]                    det_tdata,
+  output logic                           det_tlast,
+  output logic                           det_tvalid,
+  input  logic                           det_tready,
+
+  // test
+  input  logic                           test_mode,
+  input  logic                           scan_en,
+  output logic                           scan_frame,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [zfe_pkg::SCAN_PORTS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [zfe_pkg::SCAN_PORTS-1:0] scan_out
+);
+
+  import zfe_pkg::*;
+
+  // unit resets
+  localparam int UNIT_CUBE = 0;
+  localparam int UNIT_DECODER = 1;
+  localparam int UNIT_QUEUE = 2;
+  localparam int UNIT_CONFIG = 3;
+  localparam int UNIT_ISSUE = 4;
+  localparam int UNIT_COLUMN = 5;
+  localparam int UNIT_PEAK = 8;
+  localparam int UNIT_ANGLE = 9;
+  localparam int UNIT_DUP = 10;
+  localparam int UNIT_FIFO = 11;
+  localparam int UNITS = 12;
+
+  // clocks and resets
+  logic                  clk_a;
+  logic                  clk_b;
+  logic                  clk_c;
+  logic [2:0]            group_clk;
+  logic                  scan_enable;
+  logic                  sync_rst_n;
+  logic [UNITS-1:0]      unit_rst_n;
+  logic [PARTITIONS-1:0] partition_rst_n;
+  logic                  cube_open;
+  logic                  cue_open;
+  logic                  det_open;
+
+  // cube words
+  logic [PARTITIONS-1:0] part_cube_valid;
+  logic [PARTITIONS-1:0] part_cube_ready;
+  logic [2:0][63:0]      column_data;
+  logic [2:0]            column_channel;
+  logic [2:0][5:0]       column_chirp;
+  logic [2:0][3:0]       column_group;
+
+  // cues
+  logic         issue_allowed;
+  logic         cue_taken;
+  logic         cue_issued;
+  logic         cue_finished;
+  logic         cue_activity;
+  logic         cue_done;
+  logic         queue_write;
+  logic         queue_cue;
+  logic [103:0] queue_payload;
+  logic         queue_pop;
+  logic         head_valid;
+  logic         head_cue;
+  logic [103:0] head_payload;
+  logic [3:0]   queue_count;
+  logic [3:0]   queue_cues;
+  logic [4:0]   hit_index;
+  logic [37:0]  hit;
+  logic         config_write;
+
+  // configuration
+  logic [15:0] doppler_step;
+  logic [15:0] angle_step;
+  logic [15:0] angle_start;
+  logic [15:0] angle_tolerance;
+  logic [15:0] doppler_tolerance;
+  logic [3:0]  gate_tolerance;
+  logic [19:0] threshold;
+
+  // broadcast
+  logic [PARTITIONS-1:0] part_cue_ready;
+  logic [2:0]            column_cue_valid;
+  logic [2:0][5:0]       column_window;
+  logic [2:0][15:0]      column_zoom_start;
+  logic [2:0][15:0]      column_zoom_step;
+  logic [6:0]            context_number;
+  logic [5:0]            context_window;
+  logic [15:0]           context_zoom_start;
+
+  // results
+  logic [PARTITIONS-1:0]       res_valid;
+  logic [PARTITIONS-1:0][63:0] res_data;
+  logic [PARTITIONS-1:0][1:0]  res_gate;
+  logic [PARTITIONS-1:0][3:0]  res_bin;
+
+  // central channel sum
+  logic [3:0]        chain_valid;
+  logic [3:0][19:0]  chain_sum;
+  logic [3:0][1:0]   chain_gate;
+  logic [3:0][3:0]   chain_bin;
+  logic [3:0][31:0]  chain_readout;
+  logic              peak_strobe;
+  logic              readout_load;
+  logic              readout_shift;
+
+  // peak and angle
+  logic        peak_valid;
+  logic [18:0] peak_sum;
+  logic [1:0]  peak_gate;
+  logic [3:0]  peak_bin;
+  logic        peak_report;
+  logic        result_valid;
+  logic        result_report;
+  logic [6:0]  result_number;
+  logic [18:0] result_sum;
+  logic [5:0]  result_gate;
+  logic [15:0] result_angle;
+  logic [15:0] result_doppler;
+
+  // Scan is inserted later, so the chains neither start nor end at the pins yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PARTITIONS-1:0][PART_CHAINS-1:0] partition_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // detections
+  logic        push;
+  logic [63:0] detection;
+  logic [2:0]  fifo_count;
+
+  // test clocks
+  zfe_test_clock u_test_clock (
+    .clk         (clk),
+    .rst_n       (sync_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .clk_a       (clk_a),
+    .clk_b       (clk_b),
+    .clk_c       (clk_c),
+    .scan_enable (scan_enable),
+    .scan_frame  (scan_frame)
+  );
+
+  assign group_clk = {clk_c, clk_b, clk_a};
+
+  // The top's flops are shared among the phase groups by count. Group A
+  // clocks the west ports, queue, issue and column 0, group B column 1, the
+  // configuration, peak, angle zoom and detection FIFO, and group C column 2
+  // and duplicate suppression.
+
+  // reset and port gates
+  zfe_reset #(
+    .UNITS (UNITS)
+  ) u_reset (
+    .clk             (clk),
+    .stage_clk       (clk_a),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .sync_rst_n      (sync_rst_n),
+    .unit_rst_n      (unit_rst_n),
+    .partition_rst_n (partition_rst_n),
+    .cube_open       (cube_open),
+    .cue_open        (cue_open),
+    .det_open        (det_open)
+  );
+
+  // cube port and fence
+  zfe_cube_port u_cube_port (
+    .clk            (clk_a),
+    .rst_n          (unit_rst_n[UNIT_CUBE]),
+    .port_open      (cube_open),
+    .cube_tdata     (cube_tdata),
+    .cube_tdest     (cube_tdest),
+    .cube_tuser     (cube_tuser),
+    .cube_tlast     (cube_tlast),
+    .cube_tvalid    (cube_tvalid),
+    .cube_tready    (cube_tready),
+    .queued_cues    (queue_cues),
+    .cue_taken      (cue_taken),
+    .cue_issued     (cue_issued),
+    .cue_finished   (cue_finished),
+    .cue_activity   (cue_activity),
+    .issue_allowed  (issue_allowed),
+    .part_valid     (part_cube_valid),
+    .column_data    (column_data),
+    .column_channel (column_channel),
+    .column_chirp   (column_chirp),
+    .column_group   (column_group)
+  );
+
+  // cue port and decoder
+  zfe_cue_decoder u_cue_decoder (
+    .clk           (clk_a),
+    .rst_n         (unit_rst_n[UNIT_DECODER]),
+    .port_open     (cue_open),
+    .cue_tdata     (cue_tdata),
+    .cue_tlast     (cue_tlast),
+    .cue_tvalid    (cue_tvalid),
+    .cue_tready    (cue_tready),
+    .queue_count   (queue_count),
+    .queue_pop     (queue_pop),
+    .queue_write   (queue_write),
+    .queue_cue     (queue_cue),
+    .queue_payload (queue_payload),
+    .cue_taken     (cue_taken),
+    .hit_index     (hit_index),
+    .hit           (hit),
+    .cue_activity  (cue_activity)
+  );
+
+  // cue queue
+  zfe_cue_queue u_cue_queue (
+    .clk           (clk_a),
+    .rst_n         (unit_rst_n[UNIT_QUEUE]),
+    .write         (queue_write),
+    .write_cue     (queue_cue),
+    .write_payload (queue_payload),
+    .pop           (queue_pop),
+    .head_valid    (head_valid),
+    .head_cue      (head_cue),
+    .head_payload  (head_payload),
+    .count         (queue_count),
+    .cue_count     (queue_cues)
+  );
+
+  // configuration registers
+  zfe_config u_config (
+    .clk               (clk_b),
+    .rst_n             (unit_rst_n[UNIT_CONFIG]),
+    .write             (config_write),
+    .payload           (head_payload),
+    .doppler_step      (doppler_step),
+    .angle_step        (angle_step),
+    .angle_start       (angle_start),
+    .angle_tolerance   (angle_tolerance),
+    .doppler_tolerance (doppler_tolerance),
+    .gate_tolerance    (gate_tolerance),
+    .threshold         (threshold)
+  );
+
+  // cue issue and broadcast
+  zfe_cue_issue u_cue_issue (
+    .clk                (clk_a),
+    .rst_n              (unit_rst_n[UNIT_ISSUE]),
+    .head_valid         (head_valid),
+    .head_cue           (head_cue),
+    .head_payload       (head_payload[21:0]),
+    .queue_pop          (queue_pop),
+    .config_write       (config_write),
+    .issue_allowed      (issue_allowed),
+    .partition_ready    (part_cue_ready),
+    .fifo_count         (fifo_count),
+    .cue_done           (cue_done),
+    .doppler_step       (doppler_step),
+    .cue_issued         (cue_issued),
+    .column_cue_valid   (column_cue_valid),
+    .column_window      (column_window),
+    .column_zoom_start  (column_zoom_start),
+    .column_zoom_step   (column_zoom_step),
+    .context_pop        (cue_finished),
+    .context_number     (context_number),
+    .context_window     (context_window),
+    .context_zoom_start (context_zoom_start)
+  );
+
+  // partitions, two channels each, clocked by the group of their column
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+    zfe_partition u_partition (
+      .clk            (group_clk[p % 3]),
+      .rst_n          (partition_rst_n[p]),
+      .cube_tvalid    (part_cube_valid[p]),
+      .cube_tdata     (column_data[p % 3]),
+      .cube_channel   (column_channel[p % 3]),
+      .cube_chirp     (column_chirp[p % 3]),
+      .cube_group     (column_group[p % 3]),
+      .cube_tready    (part_cube_ready[p]),
+      .cue_valid      (column_cue_valid[p % 3]),
+      .cue_window     (column_window[p % 3]),
+      .cue_zoom_start (column_zoom_start[p % 3]),
+      .cue_zoom_step  (column_zoom_step[p % 3]),
+      .cue_ready      (part_cue_ready[p]),
+      .res_valid      (res_valid[p]),
+      .res_data       (res_data[p]),
+      .res_gate       (res_gate[p]),
+      .res_bin        (res_bin[p]),
+      .scan_en        (scan_enable),
+      .scan_in        ('0),
+      .scan_out       (partition_scan_out[p])
+    );
+  end
+
+  // sum across the columns, west to east
+  assign chain_valid[0] = 1'b0;
+  assign chain_sum[0] = 20'd0;
+  assign chain_gate[0] = 2'd0;
+  assign chain_bin[0] = 4'd0;
+  assign chain_readout[0] = 32'd0;
+
+  for (genvar c = 0; c < 3; c++) begin : g_column
+    zfe_column #(
+      .COLUMN (c)
+    ) u_column (
+      .clk           (group_clk[c]),
+      .rst_n         (unit_rst_n[UNIT_COLUMN + c]),
+      .res_valid     (res_valid[c]),
+      .res_north     (res_data[c]),
+      .res_south     (res_data[c + 3]),
+      .res_gate      (res_gate[c]),
+      .res_bin       (res_bin[c]),
+      .west_valid    (chain_valid[c]),
+      .west_sum      (chain_sum[c]),
+      .west_gate     (chain_gate[c]),
+      .west_bin      (chain_bin[c]),
+      .east_valid    (chain_valid[c + 1]),
+      .east_sum      (chain_sum[c + 1]),
+      .east_gate     (chain_gate[c + 1]),
+      .east_bin      (chain_bin[c + 1]),
+      .peak_strobe   (peak_strobe),
+      .readout_load  (readout_load),
+      .readout_shift (readout_shift),
+      .readout_west  (chain_readout[c]),
+      .readout_east  (chain_readout[c + 1])
+    );
+  end
+
+  // running peak
+  zfe_peak u_peak (
+    .clk           (clk_b),
+    .rst_n         (unit_rst_n[UNIT_PEAK]),
+    .cell_valid    (chain_valid[3]),
+    .cell_sum      (chain_sum[3]),
+    .cell_gate     (chain_gate[3]),
+    .cell_bin      (chain_bin[3]),
+    .threshold     (threshold),
+    .peak_strobe   (peak_strobe),
+    .readout_load  (readout_load),
+    .readout_shift (readout_shift),
+    .cue_finished  (cue_finished),
+    .peak_valid    (peak_valid),
+    .peak_sum      (peak_sum),
+    .peak_gate     (peak_gate),
+    .peak_bin      (peak_bin),
+    .peak_report   (peak_report)
+  );
+
+  // angle zoom
+  zfe_angle_zoom u_angle_zoom (
+    .clk             (clk_b),
+    .rst_n           (unit_rst_n[UNIT_ANGLE]),
+    .angle_start     (angle_start),
+    .angle_step      (angle_step),
+    .doppler_step    (doppler_step),
+    .peak_valid      (peak_valid),
+    .peak_sum        (peak_sum),
+    .peak_gate       (peak_gate),
+    .peak_bin        (peak_bin),
+    .peak_report     (peak_report),
+    .peak_number     (context_number),
+    .peak_window     (context_window),
+    .peak_zoom_start (context_zoom_start),
+    .value_valid     (readout_shift),
+    .value           (chain_readout[3]),
+    .result_valid    (result_valid),
+    .result_report   (result_report),
+    .result_number   (result_number),
+    .result_sum      (result_sum),
+    .result_gate     (result_gate),
+    .result_angle    (result_angle),
+    .result_doppler  (result_doppler)
+  );
+
+  // duplicate suppression
+  zfe_dup_filter u_dup_filter (
+    .clk               (clk_c),
+    .rst_n             (unit_rst_n[UNIT_DUP]),
+    .gate_tolerance    (gate_tolerance),
+    .doppler_tolerance (doppler_tolerance),
+    .angle_tolerance   (angle_tolerance),
+    .hit_write         (cue_taken),
+    .hit_index         (hit_index),
+    .hit               (hit),
+    .result_valid      (result_valid),
+    .result_report     (result_report),
+    .result_number     (result_number),
+    .result_sum        (result_sum),
+    .result_gate       (result_gate),
+    .result_angle      (result_angle),
+    .result_doppler    (result_doppler),
+    .push              (push),
+    .detection         (detection),
+    .cue_done          (cue_done)
+  );
+
+  // detection FIFO
+  zfe_det_fifo u_det_fifo (
+    .clk        (clk_b),
+    .rst_n      (unit_rst_n[UNIT_FIFO]),
+    .port_open  (det_open),
+    .push       (push),
+    .detection  (detection),
+    .count      (fifo_count),
+    .det_tdata  (det_tdata),
+    .det_tlast  (det_tlast),
+    .det_tvalid (det_tvalid),
+    .det_tready (det_tready)
+  );
+
+  // tie the chains low until scan insertion
+  assign scan_out = '0;
+
+  // The writers never wait, and both rows present the same cell.
+  always_ff @(posedge clk) begin
+    if (sync_rst_n & !test_mode) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        assert (!part_cube_valid[p] | part_cube_ready[p]);
+      end
+      for (int c = 0; c < 3; c++) begin
+        assert ({res_valid[c], res_gate[c], res_bin[c]} == {res_valid[c + 3], res_gate[c + 3], res_bin[c + 3]});
+      end
+    end
+  end
+
+endmodule

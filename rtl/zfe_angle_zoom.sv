@@ -1,0 +1,343 @@
+// One-lane angle zoom on the peak cell
+module zfe_angle_zoom (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // configuration
+  input  logic [15:0] angle_start,
+  input  logic [15:0] angle_step,
+  input  logic [15:0] doppler_step,
+
+  // peak of a finished cue, with the cue's context
+  input  logic        peak_valid,
+  input  logic [18:0] peak_sum,
+  input  logic [1:0]  peak_gate,
+  input  logic [3:0]  peak_bin,
+  input  logic        peak_report,
+  input  logic [6:0]  peak_number,
+  input  logic [5:0]  peak_window,
+  input  logic [15:0] peak_zoom_start,
+
+  // the twelve values, serially from the columns
+  input  logic        value_valid,
+  input  logic [31:0] value,
+
+  // result
+  output logic        result_valid,
+  output logic        result_report,
+  output logic [6:0]  result_number,
+  output logic [18:0] result_sum,
+  output logic [5:0]  result_gate,
+  output logic [15:0] result_angle,
+  output logic [15:0] result_doppler
+);
+
+  import zfe_pkg::*;
+
+  localparam int ACC_WIDTH = 30;
+  localparam int TERM_WIDTH = 26;
+
+  // channel of each read-out slot, east column first
+  localparam logic [47:0] SLOT_CHANNEL = {
+    4'd7, 4'd6, 4'd1, 4'd0,
+    4'd9, 4'd8, 4'd3, 4'd2,
+    4'd11, 4'd10, 4'd5, 4'd4
+  };
+
+  // own copy of the peak
+  logic [CHANNELS-1:0][31:0] values;
+  logic [18:0] sum;
+  logic [1:0]  gate;
+  logic [3:0]  bin;
+  logic        report;
+  logic [6:0]  number;
+  logic [5:0]  window;
+  logic [15:0] zoom_start;
+  logic        loading;
+  logic [3:0]  slot;
+
+  // issue counters
+  logic        running;
+  logic [3:0]  channel;
+  logic [3:0]  angle_bin;
+  logic [15:0] phase;
+  logic [15:0] phase_step;
+
+  // multiply-accumulate pipeline
+  logic        issue_valid;
+  logic        issue_first;
+  logic        issue_last;
+  logic [3:0]  issue_bin;
+  logic [3:0]  issue_channel;
+  logic [31:0] channel_value;
+  logic [7:0]  issue_index;
+
+  logic signed [8:0]  table_cosine;
+  logic signed [8:0]  table_sine;
+  logic signed [8:0]  cosine;
+  logic signed [8:0]  sine;
+  logic signed [15:0] value_i;
+  logic signed [15:0] value_q;
+  logic [2:0]         twiddle_flags;
+  logic [3:0]         twiddle_bin;
+
+  logic signed [20:0] product_ic_high;
+  logic signed [20:0] product_ic_low;
+  logic signed [20:0] product_qs_high;
+  logic signed [20:0] product_qs_low;
+  logic signed [20:0] product_qc_high;
+  logic signed [20:0] product_qc_low;
+  logic signed [20:0] product_is_high;
+  logic signed [20:0] product_is_low;
+  logic [2:0]         product_flags;
+  logic [3:0]         product_bin;
+
+  logic signed [TERM_WIDTH-1:0] term_real;
+  logic signed [TERM_WIDTH-1:0] term_imag;
+  logic [2:0]                   term_flags;
+  logic [3:0]                   term_bin;
+
+  logic signed [ACC_WIDTH-1:0] acc_real;
+  logic signed [ACC_WIDTH-1:0] acc_imag;
+  logic                        acc_done;
+  logic [3:0]                  acc_bin;
+
+  logic [ACC_WIDTH-1:0] amplitude;
+  logic [2:0]           amplitude_done;
+  logic [2:0][3:0]      amplitude_bin;
+
+  logic [ACC_WIDTH-1:0] best_amplitude;
+  logic [3:0]           best_bin;
+
+  // result stages
+  logic        finish;
+  logic        finish_products;
+  logic [15:0] angle_offset;
+  logic [15:0] doppler_offset;
+  logic [5:0]  gate_sum;
+
+  // copy the peak's tags when the cue ends
+  always_ff @(posedge clk) begin
+    if (peak_valid) begin
+      sum <= peak_sum;
+      gate <= peak_gate;
+      bin <= peak_bin;
+      report <= peak_report;
+      number <= peak_number;
+      window <= peak_window;
+      zoom_start <= peak_zoom_start;
+    end
+  end
+
+  // The previous cue's zoom must be done before the next peak arrives.
+  always_ff @(posedge clk) begin
+    if (rst_n & peak_valid) begin
+      assert (!loading & !running);
+    end
+  end
+
+  // copy the twelve values as they arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+      slot <= 4'd0;
+    end else if (peak_valid) begin
+      loading <= 1'b1;
+      slot <= 4'd0;
+    end else if (loading & value_valid) begin
+      slot <= slot + 4'd1;
+      if (slot == 4'(CHANNELS - 1)) begin
+        loading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loading & value_valid) begin
+      values[SLOT_CHANNEL[4*slot +: 4]] <= value;
+    end
+  end
+
+  // step through sixteen angle bins of twelve channels each
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      channel <= 4'd0;
+      angle_bin <= 4'd0;
+    end else if (loading & value_valid & (slot == 4'(CHANNELS - 1)) & report) begin
+      running <= 1'b1;
+      channel <= 4'd0;
+      angle_bin <= 4'd0;
+    end else if (running) begin
+      if (channel == 4'(CHANNELS - 1)) begin
+        channel <= 4'd0;
+        angle_bin <= angle_bin + 4'd1;
+        if (angle_bin == 4'(ANGLE_BINS - 1)) begin
+          running <= 1'b0;
+        end
+      end else begin
+        channel <= channel + 4'd1;
+      end
+    end
+  end
+
+  // phase of channel c is c times the bin's angle
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      phase <= 16'd0;
+      phase_step <= angle_start;
+    end else if (channel == 4'(CHANNELS - 1)) begin
+      phase <= 16'd0;
+      phase_step <= phase_step + angle_step;
+    end else begin
+      phase <= phase + phase_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_first <= (channel == 4'd0);
+    issue_last <= (channel == 4'(CHANNELS - 1));
+    issue_bin <= angle_bin;
+    issue_channel <= channel;
+    issue_index <= phase[15:8];
+  end
+
+  // look up the twiddle and select the channel
+  zfe_sine_table u_sine_table (
+    .index  (issue_index),
+    .cosine (table_cosine),
+    .sine   (table_sine)
+  );
+
+  assign channel_value = values[issue_channel];
+
+  always_ff @(posedge clk) begin
+    cosine <= table_cosine;
+    sine <= table_sine;
+    value_i <= channel_value[15:0];
+    value_q <= channel_value[31:16];
+    twiddle_flags <= {issue_valid, issue_first, issue_last};
+    twiddle_bin <= issue_bin;
+  end
+
+  // Each 16 x 9 product is split into a signed upper part and an unsigned
+  // lower nibble of the twiddle, to keep the multiplier within one cycle.
+  always_ff @(posedge clk) begin
+    product_ic_high <= value_i * $signed(cosine[8:4]);
+    product_ic_low <= value_i * $signed({1'b0, cosine[3:0]});
+    product_qs_high <= value_q * $signed(sine[8:4]);
+    product_qs_low <= value_q * $signed({1'b0, sine[3:0]});
+    product_qc_high <= value_q * $signed(cosine[8:4]);
+    product_qc_low <= value_q * $signed({1'b0, cosine[3:0]});
+    product_is_high <= value_i * $signed(sine[8:4]);
+    product_is_low <= value_i * $signed({1'b0, sine[3:0]});
+    product_flags <= twiddle_flags;
+    product_bin <= twiddle_bin;
+  end
+
+  // add the products of one channel
+  always_ff @(posedge clk) begin
+    term_real <= (TERM_WIDTH'(product_ic_high) <<< 4) + TERM_WIDTH'(product_ic_low) + (TERM_WIDTH'(product_qs_high) <<< 4) + TERM_WIDTH'(product_qs_low);
+    term_imag <= (TERM_WIDTH'(product_qc_high) <<< 4) + TERM_WIDTH'(product_qc_low) - (TERM_WIDTH'(product_is_high) <<< 4) - TERM_WIDTH'(product_is_low);
+    term_flags <= product_flags;
+    term_bin <= product_bin;
+  end
+
+  // accumulate over the twelve channels
+  always_ff @(posedge clk) begin
+    if (term_flags[2]) begin
+      if (term_flags[1]) begin
+        acc_real <= ACC_WIDTH'(term_real);
+        acc_imag <= ACC_WIDTH'(term_imag);
+      end else begin
+        acc_real <= acc_real + ACC_WIDTH'(term_real);
+        acc_imag <= acc_imag + ACC_WIDTH'(term_imag);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_done <= 1'b0;
+    end else begin
+      acc_done <= term_flags[2] & term_flags[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_bin <= term_bin;
+  end
+
+  // amplitude of each angle bin
+  zfe_magnitude #(
+    .WIDTH (ACC_WIDTH)
+  ) u_magnitude (
+    .clk       (clk),
+    .in_i      (acc_real),
+    .in_q      (acc_imag),
+    .magnitude (amplitude)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      amplitude_done <= 3'd0;
+    end else begin
+      amplitude_done <= {amplitude_done[1:0], acc_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    amplitude_bin <= {amplitude_bin[1:0], acc_bin};
+  end
+
+  // keep the first largest amplitude
+  always_ff @(posedge clk) begin
+    if (amplitude_done[2]) begin
+      if ((amplitude_bin[2] == 4'd0) | (amplitude > best_amplitude)) begin
+        best_amplitude <= amplitude;
+        best_bin <= amplitude_bin[2];
+      end
+    end
+  end
+
+  // finish after the last bin, or at once when nothing is reported
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish <= 1'b0;
+      finish_products <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      finish <= (amplitude_done[2] & (amplitude_bin[2] == 4'(ANGLE_BINS - 1))) | (loading & value_valid & (slot == 4'(CHANNELS - 1)) & !report);
+      finish_products <= finish;
+      result_valid <= finish_products;
+    end
+  end
+
+  // scale the bins to phase steps
+  always_ff @(posedge clk) begin
+    angle_offset <= 16'(best_bin * angle_step);
+    doppler_offset <= 16'(bin * doppler_step);
+    gate_sum <= window + 6'(gate);
+  end
+
+  // form the detection
+  always_ff @(posedge clk) begin
+    if (finish_products) begin
+      result_report <= report;
+      result_number <= number;
+      result_sum <= sum;
+      result_gate <= gate_sum;
+      result_angle <= angle_start + angle_offset;
+      result_doppler <= zoom_start + doppler_offset;
+    end
+  end
+
+endmodule
