@@ -69,7 +69,7 @@ Ports
    * - ``det_tlast``
      - out
      - 1
-     - Always 1 with ``det_tvalid``, since a detection packet is one beat.
+     - Equal to ``det_tvalid``, since a detection packet is one beat.
    * - ``det_tvalid``, ``det_tready``
      - out, in
      - 1
@@ -105,7 +105,9 @@ Q in the high byte, both signed two's complement.
 
 The first beat of a frame has ``cube_tuser[10]`` at 1 and the last has
 ``cube_tlast`` at 1. The engine keeps exactly one frame. A beat with
-``cube_tdest`` above 11 is accepted and discarded.
+``cube_tdest`` above 11 is accepted and discarded whole, so its marks are
+ignored too. A frame counts as complete when its last beat has been written,
+because the engine does not count beats.
 
 Frame fence
 ~~~~~~~~~~~
@@ -119,12 +121,16 @@ cues by their handshakes:
   finished reading. ``cube_tready`` stays 0 meanwhile.
 * A cue accepted after the first beat waits in the queue until the frame's
   last beat has been written.
-* After a reset, beats are accepted and discarded until a beat with the frame
-  start mark. Cues wait until a complete frame has been written.
+* While no frame is open, and so after a reset, beats are accepted and
+  discarded until a beat with the frame start mark. After a reset, cues wait
+  until a complete frame has been written.
 * A beat with the frame start mark while a frame is open begins a new frame.
   The open frame is abandoned, and cues wait for the new frame's last beat.
 
-With no cue waiting, the cube stream is accepted at one beat a cycle.
+With no cue waiting, the cube stream is accepted at one beat a cycle. Because
+``cube_tready`` is registered, it falls for at least one cycle after a first
+beat is taken while a cue is queued, reading or arriving, even when the beat
+then need not wait.
 
 Cue stream
 ----------
@@ -314,6 +320,9 @@ hit and the hits of the seven cues taken before it, all of these hold:
   modulo 65,536 as a signed 16-bit value;
 * ``|angle - hit angle| <= angle_tolerance``, in the same way.
 
+The tolerances are unsigned, so a difference of -32,768 has the distance
+32,768.
+
 The set follows cue order, so a hit that arrives after the cue is not
 compared, even when it is already in the queue. After a reset the set holds
 only the cues taken since.
@@ -353,8 +362,10 @@ Reset
 -----
 
 ``rst_n`` is asynchronous and must stay low for at least 16 cycles of a running
-``clk``. Within that time every register of the engine reaches its reset
-state. The SRAMs keep their contents.
+``clk``. The reset reaches the units through the two-flop synchronizer and
+three registered stages, and every unit clears all of its control state at one
+edge, so every register reaches its reset state within six cycles. The 16
+cycles leave margin over that. The SRAMs keep their contents.
 
 * The ports close at the first or second rising edge of ``clk`` after
   ``rst_n`` falls, and ``cube_tready``, ``cue_tready`` and ``det_tvalid`` stay
@@ -376,10 +387,14 @@ state 0 to 5 and is reset to state 0. ``scan_frame`` is 1 during state 0, one
 cycle in six, and lets the tester find the counter's phase.
 
 With ``test_mode`` at 1, the scan clocks of the three phase groups pulse once
-in six cycles. In shift, group A pulses in state 0, B in state 1 and C in
-state 2. In capture, all three pulse in state 0. ``scan_en`` is sampled in
-state 3 and takes effect in state 5, so that every chain switches between
-shift and capture at the same frame boundary. The tester drives ``scan_in``
+in six cycles, and the three streams are closed (``cube_tready``,
+``cue_tready`` and ``det_tvalid`` at 0). A pulse in state ``s`` is the gated
+rising edge that starts state ``s``. In shift, group A pulses in state 0, B in
+state 1 and C in state 2. In capture, all three pulse in state 0. ``scan_en``
+is registered at the edge that ends state 3 and applied at the edge that ends
+state 4, so that every chain switches between shift and capture at the same
+frame boundary, between the C pulse and the next A pulse. ``scan_frame`` is
+also 1 during reset, because the counter is then held in state 0. The tester drives ``scan_in``
 and ``scan_en`` and samples ``scan_out`` against its phase group's scan clock,
 located by ``scan_frame``.
 
