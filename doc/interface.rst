@@ -363,7 +363,7 @@ Reset
 
 ``rst_n`` is asynchronous and must stay low for at least 16 cycles of a running
 ``clk``. The reset reaches the units through the two-flop synchronizer and
-three registered stages, and every unit clears all of its control state at one
+two registered stages, and every unit clears all of its control state at one
 edge, so every register reaches its reset state within six cycles. The 16
 cycles leave margin over that. The SRAMs keep their contents.
 
