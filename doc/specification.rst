@@ -25,7 +25,7 @@ Sizes
      - Value
      - Meaning
    * - ``LANES``
-     - 6
+     - 5
      - Multiply-accumulate lanes a partition, accepted range 2 to 6.
    * - ``PART_CHAINS``
      - 8
