@@ -31,10 +31,10 @@ Sizes
      - 8
      - Scan chains a partition.
    * - ``TOP_CHAINS``
-     - 6
+     - 48
      - Scan chains of the top's own flops, a third in each phase group.
    * - ``SCAN_PORTS``
-     - 54
+     - 96
      - ``6 PART_CHAINS + TOP_CHAINS``.
 
 All of them live in ``zfe_pkg``. No instance overrides them.
@@ -327,7 +327,7 @@ channels keep most of their tracks for the wires between regions.
    * - South
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_frame``, scan chains
      - 5 + 2 ``SCAN_PORTS``
-     - 1.8 um with 132 chains
+     - 2.4 um with 96 chains
 
 Central channel
 ~~~~~~~~~~~~~~~
@@ -561,23 +561,19 @@ cycle, six cue times at four lanes.
 Scan chains
 -----------
 
-The flop counts here are estimates until the first synthesis. The six
-partitions hold 24,000 flops and the top 2,500, 26,500 together. A phase group
-clocks two partitions (8,000 flops) and a third of the top (833), or 33% of all
-flops on its shift edge, below the limit of 40%. The controller and reset flops
-on the free clock add a few tens to every edge. Even with all of the top's
-flops in one group, that group would clock 10,500 flops (39.6%), so the
-margin comes from sharing the top's flops by count.
+The first synthesis at five lanes gave 1,638 flops a partition and 9,947 at the
+top, 19,775 together (build/zfe_partition/synth and build/zfe/synth, flow/synth.tcl).
+A phase group clocks two partitions (3,276 flops) and a third of the top's
+flops (about 3,316), or 33% of all flops on its shift edge, below the limit of
+40%. The controller and reset flops on the free clock are not scanned.
 
-Chains hold at most 250 flops, which takes at least 16 chains a partition and
-at least 10 at the top, raised to 12 so that every phase group gets the same
-number. The chains must also lie within 10% of each other across both levels.
-Sixteen partition chains of 250 and twelve top chains of 208 differ by 17%,
-while 20 partition chains of 200 and 12 top chains of 208 differ by 4%. At the
-estimated flop counts the block therefore needs ``PART_CHAINS`` = 20,
-``TOP_CHAINS`` = 12 and ``SCAN_PORTS`` = 132, and the Sizes table must follow
-this rule at the first synthesis's flop counts. A full load then takes 208
-shift frames, 1.04 us at 200 MHz.
+Chains hold at most 250 flops and lie within 10% of each other across both
+levels. Eight chains a partition give 205 flops a chain. The top needs at least
+40 chains, and 48 chains (16 in each phase group) give 207 flops a chain, 1%
+from the partitions' length. The package therefore sets ``PART_CHAINS`` = 8,
+``TOP_CHAINS`` = 48 and ``SCAN_PORTS`` = 96. A full load takes 207 shift
+frames, 1.04 us at 200 MHz. The counts must be checked again whenever the flop
+counts move by more than about 5%.
 
 Every chain stays inside one phase group, so no chain needs a lockup latch.
 The chain map lists each chain with its ports, phase group and length, and the
