@@ -31,10 +31,10 @@ Sizes
      - 8
      - Scan chains a partition.
    * - ``TOP_CHAINS``
-     - 48
+     - 54
      - Scan chains of the top's own flops, a third in each phase group.
    * - ``SCAN_PORTS``
-     - 96
+     - 102
      - ``6 PART_CHAINS + TOP_CHAINS``.
 
 All of them live in ``zfe_pkg``. No instance overrides them.
@@ -327,7 +327,7 @@ channels keep most of their tracks for the wires between regions.
    * - South
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_frame``, scan chains
      - 5 + 2 ``SCAN_PORTS``
-     - 2.4 um with 96 chains
+     - 2.3 um with 102 chains
 
 Central channel
 ~~~~~~~~~~~~~~~
@@ -561,18 +561,18 @@ cycle, six cue times at four lanes.
 Scan chains
 -----------
 
-The first synthesis at five lanes gave 1,638 flops a partition and 9,947 at the
-top, 19,775 together (build/zfe_partition/synth and build/zfe/synth, flow/synth.tcl).
+Synthesis at five lanes, after the top's extra pipeline stages, gives 1,638
+flops a partition and 10,993 at the top, 20,821 together (flow/synth.tcl).
 A phase group clocks two partitions (3,276 flops) and a third of the top's
-flops (about 3,316), or 33% of all flops on its shift edge, below the limit of
+flops (about 3,664), or 33% of all flops on its shift edge, below the limit of
 40%. The controller and reset flops on the free clock are not scanned.
 
 Chains hold at most 250 flops and lie within 10% of each other across both
 levels. Eight chains a partition give 205 flops a chain. The top needs at least
-40 chains, and 48 chains (16 in each phase group) give 207 flops a chain, 1%
+44 chains, and 54 chains (18 in each phase group) give 204 flops a chain, 1%
 from the partitions' length. The package therefore sets ``PART_CHAINS`` = 8,
-``TOP_CHAINS`` = 48 and ``SCAN_PORTS`` = 96. A full load takes 207 shift
-frames, 1.04 us at 200 MHz. The counts must be checked again whenever the flop
+``TOP_CHAINS`` = 54 and ``SCAN_PORTS`` = 102. A full load takes 205 shift
+frames, 1.03 us at 200 MHz. The counts must be checked again whenever the flop
 counts move by more than about 5%.
 
 Every chain stays inside one phase group, so no chain needs a lockup latch.

@@ -284,30 +284,143 @@ module zfe (
   );
 
   // partitions, two channels each, clocked by the group of their column
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-    zfe_partition u_partition (
-      .clk            (group_clk[p % 3]),
-      .rst_n          (partition_rst_n[p]),
-      .cube_tvalid    (part_cube_valid[p]),
-      .cube_tdata     (column_data[p % 3]),
-      .cube_channel   (column_channel[p % 3]),
-      .cube_chirp     (column_chirp[p % 3]),
-      .cube_group     (column_group[p % 3]),
-      .cube_tready    (part_cube_ready[p]),
-      .cue_valid      (column_cue_valid[p % 3]),
-      .cue_window     (column_window[p % 3]),
-      .cue_zoom_start (column_zoom_start[p % 3]),
-      .cue_zoom_step  (column_zoom_step[p % 3]),
-      .cue_ready      (part_cue_ready[p]),
-      .res_valid      (res_valid[p]),
-      .res_data       (res_data[p]),
-      .res_gate       (res_gate[p]),
-      .res_bin        (res_bin[p]),
-      .scan_en        (scan_enable),
-      .scan_in        ('0),
-      .scan_out       (partition_scan_out[p])
-    );
-  end
+  zfe_partition u_partition_0 (
+    .clk            (group_clk[0]),
+    .rst_n          (partition_rst_n[0]),
+    .cube_tvalid    (part_cube_valid[0]),
+    .cube_tdata     (column_data[0]),
+    .cube_channel   (column_channel[0]),
+    .cube_chirp     (column_chirp[0]),
+    .cube_group     (column_group[0]),
+    .cube_tready    (part_cube_ready[0]),
+    .cue_valid      (column_cue_valid[0]),
+    .cue_window     (column_window[0]),
+    .cue_zoom_start (column_zoom_start[0]),
+    .cue_zoom_step  (column_zoom_step[0]),
+    .cue_ready      (part_cue_ready[0]),
+    .res_valid      (res_valid[0]),
+    .res_data       (res_data[0]),
+    .res_gate       (res_gate[0]),
+    .res_bin        (res_bin[0]),
+    .scan_en        (scan_enable),
+    .scan_in        ('0),
+    .scan_out       (partition_scan_out[0])
+  );
+
+  zfe_partition u_partition_1 (
+    .clk            (group_clk[1]),
+    .rst_n          (partition_rst_n[1]),
+    .cube_tvalid    (part_cube_valid[1]),
+    .cube_tdata     (column_data[1]),
+    .cube_channel   (column_channel[1]),
+    .cube_chirp     (column_chirp[1]),
+    .cube_group     (column_group[1]),
+    .cube_tready    (part_cube_ready[1]),
+    .cue_valid      (column_cue_valid[1]),
+    .cue_window     (column_window[1]),
+    .cue_zoom_start (column_zoom_start[1]),
+    .cue_zoom_step  (column_zoom_step[1]),
+    .cue_ready      (part_cue_ready[1]),
+    .res_valid      (res_valid[1]),
+    .res_data       (res_data[1]),
+    .res_gate       (res_gate[1]),
+    .res_bin        (res_bin[1]),
+    .scan_en        (scan_enable),
+    .scan_in        ('0),
+    .scan_out       (partition_scan_out[1])
+  );
+
+  zfe_partition u_partition_2 (
+    .clk            (group_clk[2]),
+    .rst_n          (partition_rst_n[2]),
+    .cube_tvalid    (part_cube_valid[2]),
+    .cube_tdata     (column_data[2]),
+    .cube_channel   (column_channel[2]),
+    .cube_chirp     (column_chirp[2]),
+    .cube_group     (column_group[2]),
+    .cube_tready    (part_cube_ready[2]),
+    .cue_valid      (column_cue_valid[2]),
+    .cue_window     (column_window[2]),
+    .cue_zoom_start (column_zoom_start[2]),
+    .cue_zoom_step  (column_zoom_step[2]),
+    .cue_ready      (part_cue_ready[2]),
+    .res_valid      (res_valid[2]),
+    .res_data       (res_data[2]),
+    .res_gate       (res_gate[2]),
+    .res_bin        (res_bin[2]),
+    .scan_en        (scan_enable),
+    .scan_in        ('0),
+    .scan_out       (partition_scan_out[2])
+  );
+
+  zfe_partition u_partition_3 (
+    .clk            (group_clk[0]),
+    .rst_n          (partition_rst_n[3]),
+    .cube_tvalid    (part_cube_valid[3]),
+    .cube_tdata     (column_data[0]),
+    .cube_channel   (column_channel[0]),
+    .cube_chirp     (column_chirp[0]),
+    .cube_group     (column_group[0]),
+    .cube_tready    (part_cube_ready[3]),
+    .cue_valid      (column_cue_valid[0]),
+    .cue_window     (column_window[0]),
+    .cue_zoom_start (column_zoom_start[0]),
+    .cue_zoom_step  (column_zoom_step[0]),
+    .cue_ready      (part_cue_ready[3]),
+    .res_valid      (res_valid[3]),
+    .res_data       (res_data[3]),
+    .res_gate       (res_gate[3]),
+    .res_bin        (res_bin[3]),
+    .scan_en        (scan_enable),
+    .scan_in        ('0),
+    .scan_out       (partition_scan_out[3])
+  );
+
+  zfe_partition u_partition_4 (
+    .clk            (group_clk[1]),
+    .rst_n          (partition_rst_n[4]),
+    .cube_tvalid    (part_cube_valid[4]),
+    .cube_tdata     (column_data[1]),
+    .cube_channel   (column_channel[1]),
+    .cube_chirp     (column_chirp[1]),
+    .cube_group     (column_group[1]),
+    .cube_tready    (part_cube_ready[4]),
+    .cue_valid      (column_cue_valid[1]),
+    .cue_window     (column_window[1]),
+    .cue_zoom_start (column_zoom_start[1]),
+    .cue_zoom_step  (column_zoom_step[1]),
+    .cue_ready      (part_cue_ready[4]),
+    .res_valid      (res_valid[4]),
+    .res_data       (res_data[4]),
+    .res_gate       (res_gate[4]),
+    .res_bin        (res_bin[4]),
+    .scan_en        (scan_enable),
+    .scan_in        ('0),
+    .scan_out       (partition_scan_out[4])
+  );
+
+  zfe_partition u_partition_5 (
+    .clk            (group_clk[2]),
+    .rst_n          (partition_rst_n[5]),
+    .cube_tvalid    (part_cube_valid[5]),
+    .cube_tdata     (column_data[2]),
+    .cube_channel   (column_channel[2]),
+    .cube_chirp     (column_chirp[2]),
+    .cube_group     (column_group[2]),
+    .cube_tready    (part_cube_ready[5]),
+    .cue_valid      (column_cue_valid[2]),
+    .cue_window     (column_window[2]),
+    .cue_zoom_start (column_zoom_start[2]),
+    .cue_zoom_step  (column_zoom_step[2]),
+    .cue_ready      (part_cue_ready[5]),
+    .res_valid      (res_valid[5]),
+    .res_data       (res_data[5]),
+    .res_gate       (res_gate[5]),
+    .res_bin        (res_bin[5]),
+    .scan_en        (scan_enable),
+    .scan_in        ('0),
+    .scan_out       (partition_scan_out[5])
+  );
 
   // sum across the columns, west to east
   assign chain_valid[0] = 1'b0;

@@ -36,6 +36,7 @@ module zfe_angle_zoom (
 
   localparam int ACC_WIDTH = 30;
   localparam int TERM_WIDTH = 26;
+  localparam int AMPLITUDE_LATENCY = 4;
 
   // channel of each read-out slot, east column first
   localparam logic [47:0] SLOT_CHANNEL = {
@@ -81,6 +82,16 @@ module zfe_angle_zoom (
   logic [2:0]         twiddle_flags;
   logic [3:0]         twiddle_bin;
 
+  // products ic, qs, qc and is, each split by value byte and twiddle part
+  logic signed [15:0] factor_value [4];
+  logic signed [8:0]  factor_twiddle [4];
+  logic signed [13:0] partial_upper_high [4];
+  logic signed [13:0] partial_upper_low [4];
+  logic signed [13:0] partial_lower_high [4];
+  logic signed [13:0] partial_lower_low [4];
+  logic [2:0]         partial_flags;
+  logic [3:0]         partial_bin;
+
   logic signed [20:0] product_ic_high;
   logic signed [20:0] product_ic_low;
   logic signed [20:0] product_qs_high;
@@ -102,9 +113,9 @@ module zfe_angle_zoom (
   logic                        acc_done;
   logic [3:0]                  acc_bin;
 
-  logic [ACC_WIDTH-1:0] amplitude;
-  logic [2:0]           amplitude_done;
-  logic [2:0][3:0]      amplitude_bin;
+  logic [ACC_WIDTH-1:0]              amplitude;
+  logic [AMPLITUDE_LATENCY-1:0]      amplitude_done;
+  logic [AMPLITUDE_LATENCY-1:0][3:0] amplitude_bin;
 
   logic [ACC_WIDTH-1:0] best_amplitude;
   logic [3:0]           best_bin;
@@ -229,18 +240,35 @@ module zfe_angle_zoom (
   end
 
   // Each 16 x 9 product is split into a signed upper part and an unsigned
-  // lower nibble of the twiddle, to keep the multiplier within one cycle.
+  // lower nibble of the twiddle, and each of those into two stages by value
+  // byte, to keep every multiplier step well within one cycle.
+  assign factor_value = '{value_i, value_q, value_q, value_i};
+  assign factor_twiddle = '{cosine, sine, cosine, sine};
+
+  // multiply the value bytes by the twiddle parts
   always_ff @(posedge clk) begin
-    product_ic_high <= value_i * $signed(cosine[8:4]);
-    product_ic_low <= value_i * $signed({1'b0, cosine[3:0]});
-    product_qs_high <= value_q * $signed(sine[8:4]);
-    product_qs_low <= value_q * $signed({1'b0, sine[3:0]});
-    product_qc_high <= value_q * $signed(cosine[8:4]);
-    product_qc_low <= value_q * $signed({1'b0, cosine[3:0]});
-    product_is_high <= value_i * $signed(sine[8:4]);
-    product_is_low <= value_i * $signed({1'b0, sine[3:0]});
-    product_flags <= twiddle_flags;
-    product_bin <= twiddle_bin;
+    for (int k = 0; k < 4; k++) begin
+      partial_upper_high[k] <= 14'($signed(factor_value[k][15:8]) * $signed(factor_twiddle[k][8:4]));
+      partial_upper_low[k] <= 14'($signed(factor_value[k][15:8]) * $signed({1'b0, factor_twiddle[k][3:0]}));
+      partial_lower_high[k] <= 14'($signed({1'b0, factor_value[k][7:0]}) * $signed(factor_twiddle[k][8:4]));
+      partial_lower_low[k] <= 14'($signed({1'b0, factor_value[k][7:0]}) * $signed({1'b0, factor_twiddle[k][3:0]}));
+    end
+    partial_flags <= twiddle_flags;
+    partial_bin <= twiddle_bin;
+  end
+
+  // join the bytes
+  always_ff @(posedge clk) begin
+    product_ic_high <= (21'(partial_upper_high[0]) <<< 8) + 21'(partial_lower_high[0]);
+    product_ic_low <= (21'(partial_upper_low[0]) <<< 8) + 21'(partial_lower_low[0]);
+    product_qs_high <= (21'(partial_upper_high[1]) <<< 8) + 21'(partial_lower_high[1]);
+    product_qs_low <= (21'(partial_upper_low[1]) <<< 8) + 21'(partial_lower_low[1]);
+    product_qc_high <= (21'(partial_upper_high[2]) <<< 8) + 21'(partial_lower_high[2]);
+    product_qc_low <= (21'(partial_upper_low[2]) <<< 8) + 21'(partial_lower_low[2]);
+    product_is_high <= (21'(partial_upper_high[3]) <<< 8) + 21'(partial_lower_high[3]);
+    product_is_low <= (21'(partial_upper_low[3]) <<< 8) + 21'(partial_lower_low[3]);
+    product_flags <= partial_flags;
+    product_bin <= partial_bin;
   end
 
   // add the products of one channel
@@ -288,22 +316,22 @@ module zfe_angle_zoom (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      amplitude_done <= 3'd0;
+      amplitude_done <= '0;
     end else begin
-      amplitude_done <= {amplitude_done[1:0], acc_done};
+      amplitude_done <= {amplitude_done[AMPLITUDE_LATENCY-2:0], acc_done};
     end
   end
 
   always_ff @(posedge clk) begin
-    amplitude_bin <= {amplitude_bin[1:0], acc_bin};
+    amplitude_bin <= {amplitude_bin[AMPLITUDE_LATENCY-2:0], acc_bin};
   end
 
   // keep the first largest amplitude
   always_ff @(posedge clk) begin
-    if (amplitude_done[2]) begin
-      if ((amplitude_bin[2] == 4'd0) | (amplitude > best_amplitude)) begin
+    if (amplitude_done[AMPLITUDE_LATENCY-1]) begin
+      if ((amplitude_bin[AMPLITUDE_LATENCY-1] == 4'd0) | (amplitude > best_amplitude)) begin
         best_amplitude <= amplitude;
-        best_bin <= amplitude_bin[2];
+        best_bin <= amplitude_bin[AMPLITUDE_LATENCY-1];
       end
     end
   end
@@ -315,7 +343,7 @@ module zfe_angle_zoom (
       finish_products <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      finish <= (amplitude_done[2] & (amplitude_bin[2] == 4'(ANGLE_BINS - 1))) | (loading & value_valid & (slot == 4'(CHANNELS - 1)) & !report);
+      finish <= (amplitude_done[AMPLITUDE_LATENCY-1] & (amplitude_bin[AMPLITUDE_LATENCY-1] == 4'(ANGLE_BINS - 1))) | (loading & value_valid & (slot == 4'(CHANNELS - 1)) & !report);
       finish_products <= finish;
       result_valid <= finish_products;
     end

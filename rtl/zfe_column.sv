@@ -32,10 +32,10 @@ module zfe_column #(
   output logic [31:0] readout_east
 );
 
-  // The strobe for a cell comes back from the east region eight cycles after
-  // the cell sat in the input register: three magnitude stages, the own sum,
+  // The strobe for a cell comes back from the east region nine cycles after
+  // the cell sat in the input register: four magnitude stages, the own sum,
   // three column stages and the peak compare.
-  localparam int MAGNITUDE_LATENCY = 3;
+  localparam int MAGNITUDE_LATENCY = 4;
   localparam int LAST_COLUMN = 2;
   localparam int HOLD_DELAY = MAGNITUDE_LATENCY + 2 + LAST_COLUMN + 1;
   localparam int OWN_DELAY = COLUMN;

@@ -17,47 +17,82 @@ module zfe_det_fifo (
 
   import zfe_pkg::*;
 
-  logic [DET_FIFO_DEPTH-1:0][63:0] entry;
-  logic                            head_valid;
-  logic                            pop;
-  logic [2:0]                      slot;
-  logic [2:0]                      count_next;
+  // The output register is one of the four entries, so the store holds three.
+  localparam int STORE_DEPTH = DET_FIFO_DEPTH - 1;
 
-  assign pop = det_tvalid & det_tready;
+  logic [STORE_DEPTH-1:0][63:0] entry;
+  logic [1:0]                   write_pointer;
+  logic [1:0]                   read_pointer;
+  logic [1:0]                   stored;
+  logic                         store_empty;
+  logic                         output_valid;
+  logic [63:0]                  output_data;
+  logic                         take;
+  logic                         pop;
+  logic [1:0]                   stored_held;
+  logic [1:0]                   stored_popped;
 
-  // Entries move towards the head, so the port is driven by entry 0.
-  assign slot = count - {2'd0, pop};
-  assign count_next = slot + {2'd0, push};
+  // det_tready reaches only the output register enable and the store's pop,
+  // so that it keeps its port budget.
+  assign take = !output_valid | (det_tready & port_open);
+  assign pop = take & !store_empty;
 
+  // prepare the store's next count for both pop outcomes
+  assign stored_held = stored + {1'b0, push};
+  assign stored_popped = stored_held - 2'd1;
+
+  // write pushes into the store
   always_ff @(posedge clk) begin
-    for (int k = 0; k < DET_FIFO_DEPTH; k++) begin
-      if (push & (slot == 3'(k))) begin
-        entry[k] <= detection;
-      end else if (pop & (k < DET_FIFO_DEPTH - 1)) begin
-        entry[k] <= entry[(k + 1) % DET_FIFO_DEPTH];
-      end
+    if (push) begin
+      entry[write_pointer] <= detection;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
-      head_valid <= 1'b0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      stored <= 2'd0;
+      store_empty <= 1'b1;
     end else begin
-      count <= count_next;
-      head_valid <= (count_next != 3'd0);
+      if (push) begin
+        write_pointer <= (write_pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+      stored <= pop ? stored_popped : stored_held;
+      store_empty <= pop ? (stored_popped == 2'd0) : (stored_held == 2'd0);
     end
   end
 
-  // The issue rule leaves room for every detection.
+  // refill the output register from the head of the store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else if (take) begin
+      output_valid <= !store_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      output_data <= entry[read_pointer];
+    end
+  end
+
+  // The issue rule leaves room for every detection, counting the output
+  // register as an entry.
   always_ff @(posedge clk) begin
     if (rst_n & push) begin
-      assert (slot < 3'(DET_FIFO_DEPTH));
+      assert ((stored < 2'(STORE_DEPTH)) | pop);
     end
   end
 
-  assign det_tdata = entry[0];
-  assign det_tvalid = head_valid & port_open;
+  assign count = 3'(stored) + 3'(output_valid);
+
+  assign det_tdata = output_data;
+  assign det_tvalid = output_valid & port_open;
   assign det_tlast = det_tvalid;
 
 endmodule

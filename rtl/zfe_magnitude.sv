@@ -1,4 +1,4 @@
-// Magnitude estimate, three stages
+// Magnitude estimate, four stages
 module zfe_magnitude #(
   parameter int WIDTH = 16
 ) (
@@ -12,6 +12,8 @@ module zfe_magnitude #(
   logic [WIDTH-1:0] abs_q;
   logic [WIDTH-1:0] larger;
   logic [WIDTH-1:0] smaller;
+  logic [WIDTH-1:0] larger_delayed;
+  logic [WIDTH-1:0] fraction;
 
   // take absolute values
   always_ff @(posedge clk) begin
@@ -30,9 +32,15 @@ module zfe_magnitude #(
     end
   end
 
-  // add the scaled smaller one
+  // scale the smaller one by three eighths
   always_ff @(posedge clk) begin
-    magnitude <= larger + (smaller >> 2) + (smaller >> 3);
+    larger_delayed <= larger;
+    fraction <= (smaller >> 2) + (smaller >> 3);
+  end
+
+  // add them
+  always_ff @(posedge clk) begin
+    magnitude <= larger_delayed + fraction;
   end
 
 endmodule

@@ -44,6 +44,16 @@ module zfe_test_clock (
     end
   end
 
+  // The scan_en path carries a multicycle exception of four cycles from the
+  // group A edge that starts state 0 to the edge that ends state 3. The tester
+  // may change scan_en within 40% of the test frame after that A edge, which
+  // ends inside state 2, so the port must hold in states 3 to 5.
+  sample_edge: assert property (@(posedge clk) disable iff (!rst_n)
+    (state != 3'd3) |=> $stable(scan_en_sampled));
+
+  scan_en_window: assert property (@(posedge clk) disable iff (!rst_n)
+    (test_mode & (state inside {3'd3, 3'd4, 3'd5})) |-> $stable(scan_en));
+
   // mark state 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
