@@ -1,0 +1,251 @@
+Honeyeater-ZFE verification
+===========================
+
+The top level ``zfe`` is verified by one self-checking testbench, ``zfe_tb``,
+which sees the engine only through its ports. It drives the cube and cue
+streams as AXI4-Stream masters, takes detections as a slave, and compares
+every detection bit for bit and in order with the reference model. The model
+is written from the interface specification alone, and it also writes the
+stimulus, so the bench holds no arithmetic of its own. The partition
+``zfe_partition`` is tested where it stands, inside the top, by the workload
+run.
+
+Reference model
+---------------
+
+The model (``model/zfe_model.py``, Python 3 with NumPy) implements the
+arithmetic of the interface specification, section "Processing of a cue",
+exactly: the twiddle table, the Doppler zoom with its 24-bit accumulators and
+rounding, the magnitude, the twelve-channel sum and first-largest peak, the
+angle zoom, the threshold and duplicate suppression. It also implements the
+ordering rules that decide outcomes: the packet rules, the configuration
+barrier, the frame fence by handshake order, cue numbering and the duplicate
+history by cue order, and the effect of a reset.
+
+Each run is described in the model as a scenario. A scenario emits a program
+for the bench and, as it goes, records which handshakes are known to come
+before which. For every cue it keeps the range of frame starts that may have
+been taken before it, and it refuses to write a case in which that range
+changes the frame that the cue reads. Every expected detection is therefore
+fixed by the stimulus, whatever the engine's timing. The model also checks
+that each expected detection differs from the one that any other frame would
+give, so a cue that reads the wrong frame cannot pass.
+
+You regenerate every case with::
+
+    python3 model/zfe_model.py --out tests/cases
+
+The seeds are fixed, so the files come out identical. Each generated file
+says so in its first line.
+
+.. list-table:: Case files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tests/cases/frames/beats.hex``
+     - Five frames of 12,288 beats (plus eight beats for channels 12 to 15 in
+       the last), each line ``{tdest, tuser[9:0], tdata}``. The frames differ in
+       beat order (channel first, chirp first, reversed, random) and hold eight
+       targets each over noise. One target in each frame clips at full
+       scale, so the widest bits of the zoom results and sums are used.
+   * - ``tests/cases/RUN/program.hex``
+     - The run's program, one 128-bit operation a line, with a comment.
+   * - ``tests/cases/RUN/expect.hex``
+     - The expected detections in order, each tagged with the reset epoch in
+       which it must arrive.
+
+Testbench
+---------
+
+The bench reads the case named by ``+test=RUN`` with ``$readmemh`` and runs
+its program. The clock period comes from ``+period_ns`` (default 0.833), and
+``+seed`` seeds the bench's own random generator (default 1). Inputs are
+driven at the falling edge of ``clk`` and handshakes are sampled at the
+rising edge.
+
+The program queues frame segments and cue beats for the two stream drivers,
+which insert random gaps where the program asks for them and hold
+``tvalid`` and the data until the beat is taken. Waits in the program (for a
+stream to drain, for a given number of beats to be taken, for the expected
+detections) order the two streams wherever the outcome depends on it. One
+operation presents a cue and a frame start in the same cycle, once both ready
+signals are 1, and the bench then checks that both were taken at that edge.
+A reset operation drops ``rst_n`` at a chosen sixteenth of a cycle, holds it
+for a chosen number of cycles, and either drops the pending stream beats (an
+upstream reset with the engine) or keeps offering them through the reset (an
+engine reset alone).
+
+Every run starts with a reset of the minimum length, 16 cycles, and the
+program starts its streams during it, so the first beat of every run is
+offered before the ports open.
+
+.. list-table:: Checks in every run
+   :header-rows: 1
+
+   * - Check
+     - Failure message begins with
+   * - Each detection equals the next expected one of the current epoch.
+     - ``detection N: got``, ``unexpected detection``
+   * - ``det_tlast`` is 1 with every detection.
+     - ``det_tlast is 0``
+   * - ``det_tvalid`` and ``det_tdata`` hold until ``det_tready`` takes the beat.
+     - ``det_tvalid fell``, ``det_tdata changed``
+   * - From the third rising edge after ``rst_n`` falls until it rises,
+       ``cube_tready``, ``cue_tready`` and ``det_tvalid`` are 0.
+     - ``a port is open``
+   * - After ``rst_n`` rises, both ready outputs are 1 within ten cycles
+       (functional mode).
+     - ``the ready ports did not open``
+   * - Outputs change only at rising edges of ``clk``.
+     - ``an output changed between clock edges``
+   * - No stream handshake while ``test_mode`` is 1.
+     - ``a stream handshake in test mode``
+   * - No program step waits longer than ``40 * 8192/LANES + 40,000``
+       cycles without a stream transfer, and a run ends within 1,500,000
+       cycles.
+     - ``watchdog``
+
+A run prints its progress and ends with ``BENCH PASS``, or stops at the first
+failure with ``BENCH FAIL:`` and the reason, the cycle and the time.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What it checks beyond the common checks
+   * - ``workload``
+     - One frame at one beat a cycle, then seventeen back-to-back cues with
+       ``det_tready`` at 1. Its activity gives the power figures.
+     - Prints ``FIGURE cue_cycles`` (the mean interval between detections
+       from the second to the last, in cycles, rounded down) and
+       ``FIGURE lanes``. The fifteen intervals cover whole patterns of the
+       shared last round for every accepted ``LANES``. Fails when the cues
+       take more than 8192/``LANES`` cycles each.
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` at 1 from the start, then 1,200 cycles of
+       random ``scan_in`` and random stream inputs.
+     - ``scan_frame`` is 1 exactly one cycle in six, ``scan_out`` is 0, and no
+       stream handshake takes place.
+   * - ``reset_traffic``
+     - Resets while a frame loads and cues are queued and in flight. After the
+       first, a cue and a frame start wait at the ports as they open. Across
+       the second, the upstream keeps sending the tail of a frame without its
+       start mark.
+     - Detections before each reset match a prefix of the expected ones, and
+       the first beats after the reset are taken and used. The tail is
+       discarded, and the cue waits for the next whole frame.
+   * - ``reset_min``
+     - Random traffic on every port for a seeded random time, then minimum
+       resets whose fall is placed before, at and after the handshake of a
+       cue and of a frame start, and one cycle after a handshake. A normal
+       frame and three cues follow.
+     - No detection after any of these resets until the normal case, which
+       must match exactly (cue numbers from 0, default configuration).
+   * - ``fence``
+     - A frame arrives while four cues are queued and in flight, cues arrive
+       during a frame, a cue is taken in the same cycle as a frame start, a
+       frame is started again after 5,000 beats, and cues arrive after a reset
+       before any frame.
+     - Each cue reads the frame that the interface specification, section
+       "Frame fence", assigns to it.
+   * - ``peaks``
+     - Ten back-to-back cues on different targets, with different peaks and
+       angles, then 120 more so that the cue number wraps. In the 120, every
+       second cue carries a hit on the next cue's peak.
+     - Every angle, which fails if the angle zoom reads the next cue's
+       values, and the cue numbers past 127. Each of the 32 history entries
+       suppresses at least one detection.
+   * - ``packets``
+     - Payload with no packet open, packets of unknown types, truncated and
+       over-long configuration and cue packets, then resets during a
+       configuration header, with its payload held through the reset, and
+       right after a whole configuration packet. A frame and a cue follow each
+       reset.
+     - No false cue, no register change, cue numbers count only the taken
+       cues, and each reset restores the default configuration.
+   * - ``duplicates``
+     - Own hits exact and at each tolerance edge, one past each edge, hits
+       across zero Doppler and angle, a hit seven and eight cues back, a later
+       queued hit on the peak, zero tolerances, and a reset after 32 cues
+       whose history would suppress the next two cues.
+     - The cues meant to be dropped are dropped and all others are reported,
+       the later queued hit included. The history is empty after the reset.
+   * - ``backpressure``
+     - ``det_tready`` at 0 while 16 cues are offered, until ``cue_tready`` has
+       stayed 0 for 6,000 cycles, then random ``det_tready``.
+     - At least twelve cues (four detections and a full queue) were taken
+       before the stall, ``det_tvalid`` is 1, and no detection is lost.
+   * - ``config``
+     - A configuration packet between two queued cues, window starts 60 to 63
+       on a target at gate 60, three cues whose angle start the model chose
+       so that most single stuck bits of the twelve peak values change the
+       angle, and the threshold at the peak sum and one above.
+     - The cue before the packet uses the old steps, tolerances and threshold
+       and the cue after it the new ones. Starts 61 to 63 act as 60. The
+       angle zoom's inputs are exact. A sum equal to the threshold is
+       reported.
+   * - ``cube_rate``
+     - Two frames back to back at one beat a cycle with no cue, then one cue.
+     - ``cube_tready`` stays 1 from the first beat taken to the last, and the
+       cue reads the second frame.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator and runs every run
+listed in the design description::
+
+    signoff run signoff/zfe.toml --only design,bench
+
+To run one case by hand, build from the repository root with the RTL, a
+write-corrected ``fakeram_256x64`` model and an ``ICGx1_ASAP7_75t_R`` model,
+then run from the repository root::
+
+    verilator --binary --timing -j 3 --top-module zfe_tb -Mdir build/bench/obj \
+        rtl/zfe_pkg.sv (the other rtl/*.sv) fakeram_256x64.v ICGx1_ASAP7_75t_R.sv tb/zfe_tb.sv -o sim
+    build/bench/obj/sim +test=fence +period_ns=0.833
+
+Note that the kit's behavioral ``fakeram_256x64`` ORs written data into the
+old word. The sign-off command corrects it, but with the kit's file a second
+frame comes out wrong and the fence, reset and rate runs fail.
+
+All eleven runs take about 10 seconds of Verilator run time together on the
+RTL with ``LANES`` at 5.
+
+Points the model settles
+------------------------
+
+Where the interface specification leaves a choice, the model and the bench
+take the following, and the cases depend on it.
+
+* A cue taken after a reset and before any frame start reads the first frame
+  completed after the reset, and a frame start does not wait for such cues.
+* A cue taken after a frame start reads the frame completed next, through any
+  restarts, and a restart does not wait for cues taken after the open frame's
+  start.
+* Beats outside an open frame (after a reset, or after ``cube_tlast``) are
+  discarded. Frame marks are never placed on beats for channels 12 to 15.
+* A cue's threshold and tolerances are those in force when it was issued,
+  which the barrier makes the ones that preceded it in the cue stream.
+* With ``test_mode`` at 1 no stream transfer takes place.
+
+What is not tested
+------------------
+
+* The latency of ten cycles from a cue handshake to the first SRAM read is not
+  visible at the ports. The bench only bounds it through the watchdog and the
+  throughput figure.
+* The contents of ``scan_out`` after scan insertion and the shift and capture
+  patterns through the chains are covered by the scan shift simulation, not
+  here. The ``shift`` run's check that ``scan_out`` is 0 holds only until
+  scan is inserted.
+* A frame with missing beats, a beat written twice within one frame, and
+  ``cube_tuser[10]`` with ``cube_tlast`` on one beat are not generated,
+  because their outcome is not specified beyond the memory contents.
+* An absolute difference of exactly 32,768 in the Doppler or angle compare is
+  not generated.
