@@ -103,6 +103,13 @@ module zfe_angle_zoom (
   logic [2:0]         product_flags;
   logic [3:0]         product_bin;
 
+  logic signed [TERM_WIDTH-1:0] full_ic;
+  logic signed [TERM_WIDTH-1:0] full_qs;
+  logic signed [TERM_WIDTH-1:0] full_qc;
+  logic signed [TERM_WIDTH-1:0] full_is;
+  logic [2:0]                   full_flags;
+  logic [3:0]                   full_bin;
+
   logic signed [TERM_WIDTH-1:0] term_real;
   logic signed [TERM_WIDTH-1:0] term_imag;
   logic [2:0]                   term_flags;
@@ -271,12 +278,22 @@ module zfe_angle_zoom (
     product_bin <= partial_bin;
   end
 
+  // join the twiddle parts of each product
+  always_ff @(posedge clk) begin
+    full_ic <= (TERM_WIDTH'(product_ic_high) <<< 4) + TERM_WIDTH'(product_ic_low);
+    full_qs <= (TERM_WIDTH'(product_qs_high) <<< 4) + TERM_WIDTH'(product_qs_low);
+    full_qc <= (TERM_WIDTH'(product_qc_high) <<< 4) + TERM_WIDTH'(product_qc_low);
+    full_is <= (TERM_WIDTH'(product_is_high) <<< 4) + TERM_WIDTH'(product_is_low);
+    full_flags <= product_flags;
+    full_bin <= product_bin;
+  end
+
   // add the products of one channel
   always_ff @(posedge clk) begin
-    term_real <= (TERM_WIDTH'(product_ic_high) <<< 4) + TERM_WIDTH'(product_ic_low) + (TERM_WIDTH'(product_qs_high) <<< 4) + TERM_WIDTH'(product_qs_low);
-    term_imag <= (TERM_WIDTH'(product_qc_high) <<< 4) + TERM_WIDTH'(product_qc_low) - (TERM_WIDTH'(product_is_high) <<< 4) - TERM_WIDTH'(product_is_low);
-    term_flags <= product_flags;
-    term_bin <= product_bin;
+    term_real <= full_ic + full_qs;
+    term_imag <= full_qc - full_is;
+    term_flags <= full_flags;
+    term_bin <= full_bin;
   end
 
   // accumulate over the twelve channels

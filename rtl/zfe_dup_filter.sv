@@ -36,15 +36,29 @@ module zfe_dup_filter (
   logic [HIT_HISTORY-1:0]        hit_valid;
   logic [HIT_HISTORY-1:0][37:0]  hits;
 
+  // hits on their way from the west region
+  logic        carry_write;
+  logic [4:0]  carry_index;
+  logic [37:0] carry_hit;
+  logic        store_write;
+  logic [4:0]  store_index;
+  logic [37:0] store_hit;
+
   // detection under test
   logic        checking;
   logic [2:0]  step;
-  logic [4:0]  number;
   logic [5:0]  gate;
   logic [15:0] angle;
   logic [15:0] doppler;
 
   // compare pipeline
+  logic [4:0]  read_index;
+  logic        select_valid;
+  logic        select_last;
+  logic [1:0]  select_quarter;
+  logic [3:0]  quarter_present;
+  logic [3:0][37:0] quarter_hit;
+
   logic        read_valid;
   logic        read_last;
   logic        read_present;
@@ -70,18 +84,37 @@ module zfe_dup_filter (
   logic        duplicate;
   logic        skip;
 
-  // write each taken cue's hit
+  // Carry each taken cue's hit across the die in two stages. The hit is read
+  // only after its cue has run, thousands of cycles later, so the delay is free.
   always_ff @(posedge clk) begin
-    if (hit_write) begin
-      hits[hit_index] <= hit;
+    if (!rst_n) begin
+      carry_write <= 1'b0;
+      store_write <= 1'b0;
+    end else begin
+      carry_write <= hit_write;
+      store_write <= carry_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    carry_index <= hit_index;
+    carry_hit <= hit;
+    store_index <= carry_index;
+    store_hit <= carry_hit;
+  end
+
+  // write the hit by cue number
+  always_ff @(posedge clk) begin
+    if (store_write) begin
+      hits[store_index] <= store_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_valid <= '0;
-    end else if (hit_write) begin
-      hit_valid[hit_index] <= 1'b1;
+    end else if (store_write) begin
+      hit_valid[store_index] <= 1'b1;
     end
   end
 
@@ -103,7 +136,6 @@ module zfe_dup_filter (
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      number <= result_number[4:0];
       gate <= result_gate;
       angle <= result_angle;
       doppler <= result_doppler;
@@ -111,19 +143,39 @@ module zfe_dup_filter (
     end
   end
 
-  // read the hit of cue number - step
+  // walk the read index down from the cue's own number
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      read_index <= result_number[4:0];
+    end else if (checking) begin
+      read_index <= read_index - 5'd1;
+    end
+  end
+
+  // select within each quarter of the history, then among the quarters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_valid <= checking;
+      select_valid <= checking;
+      read_valid <= select_valid;
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    always_ff @(posedge clk) begin
+      quarter_present[quarter] <= hit_valid[{2'(quarter), read_index[2:0]}];
+      quarter_hit[quarter] <= hits[{2'(quarter), read_index[2:0]}];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_last <= (step == 3'(COMPARES - 1));
-    read_present <= hit_valid[number - 5'(step)];
-    read_hit <= hits[number - 5'(step)];
+    select_last <= (step == 3'(COMPARES - 1));
+    select_quarter <= read_index[4:3];
+    read_last <= select_last;
+    read_present <= quarter_present[select_quarter];
+    read_hit <= quarter_hit[select_quarter];
   end
 
   // take differences, Doppler and angle modulo 65,536
