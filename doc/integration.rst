@@ -46,7 +46,8 @@ while the SRAMs keep their contents.
    * - While the logic behind a port is in reset
      - These three stay at 0. They are driven by registers on ``clk`` and never
        change between clock edges.
-   * - Within ten cycles after ``rst_n`` rises
+   * - After the fifth rising edge after ``rst_n`` rises (the sixth when
+       ``rst_n`` rises within the synchronizer's setup window)
      - ``cube_tready`` and ``cue_tready`` rise. A transfer in their first cycle
        at 1 is taken.
 

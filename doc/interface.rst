@@ -373,8 +373,10 @@ cycles leave margin over that. The SRAMs keep their contents.
   completes before the ports close is lost with the rest of the engine's
   state. The ports are driven by registers on ``clk``, so they never change
   between clock edges.
-* After ``rst_n`` rises, ``cube_tready`` and ``cue_tready`` rise within ten
-  cycles, and a transfer in the first cycle that they are 1 is taken.
+* After ``rst_n`` rises, ``cube_tready`` and ``cue_tready`` rise after the
+  fifth rising edge of ``clk``, so the first transfer can complete at the
+  sixth, and it is taken. When ``rst_n`` rises within the synchronizer's setup
+  window, they rise one edge later.
 * A reset empties the queue, the FIFO, the duplicate history and every cue in
   flight, restores the configuration registers, restarts the cue numbers at 0,
   and marks the cube as holding no frame.

@@ -94,9 +94,9 @@ offered before the ports open.
    * - From the third rising edge after ``rst_n`` falls until it rises,
        ``cube_tready``, ``cue_tready`` and ``det_tvalid`` are 0.
      - ``a port is open``
-   * - After ``rst_n`` rises, both ready outputs are 1 within ten cycles
-       (functional mode).
-     - ``the ready ports did not open``
+   * - After ``rst_n`` rises, no ready output is 1 before the sixth rising
+       edge, and both are 1 by the seventh (functional mode).
+     - ``a ready port opened at edge``, ``the ready ports did not open``
    * - Outputs change only at rising edges of ``clk``.
      - ``an output changed between clock edges``
    * - No stream handshake while ``test_mode`` is 1.
@@ -243,7 +243,13 @@ What is not tested
 * The contents of ``scan_out`` after scan insertion and the shift and capture
   patterns through the chains are covered by the scan shift simulation, not
   here. The ``shift`` run's check that ``scan_out`` is 0 holds only until
-  scan is inserted.
+  scan is inserted. The state in which each phase group's scan clock pulses
+  is seen only through ``scan_out``, so until then a group that pulses in the
+  wrong state passes every run.
+* Reads and marks that no output depends on cannot be seen at the ports, so
+  no run checks them. Examples are an SRAM read that no lane takes, which
+  shows only in the power figures, and the valid mark of an idle lane in the
+  last round of a cue, which is scanned after the cue's last cell has left.
 * A frame with missing beats, a beat written twice within one frame, and
   ``cube_tuser[10]`` with ``cube_tlast`` on one beat are not generated,
   because their outcome is not specified beyond the memory contents.

@@ -137,7 +137,11 @@ module zfe_column #(
     logic [OWN_DELAY+MAGNITUDE_LATENCY:0][6:0] check_line;
 
     always_ff @(posedge clk) begin
-      check_line <= {check_line[OWN_DELAY+MAGNITUDE_LATENCY-1:0], {cell_valid, cell_bin, cell_gate}};
+      if (!rst_n) begin
+        check_line <= '0;
+      end else begin
+        check_line <= {check_line[OWN_DELAY+MAGNITUDE_LATENCY-1:0], {cell_valid, cell_bin, cell_gate}};
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -36,8 +36,10 @@ module zfe_reset #(
 
   // The gates follow the synchronizer at once but reopen only after the units
   // have left reset, so no port transfers while its logic is in reset. They
-  // stay closed in test modes, where the logic holds scan data.
-  always_ff @(posedge stage_clk) begin
+  // stay closed in test modes, where the logic holds scan data. They run on
+  // the free clock because the phase clocks do not pulse during a reset in
+  // test mode, which would leave the gates at their power-up values.
+  always_ff @(posedge clk) begin
     cube_open <= sync_rst_n & unit_stage_rst_n[0] & !test_mode;
     cue_open <= sync_rst_n & unit_stage_rst_n[0] & !test_mode;
     det_open <= sync_rst_n & unit_stage_rst_n[0] & !test_mode;

@@ -12,7 +12,7 @@ module zfe_tb;
   localparam int CUE_SLOTS = 256;
   localparam int TIMES = 256;
   localparam int RESET_CYCLES = 16;
-  localparam int OPEN_CYCLES = 10;
+  localparam int OPEN_FIRST_EDGE = 6;
   localparam int CUE_CYCLES = (8192 + LANES - 1) / LANES;
   localparam longint RUN_LIMIT = 1500000;
   localparam longint WAIT_LIMIT = 40 * CUE_CYCLES + 40000;
@@ -288,8 +288,10 @@ module zfe_tb;
         if (cue_tvalid) $display("cycle %0d: cue_tready open %0d cycles after reset, a beat taken at once", cycle, rise_edges);
         else $display("cycle %0d: cue_tready open %0d cycles after reset, no beat offered", cycle, rise_edges);
       end
-      if (rise_edges > OPEN_CYCLES + 1 && !test_mode && !(cube_opened && cue_opened))
-        fail("the ready ports did not open within ten cycles of the reset");
+      if ((cube_opened || cue_opened) && rise_edges < OPEN_FIRST_EDGE)
+        fail($sformatf("a ready port opened at edge %0d after the reset, before edge %0d", rise_edges, OPEN_FIRST_EDGE));
+      if (rise_edges > OPEN_FIRST_EDGE + 1 && !test_mode && !(cube_opened && cue_opened))
+        fail($sformatf("the ready ports did not open by edge %0d after the reset", OPEN_FIRST_EDGE + 1));
     end
 
     // handshakes
