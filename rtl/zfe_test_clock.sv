@@ -48,11 +48,28 @@ module zfe_test_clock (
   // group A edge that starts state 0 to the edge that ends state 3. The tester
   // may change scan_en within 40% of the test frame after that A edge, which
   // ends inside state 2, so the port must hold in states 3 to 5.
-  sample_edge: assert property (@(posedge clk) disable iff (!rst_n)
-    (state != 3'd3) |=> $stable(scan_en_sampled));
+  logic       checked;
+  logic [2:0] previous_state;
+  logic       previous_sampled;
+  logic       previous_scan_en;
 
-  scan_en_window: assert property (@(posedge clk) disable iff (!rst_n)
-    (test_mode & (state inside {3'd3, 3'd4, 3'd5})) |-> $stable(scan_en));
+  always_ff @(posedge clk) begin
+    checked <= rst_n;
+    previous_state <= state;
+    previous_sampled <= scan_en_sampled;
+    previous_scan_en <= scan_en;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & checked) begin
+      if (previous_state != 3'd3) begin
+        assert (scan_en_sampled == previous_sampled);
+      end
+      if (test_mode & (state >= 3'd3)) begin
+        assert (scan_en == previous_scan_en);
+      end
+    end
+  end
 
   // mark state 0
   always_ff @(posedge clk) begin
