@@ -1,0 +1,72 @@
+# Top placement
+source flow/zfe/setup.tcl
+open_stage power
+read_flow_constraints
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Give each tie load its own tie cell
+foreach tie_pin [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {
+  repair_tie_fanout -separation 0 $tie_pin
+}
+
+# Place timing driven at the slow corner
+release_scan_inputs
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_stage place global_place
+
+# Hang each partition's chains on its own scan ports, partition p on bits 8p to 8p+7
+set block [ord::get_db_block]
+set scan_in_ports [port_names scan_in*]
+set scan_out_ports [port_names scan_out*]
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $partition_master ? [$inst getName] : [continue]}
+}]]
+set chains_per_partition [llength [lmap iterm [[$block findInst [lindex $partitions 0]] getITerms] {
+  expr {[string match scan_in* [[$iterm getMTerm] getName]] ? 1 : [continue]}
+}]]
+foreach name $partitions {
+  regexp {(\d+)\D*$} $name -> index
+  set first [expr {$index * $chains_per_partition}]
+  set last [expr {$first + $chains_per_partition - 1}]
+  connect_block_chains [$block findInst $name] [lrange $scan_in_ports $first $last] [lrange $scan_out_ports $first $last]
+}
+
+# Stitch the top's flops by location, each phase group on its own third of the top chains
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+}
+set first_top [expr {[llength $partitions] * $chains_per_partition}]
+set chains_per_group [expr {([llength $scan_in_ports] - $first_top) / [dict size $groups]}]
+set group_index 0
+foreach gate [lsort [dict keys $groups]] {
+  set first [expr {$first_top + $group_index * $chains_per_group}]
+  set last [expr {$first + $chains_per_group - 1}]
+  puts "scan: group $group_index clocked by $gate"
+  stitch_chains [dict get $groups $gate] [lrange $scan_in_ports $first $last] [lrange $scan_out_ports $first $last]
+  incr group_index
+}
+estimate_parasitics -placement
+
+# Repair slew, load and setup, then legalize
+repair_design
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 20
+# Legalize with a wide window, because the channels are narrow and long
+detailed_placement -max_displacement {500 100}
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_stage place
+
+# Check the placed design
+check_macros
+check_supplies
+check_constrained_endpoints
+
+save_stage place
