@@ -19,7 +19,7 @@ TOP_SDC ?= constraints/zfe_flow.sdc
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: synth-partition floorplan-partition power-partition place-partition abstract-partition \
+.PHONY: ci fourstate synth-partition floorplan-partition power-partition place-partition abstract-partition \
 	synth-top floorplan-top power-top place-top groute-top place groute \
 	check-floorplan ci-flow clean-partition clean-top FORCE
 
@@ -37,6 +37,14 @@ groute-top: $(T)/groute/zfe.odb
 
 place: place-partition place-top
 groute: groute-top
+
+# Checks of every landing, the README's test command
+ci:
+	bash scripts/ci.sh
+
+# Four-state reset simulation of the RTL
+fourstate:
+	bash scripts/fourstate.sh
 
 # Check the placed partition against the floorplan and scan targets, and
 # show that the check fails on a partition with an unmirrored SRAM

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# run one step with its log and count its verdict
+step() {
+  local name=$1
+  shift
+  echo "ci: $name started $(date +%T)"
+  "$@" >"build/ci/$name.log" 2>&1
+  local status=$?
+  tail -n 4 "build/ci/$name.log" | sed "s/^/ci: $name: /"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED (exit $status, log build/ci/$name.log)"
+  fi
+}
+
+# start the function checks of the top beside the flow, four cores
+(
+  signoff run signoff/zfe.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_zfe \
+    >build/ci/function_zfe.log 2>&1
+  echo $? >build/ci/function_zfe.status
+) &
+function_job=$!
+
+# partition through global placement with its checks, then the top's netlist
+step flow_partition make ci-flow THREADS=8
+step synth_top make synth-top
+
+# constraints and taps before routing, at both levels
+step early_partition signoff run signoff/zfe_partition.toml -j 4 --early build/zfe_partition/place/zfe_partition.odb --out build/ci/early_partition
+step early_zfe signoff run signoff/zfe.toml -j 4 --early build/zfe/synth/zfe.synth.v --out build/ci/early_zfe
+
+# the partition tested where it stands, and the four-state reset simulation
+step function_partition signoff run signoff/zfe_partition.toml -j 2 --only lock,design,bench --out build/ci/function_partition
+step fourstate bash scripts/fourstate.sh
+
+# collect the function checks of the top
+wait $function_job
+echo "ci: function_zfe started with the flow"
+step function_zfe bash -c 'cat build/ci/function_zfe.log; exit "$(cat build/ci/function_zfe.status 2>/dev/null || echo 1)"'
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
