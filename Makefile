@@ -19,7 +19,7 @@ TOP_SDC ?= constraints/zfe_flow.sdc
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: ci fourstate synth-partition floorplan-partition power-partition place-partition abstract-partition \
+.PHONY: ci fourstate pictures synth-partition floorplan-partition power-partition place-partition abstract-partition \
 	synth-top floorplan-top power-top place-top groute-top place groute \
 	check-floorplan ci-flow clean-partition clean-top FORCE
 
@@ -41,6 +41,13 @@ groute: groute-top
 # Checks of every landing, the README's test command
 ci:
 	bash scripts/ci.sh
+
+# Layout pictures of the documents, from the placed partition and the routed top
+PICTURE = env DATABASE=$(1) PICTURE=doc/images/$(2).png PIXELS=$(3) $(4) $(OPENROAD) -exit -no_init scripts/pictures.tcl
+pictures:
+	$(call PICTURE,$(P)/place/zfe_partition.odb,zfe_partition_place,480)
+	$(call PICTURE,$(T)/groute/zfe.odb,zfe_groute,640)
+	$(call PICTURE,$(T)/groute/zfe.odb,zfe_groute_congestion,640,HEAT_MAP="Routing Congestion")
 
 # Four-state reset simulation of the RTL
 fourstate:
