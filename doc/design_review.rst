@@ -71,8 +71,8 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - Each column keeps its own channels' values and passes only the partial
        sum and tags east. The twelve values go serially to the angle zoom.
-     - Global route of the top at its first placed run, with no overflow in
-       the central channel.
+     - Global route of the top, run ``t2``. Open: 392 congestion markers lie
+       in the central channel (``runs/top_first_placement.rst``).
    * - R7
      - A reset of the engine after the header of a configuration packet leaves
        the payload upstream, and the decoder takes it as a header, making a
@@ -88,8 +88,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - The flow times one SDC with ``test_mode`` and ``scan_en`` free. The
        sign-off modes hold them by case analysis.
-     - Placed runs of the partition and the top, whose timing reports show
-       paths through the controller's gates.
+     - Placed runs ``p2`` and ``t2``. The top's report times registers of
+       group C behind their gate (``u_dup_filter.read_hit`` from
+       ``clk``).
    * - R9
      - A 140 x 117 um partition leaves 0.080 um² for each logic cell at 53%,
        below every usable gate, so it would place near 57%.
@@ -103,7 +104,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - The top's registers are shared among the three gates by flop count,
        starting from the nearest column.
-     - Planned: chain map script.
+     - The floorplan check on the stitched chains, run ``t2``. Open: the
+       phase groups hold 3,617, 3,984 and 3,748 top flops, so the chains are
+       11% apart.
    * - R11
      - With 3, 5 or 6 lanes, whole rounds give 2,752, 1,664 or 1,408 cycles a
        cue, above ``8192/LANES``.
@@ -127,8 +130,8 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - Revised by S2. The ports are closed by registers on ``clk`` before the
        units enter reset. A transfer that completes before they close is lost
        with the rest of the state.
-     - ``+test=reset_traffic``, ``+test=reset_min``. Planned: four-state
-       simulation after reset.
+     - ``+test=reset_traffic``, ``+test=reset_min``, and the four-state
+       simulation ``scripts/fourstate.sh``.
    * - S1
      - A reset in mid-frame let cues read a mix of two frames, lost beats that
        had been accepted, and after power-up let the first cue read SRAM that
