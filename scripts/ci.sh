@@ -28,7 +28,7 @@ step() {
 # start the function checks of the top beside the flow, four cores
 (
   signoff run signoff/zfe.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_zfe \
-    >build/ci/function_zfe.log 2>&1
+    >build/ci/function_zfe.run.log 2>&1
   echo $? >build/ci/function_zfe.status
 ) &
 function_job=$!
@@ -48,7 +48,7 @@ step fourstate bash scripts/fourstate.sh
 # collect the function checks of the top
 wait $function_job
 echo "ci: function_zfe started with the flow"
-step function_zfe bash -c 'cat build/ci/function_zfe.log; exit "$(cat build/ci/function_zfe.status 2>/dev/null || echo 1)"'
+step function_zfe bash -c 'cat build/ci/function_zfe.run.log; exit "$(cat build/ci/function_zfe.status 2>/dev/null || echo 1)"'
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
