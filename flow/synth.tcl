@@ -60,6 +60,16 @@ if {$top eq "zfe"} {
   }
 }
 
+# Keep every lane's copy of the round's first mark. Merged into one register,
+# it drives all five lanes' accumulators and was the partition's longest path.
+if {$top eq "zfe_partition"} {
+  select -set first_marks w:*u_lane.product_first %ci1 t:\$dff %i
+  if {[llength [tee -q -s result.string select -list @first_marks]] == 0} {
+    error "synth: no register of the lanes' first mark found"
+  }
+  setattr -set keep 1 @first_marks
+}
+
 # Run generic synthesis without the stock adder map
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove

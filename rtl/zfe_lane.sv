@@ -2,7 +2,7 @@
 module zfe_lane (
   input  logic             clk,
   input  logic             issue_first,
-  input  logic             product_first,
+  input  logic             operand_first,
   input  logic [2:0]       bank,
   input  logic [1:0]       sample,
   input  logic [15:0]      step,
@@ -36,6 +36,14 @@ module zfe_lane (
   // split the sample, I in the low byte
   assign sample_i = operand[7:0];
   assign sample_q = operand[15:8];
+
+  // Each lane keeps its own copy of the round's first mark, because one copy
+  // selecting the start of all five lanes' accumulators was the longest path.
+  logic product_first;
+
+  always_ff @(posedge clk) begin
+    product_first <= operand_first;
+  end
 
   // register the four products
   logic signed [16:0] product_ic;

@@ -60,7 +60,7 @@ module zfe_partition
   logic [LANES-1:0][1:0]  lane_gate;
   logic                   issue_first;
   logic                   issue_last;
-  logic                   product_first;
+  logic                   operand_first;
   logic                   sum_last;
 
   zfe_window_gen u_window_gen (
@@ -82,7 +82,7 @@ module zfe_partition
     .lane_gate(lane_gate),
     .issue_first(issue_first),
     .issue_last(issue_last),
-    .product_first(product_first),
+    .operand_first(operand_first),
     .sum_last(sum_last)
   );
 
@@ -107,7 +107,7 @@ module zfe_partition
     zfe_lane u_lane (
       .clk(clk),
       .issue_first(issue_first),
-      .product_first(product_first),
+      .operand_first(operand_first),
       .bank(lane_bank[lane]),
       .sample(lane_sample[lane]),
       .step(lane_step[lane]),

@@ -28,7 +28,7 @@ module zfe_window_gen
   // round marks along the lane pipeline
   output logic                        issue_first,
   output logic                        issue_last,
-  output logic                        product_first,
+  output logic                        operand_first,
   output logic                        sum_last
 );
 
@@ -189,7 +189,6 @@ module zfe_window_gen
   // carry the round marks to the later stages
   logic read_first;
   logic read_last;
-  logic operand_first;
   logic operand_last;
   logic product_last;
 
@@ -201,7 +200,6 @@ module zfe_window_gen
       read_last <= 1'b0;
       operand_first <= 1'b0;
       operand_last <= 1'b0;
-      product_first <= 1'b0;
       product_last <= 1'b0;
       sum_last <= 1'b0;
     end else begin
@@ -211,7 +209,6 @@ module zfe_window_gen
       read_last <= issue_last;
       operand_first <= read_first;
       operand_last <= read_last;
-      product_first <= operand_first;
       product_last <= operand_last;
       sum_last <= product_last;
     end
