@@ -88,7 +88,7 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - The flow times one SDC with ``test_mode`` and ``scan_en`` free. The
        sign-off modes hold them by case analysis.
-     - Placed runs ``p2`` and ``t2``. The top's report times registers of
+     - Placed runs ``p3`` and ``t2``. The top's report times registers of
        group C behind their gate (``u_dup_filter.read_hit`` from
        ``clk``).
    * - R9

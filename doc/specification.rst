@@ -561,18 +561,19 @@ cycle, six cue times at four lanes.
 Scan chains
 -----------
 
-Synthesis at five lanes, after the top's extra pipeline stages, gives 1,638
-flops a partition and 10,993 at the top, 20,821 together (flow/synth.tcl).
-A phase group clocks two partitions (3,276 flops) and a third of the top's
-flops (about 3,664), or 33% of all flops on its shift edge, below the limit of
-40%. The controller and reset flops on the free clock are not scanned.
+Synthesis at five lanes gives 1,642 flops a partition and 11,357 at the top,
+21,209 together (flow/synth.tcl). A phase group clocks two partitions (3,284
+flops) and a third of the top's flops (about 3,786), or 33% of all flops on
+its shift edge, below the limit of 40%. The groups are not yet equal: group B
+holds 3,984 of the top's flops and group A 3,617, which puts 34% on B's edge. The controller and reset flops on the free clock are not scanned.
 
 Chains hold at most 250 flops and lie within 10% of each other across both
 levels. Eight chains a partition give 205 flops a chain. The top needs at least
-44 chains, and 54 chains (18 in each phase group) give 204 flops a chain, 1%
-from the partitions' length. The package therefore sets ``PART_CHAINS`` = 8,
-``TOP_CHAINS`` = 54 and ``SCAN_PORTS`` = 102. A full load takes 205 shift
-frames, 1.03 us at 200 MHz. The counts must be checked again whenever the flop
+46 chains, and 54 chains (18 in each phase group) give 210 flops a chain on
+average, 2% from the partitions' 206. With the groups as they are, the top's
+chains hold 200 to 222 flops, 11% apart, so the groups must be evened out. The package therefore sets ``PART_CHAINS`` = 8,
+``TOP_CHAINS`` = 54 and ``SCAN_PORTS`` = 102. A full load takes 222 shift
+frames, 1.11 us at 200 MHz. The counts must be checked again whenever the flop
 counts move by more than about 5%.
 
 Every chain stays inside one phase group, so no chain needs a lockup latch.

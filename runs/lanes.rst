@@ -58,7 +58,28 @@ allowed at this stage. Every one of its worst paths starts at one register::
       829.9   data arrival time
       -44.9   slack (VIOLATED)
 
-The window address generator sends one ``product_first`` mark to every lane,
-and it selects the accumulator's start value in all five lanes, 240 loads. The
-next step is one register of that mark in each lane, kept apart in synthesis,
-which takes the buffer tree off the accumulator path. It is not done yet.
+The window address generator sent one ``product_first`` mark to every lane,
+and it selected the accumulator's start value in all five lanes, 240 loads.
+Each lane now registers its own copy, and ``flow/synth.tcl`` keeps the five
+copies apart, because Yosys would merge them again. Run ``p3`` then placed the
+partition with a WNS of +4.1 ps and no failing endpoint, for four flops more
+(1,642).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Flops
+     - Utilization
+   * - ``p2``
+     - -44.9
+     - -476.8
+     - 1,638
+     - 54.5%
+   * - ``p3``
+     - +4.1
+     - 0
+     - 1,642
+     - 54.0%

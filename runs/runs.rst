@@ -39,6 +39,16 @@ them, because no level has a clock tree or routing yet.
      - not run
      - not run
      - 27,323 cells, 54.5%
+   * - ``p3``
+     - partition, five lanes, one first mark a lane
+     - 68060cb
+     - place
+     - +4.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 26,416 cells, 54.0%
    * - ``t1``
      - top
      - 6102c19
@@ -62,6 +72,6 @@ them, because no level has a clock tree or routing yet.
 
 The records below explain the runs that decided something.
 
-* ``lanes.rst``: the lane count (``p1``, ``p2``).
+* ``lanes.rst``: the lane count and the partition's placement (``p1`` to ``p3``).
 * ``top_first_placement.rst``: the top's first placement and global route
   (``t1``, ``t2``).

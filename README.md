@@ -9,9 +9,9 @@ hit. It is built in ASAP7 for 1.2 GHz as six identical hardened partitions
 (`zfe_partition`, five multiply-accumulate lanes and eight 256x64 SRAMs each)
 under one top (`zfe`), with scan shift staggered over three clock phases.
 
-![Placed partition, run p2](doc/images/zfe_partition_place.png)
+![Placed partition, run p3](doc/images/zfe_partition_place.png)
 
-The placed partition (run p2): four facing SRAM pairs against the north edge,
+The placed partition (run p3): four facing SRAM pairs against the north edge,
 the lanes and bank select between them and the port edge, and 207 pins on the
 south edge.
 
@@ -31,34 +31,35 @@ a clock tree, routing, GDS or a whole `signoff run` yet. Every miss is listed in
 | Reference model, cases and testbench (eleven runs) | closed, all runs pass |
 | Mutants and coverage | closed at the bars, five survivors explained in `doc/verification.rst` |
 | Constraints by level and mode, early checks | closed, both levels SIGNOFF PARTIAL with nothing failed |
-| Partition placed near the period | closed at -44.9 ps against about -42 ps |
+| Partition placed near the period | closed, +4.1 ps at the slow corner |
 | Top placed near the period, central channel without overflow | **open**: -90.8 ps placed, overflow 7,622 at global route |
 | Scan chains within 10% of each other | **open**: 200 to 222 flops, 11% apart |
 | Clock trees, routing, GDS, whole sign-off, IR, flat timing, scan shift simulation | **open**, not started |
 
 ## Targets
 
-Figures come from the RTL of commit 2eae5b5 and the flow of commit fa7b3b5,
-except where the run says otherwise. The runs are described in `runs/`.
+Partition figures come from commit 68060cb (run p3). Top figures come from
+the RTL of commit 2eae5b5 and the flow of commit fa7b3b5 (run t2), and the
+bench figures from commit 9525ccb. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 ps | partition placed WNS -44.9 ps; top placed -90.8 ps (functional), -2,020 ps at global route | p2, t2 |
+| Core clock | 833 ps | partition placed WNS +4.1 ps; top placed -90.8 ps (functional), -2,020 ps at global route | p3, t2 |
 | Setup at SS and hold at SS and FF, three modes | met | not run (no clock tree) | |
 | Core clock insertion and skew | 595 ps, 100 ps | not run | |
-| SLVT share of cells | at most 35% | 19.6% partition, 9.5% top, at synthesis | `make synth-partition`, `make synth-top` |
+| SLVT share of cells | at most 35% | 21.6% partition, 9.5% top, at synthesis | `make synth-partition`, `make synth-top` |
 | Hold buffers | at most 8% of cell area | not run | |
-| Partition starting utilization | 53% | 54.4% at global placement | p2 |
+| Partition starting utilization | 53% | 54.0% at global placement | p3 |
 | Top channels | at most 12 um | 11.66 um between columns and at the edges, 11.88 um between rows | t2 |
 | Static IR drop at 1.25 times each workload | at most 3% | not run | |
-| Shift edge share | at most 40% of flops | 34% (group B: 3,984 top and 3,276 partition flops of 21,185) | t2 |
-| Chain length | at most 250 flops | 205 partition, 222 top | p2, t2 |
+| Shift edge share | at most 40% of flops | 34% (group B: 3,984 top and 3,284 partition flops of 21,209) | p3, t2 |
+| Chain length | at most 250 flops | 206 partition, 222 top | p3, t2 |
 | Chain spread | within 10% | 11% (200 to 222) | t2 |
 | Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
-| Partition cells | about 24,000 | 24,904 at synthesis | `make synth-partition` |
+| Partition cells | about 24,000 | 24,930 at synthesis | `make synth-partition` |
 | Top cells | about 15,000 | 46,162 at synthesis, 11,357 flops | `make synth-top` |
 | Bench | every run passes | 11 of 11 | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | `signoff run --only coverage` |
 
 ## Using the repository
