@@ -59,7 +59,8 @@ CHECK := $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.
 ci-flow: place-partition
 	@$(call run,$(P)/check,check_floorplan,env CHECK_DESIGN=zfe_partition $(CHECK))
 	@$(call run,$(P)/check,check_floorplan_case,! env CHECK_DESIGN=zfe_partition CHECK_CASE=tests/cases/floorplan_sram_unmirrored.tcl $(CHECK))
-	@grep "FAIL" $(P)/check/check_floorplan_case.log
+	@grep -q "FAIL" $(P)/check/check_floorplan_case.log && echo "check_floorplan: the case with an unmirrored SRAM fails, as it must"
+	@grep "all passed" $(P)/check/check_floorplan.log
 
 check-floorplan: place-partition
 	@$(call run,$(P)/check,check_floorplan,env CHECK_DESIGN=zfe_partition $(CHECK))
