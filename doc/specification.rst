@@ -31,10 +31,10 @@ Sizes
      - 8
      - Scan chains a partition.
    * - ``TOP_CHAINS``
-     - 54
+     - 30
      - Scan chains of the top's own flops, a third in each phase group.
    * - ``SCAN_PORTS``
-     - 102
+     - 78
      - ``6 PART_CHAINS + TOP_CHAINS``.
 
 All of them live in ``zfe_pkg``. No instance overrides them.
@@ -198,30 +198,41 @@ partitions' ``cue_ready``, the FIFO room and the configuration barrier allow,
 and sends the cue over a delay-matched broadcast with the same number of
 register stages to every partition.
 
-Each cue's hit is written at acceptance into a history of 32 entries indexed by
-cue number. At most eight cues can be queued and four in flight, so the seven
-hits before a cue are still there when its detection reaches duplicate
-suppression.
+A cue's hit travels with it in the queue and is shifted into a history of the
+latest eleven hits when the cue is issued. At most four cues are issued and
+not yet through duplicate suppression, so the newest hit is at most three cues
+ahead of a detection under test, and its own hit and the seven before it are
+still in the history.
 
 Central channel sum
 ~~~~~~~~~~~~~~~~~~~
 
-Each column computes the magnitudes of its four channels, adds its partial sum
-to the one arriving from the west, and passes only the sum and the cell's tags
-east, one register stage a column. Each column keeps its own complex values in
-a short delay line. The east region keeps the running peak and strobes each
-new peak back to the columns, which then hold that cell's values. When a cue's
-last cell has arrived, the peak's tags and sum, and the twelve complex values
-read serially from the columns, are copied into the angle zoom's own registers.
+A partition presents the cells of one lane round in a burst of at most four,
+one a cycle, and the next burst follows a round of 64 cycles later. Each column
+stores a cell's four complex values in one of four slots, chosen by the cell's
+gate, which differs within a burst. Because every component is at most 11,552,
+a slot keeps 15 bits of each. One magnitude unit then works through the four
+channels of each stored cell, one a cycle, and the column adds its partial sum
+to the one arriving from the west and passes only the sum and the cell's tags
+east, one register stage a column. A burst is summed within about 30 cycles, so
+no slot is written again before it has been read.
+
+The east region keeps the running peak and strobes each new peak, with its
+gate, back to the columns, which copy that slot. When a cue's last cell has
+arrived, the peak's tags and sum, and the twelve complex values shifted out
+serially from the columns, are copied into the angle zoom's own registers. The
+next strobe comes with the next cue's first cell, at least 58 cycles later, so
+the copy in a column also serves as its shift register. Assertions in the
+column check the slot spacing, the component range and the strobe spacing.
 
 Angle zoom, duplicate suppression and detection FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The one-lane angle zoom evaluates 16 angle bins over twelve channels, one
-complex multiply-accumulate a cycle, in about 200 cycles, which is well within
-the shortest cue time of 1,365 cycles at six lanes. Duplicate suppression
-compares the detection with the eight hits of the history, and the survivors
-enter the four-entry FIFO that drives ``det_*``.
+The one-lane angle zoom evaluates 16 angle bins over twelve channels with one
+multiplier, which forms the four real products of a channel in four cycles.
+It takes about 800 cycles, within the shortest time between two cue ends.
+Duplicate suppression compares the detection with its own hit and the seven
+before it, and the survivors enter the four-entry FIFO that drives ``det_*``.
 
 Clocks, test and reset
 ----------------------
@@ -257,8 +268,11 @@ on the interface page, so the three 200 MHz clocks ``scan_clk_a``,
      - ``{5 6 17}``
      - ``{1 2 13}``
 
-The top's registers are shared among the three gates by flop count, starting
-from the nearest column, so that each group holds a third of them. The
+The top's units are shared among the three gates by flop count, so that each
+group holds a third of the top's scanned flops within 5%. Group A clocks the
+cue port, decoder, queue, issue and column 0, group B column 1, the
+configuration, peak and angle zoom, and group C column 2, the cube port,
+duplicate suppression and the detection FIFO. The
 counter, the clock gates, the scan enable register and the reset synchronizer
 run on the free clock and are not scanned.
 
@@ -327,7 +341,7 @@ channels keep most of their tracks for the wires between regions.
    * - South
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_frame``, scan chains
      - 5 + 2 ``SCAN_PORTS``
-     - 2.3 um with 102 chains
+     - 3.0 um with 78 chains
 
 Central channel
 ~~~~~~~~~~~~~~~
@@ -357,27 +371,27 @@ at most 190,608, below 2^18.
    * - Cue broadcast (valid, window start, zoom start, zoom step)
      - east
      - 39
-   * - Cue hit and cue number for duplicate suppression
+   * - Cue hit, cue number and write for duplicate suppression
      - east
-     - 45
+     - 43
    * - Configuration for the angle zoom, threshold and tolerances
      - east
      - 88
    * - Partial sum and tags (valid, bin, gate)
      - east
      - 27
-   * - Peak strobe and serial peak values (I, Q, valid, channel select)
+   * - Peak strobe with its gate, serial peak values and shift
      - both
-     - 35
+     - 34
    * - ``cue_ready`` of each partition, FIFO room and cue completion
      - west
      - 10
    * - Total
      -
-     - 325
+     - 322
 
-About 325 signals use 56% of the usable tracks. Carrying the twelve complex
-peak values in parallel would take 384 wires instead of about 35 and overflow
+About 322 signals use 56% of the usable tracks. Carrying the twelve complex
+peak values in parallel would take 384 wires instead of about 34 and overflow
 the channel, which is why each column keeps its own values and sends them
 serially.
 
@@ -551,30 +565,33 @@ A cue has 128 items of 64 chirps, or 8,192 lane-cycles, so it takes
      - 1,365
      - 1.14 us
 
-The angle zoom evaluates 16 angle bins over twelve channels, 192 complex
-multiply-accumulates at one a cycle. With the serial read of the twelve peak
-values and its pipeline it takes about 220 cycles (estimate), 16% of the
-shortest cue time, so it always finishes before the next cue's peak is copied.
+The angle zoom evaluates 16 angle bins over twelve channels, 768 real
+products at one a cycle. With the serial read of the twelve peak values and its
+pipeline it takes about 800 cycles (estimate). Two cue ends are at least 21
+lane rounds, 1,344 cycles, apart at six lanes and 25 rounds at five, so the
+angle zoom always finishes before the next cue's peak is copied.
 A full frame of 12,288 beats takes 12,288 cycles (10.24 us) at one beat a
 cycle, six cue times at four lanes.
 
 Scan chains
 -----------
 
-Synthesis at five lanes gives 1,642 flops a partition and 11,357 at the top,
-21,209 together (flow/synth.tcl). A phase group clocks two partitions (3,284
-flops) and a third of the top's flops (about 3,786), or 33% of all flops on
-its shift edge, below the limit of 40%. The groups are not yet equal: group B
-holds 3,984 of the top's flops and group A 3,617, which puts 34% on B's edge. The controller and reset flops on the free clock are not scanned.
+Synthesis at five lanes gives 1,642 flops a partition and 6,258 at the top,
+16,110 together (flow/synth.tcl). Nine of the top's flops (the reset
+synchronizer, the controller and the port gates) run on the free clock and are
+not scanned, which leaves 6,249. The phase groups hold 2,075, 2,070 and 2,104
+of them, each within 1% of a third. A phase group clocks two partitions (3,284
+flops) and its share of the top, so group C, the largest, puts 5,388 flops or
+33% of all scanned flops on its shift edge, below the limit of 40%.
 
 Chains hold at most 250 flops and lie within 10% of each other across both
-levels. Eight chains a partition give 205 flops a chain. The top needs at least
-46 chains, and 54 chains (18 in each phase group) give 210 flops a chain on
-average, 2% from the partitions' 206. With the groups as they are, the top's
-chains hold 200 to 222 flops, 11% apart, so the groups must be evened out. The package therefore sets ``PART_CHAINS`` = 8,
-``TOP_CHAINS`` = 54 and ``SCAN_PORTS`` = 102. A full load takes 222 shift
-frames, 1.11 us at 200 MHz. The counts must be checked again whenever the flop
-counts move by more than about 5%.
+levels. Eight chains a partition give 205 flops a chain. The top's chains must
+then hold 185 to 226 flops, which allows 30 or 33 chains, and 30 chains (ten in
+each phase group) hold 207 to 211 flops, within 3% of the partitions' chains.
+The package therefore sets ``PART_CHAINS`` = 8, ``TOP_CHAINS`` = 30 and
+``SCAN_PORTS`` = 78. A full load takes 211 shift frames, 1.06 us at 200 MHz.
+The counts must be checked again whenever the flop counts move by more than
+about 5%.
 
 Every chain stays inside one phase group, so no chain needs a lockup latch.
 The chain map lists each chain with its ports, phase group and length, and the

@@ -85,7 +85,8 @@ module zfe (
   logic [103:0] head_payload;
   logic [3:0]   queue_count;
   logic [3:0]   queue_cues;
-  logic [4:0]   hit_index;
+  logic         hit_write;
+  logic [6:0]   hit_number;
   logic [37:0]  hit;
   logic         config_write;
 
@@ -119,9 +120,9 @@ module zfe (
   logic [3:0][19:0]  chain_sum;
   logic [3:0][1:0]   chain_gate;
   logic [3:0][3:0]   chain_bin;
-  logic [3:0][31:0]  chain_readout;
+  logic [3:0][29:0]  chain_readout;
   logic              peak_strobe;
-  logic              readout_load;
+  logic [1:0]        strobe_gate;
   logic              readout_shift;
 
   // peak and angle
@@ -164,9 +165,9 @@ module zfe (
   assign group_clk = {clk_c, clk_b, clk_a};
 
   // The top's flops are shared among the phase groups by count. Group A
-  // clocks the west ports, queue, issue and column 0, group B column 1, the
-  // configuration, peak, angle zoom and detection FIFO, and group C column 2
-  // and duplicate suppression.
+  // clocks the cue port, queue, issue and column 0, group B column 1, the
+  // configuration, peak and angle zoom, and group C column 2, the cube port,
+  // duplicate suppression and the detection FIFO.
 
   // reset and port gates
   zfe_reset #(
@@ -186,7 +187,7 @@ module zfe (
 
   // cube port and fence
   zfe_cube_port u_cube_port (
-    .clk            (clk_a),
+    .clk            (clk_c),
     .rst_n          (unit_rst_n[UNIT_CUBE]),
     .port_open      (cube_open),
     .cube_tdata     (cube_tdata),
@@ -223,8 +224,6 @@ module zfe (
     .queue_cue     (queue_cue),
     .queue_payload (queue_payload),
     .cue_taken     (cue_taken),
-    .hit_index     (hit_index),
-    .hit           (hit),
     .cue_activity  (cue_activity)
   );
 
@@ -264,7 +263,7 @@ module zfe (
     .rst_n              (unit_rst_n[UNIT_ISSUE]),
     .head_valid         (head_valid),
     .head_cue           (head_cue),
-    .head_payload       (head_payload[21:0]),
+    .head_payload       (head_payload[59:0]),
     .queue_pop          (queue_pop),
     .config_write       (config_write),
     .issue_allowed      (issue_allowed),
@@ -273,6 +272,9 @@ module zfe (
     .cue_done           (cue_done),
     .doppler_step       (doppler_step),
     .cue_issued         (cue_issued),
+    .hit_write          (hit_write),
+    .hit_number         (hit_number),
+    .hit                (hit),
     .column_cue_valid   (column_cue_valid),
     .column_window      (column_window),
     .column_zoom_start  (column_zoom_start),
@@ -427,7 +429,7 @@ module zfe (
   assign chain_sum[0] = 20'd0;
   assign chain_gate[0] = 2'd0;
   assign chain_bin[0] = 4'd0;
-  assign chain_readout[0] = 32'd0;
+  assign chain_readout[0] = 30'd0;
 
   for (genvar c = 0; c < 3; c++) begin : g_column
     zfe_column #(
@@ -449,7 +451,7 @@ module zfe (
       .east_gate     (chain_gate[c + 1]),
       .east_bin      (chain_bin[c + 1]),
       .peak_strobe   (peak_strobe),
-      .readout_load  (readout_load),
+      .peak_gate     (strobe_gate),
       .readout_shift (readout_shift),
       .readout_west  (chain_readout[c]),
       .readout_east  (chain_readout[c + 1])
@@ -466,7 +468,7 @@ module zfe (
     .cell_bin      (chain_bin[3]),
     .threshold     (threshold),
     .peak_strobe   (peak_strobe),
-    .readout_load  (readout_load),
+    .strobe_gate   (strobe_gate),
     .readout_shift (readout_shift),
     .cue_finished  (cue_finished),
     .peak_valid    (peak_valid),
@@ -509,8 +511,8 @@ module zfe (
     .gate_tolerance    (gate_tolerance),
     .doppler_tolerance (doppler_tolerance),
     .angle_tolerance   (angle_tolerance),
-    .hit_write         (cue_taken),
-    .hit_index         (hit_index),
+    .hit_write         (hit_write),
+    .hit_number        (hit_number),
     .hit               (hit),
     .result_valid      (result_valid),
     .result_report     (result_report),
@@ -526,7 +528,7 @@ module zfe (
 
   // detection FIFO
   zfe_det_fifo u_det_fifo (
-    .clk        (clk_b),
+    .clk        (clk_c),
     .rst_n      (unit_rst_n[UNIT_FIFO]),
     .port_open  (det_open),
     .push       (push),

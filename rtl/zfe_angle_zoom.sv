@@ -20,7 +20,7 @@ module zfe_angle_zoom (
 
   // the twelve values, serially from the columns
   input  logic        value_valid,
-  input  logic [31:0] value,
+  input  logic [29:0] value,
 
   // result
   output logic        result_valid,
@@ -46,7 +46,7 @@ module zfe_angle_zoom (
   };
 
   // own copy of the peak
-  logic [CHANNELS-1:0][31:0] values;
+  logic [CHANNELS-1:0][29:0] values;
   logic [18:0] sum;
   logic [1:0]  gate;
   logic [3:0]  bin;
@@ -59,64 +59,50 @@ module zfe_angle_zoom (
 
   // issue counters
   logic        running;
+  logic [1:0]  part;
   logic [3:0]  channel;
   logic [3:0]  angle_bin;
   logic [15:0] phase;
   logic [15:0] phase_step;
 
-  // multiply-accumulate pipeline
+  // The four real products of a channel, ic and qs into the real sum, qc and
+  // is into the imaginary one, go through one multiplier in turn.
   logic        issue_valid;
-  logic        issue_first;
+  logic        issue_clear;
   logic        issue_last;
+  logic [1:0]  issue_part;
   logic [3:0]  issue_bin;
   logic [3:0]  issue_channel;
-  logic [31:0] channel_value;
+  logic [29:0] channel_value;
   logic [7:0]  issue_index;
 
   logic signed [8:0]  table_cosine;
   logic signed [8:0]  table_sine;
-  logic signed [8:0]  cosine;
-  logic signed [8:0]  sine;
-  logic signed [15:0] value_i;
-  logic signed [15:0] value_q;
-  logic [2:0]         twiddle_flags;
-  logic [3:0]         twiddle_bin;
+  logic signed [15:0] factor_value;
+  logic signed [8:0]  factor_twiddle;
+  logic [4:0]         factor_flags;
+  logic [3:0]         factor_bin;
 
-  // products ic, qs, qc and is, each split by value byte and twiddle part
-  logic signed [15:0] factor_value [4];
-  logic signed [8:0]  factor_twiddle [4];
-  logic signed [13:0] partial_upper_high [4];
-  logic signed [13:0] partial_upper_low [4];
-  logic signed [13:0] partial_lower_high [4];
-  logic signed [13:0] partial_lower_low [4];
-  logic [2:0]         partial_flags;
+  // product split by value byte and twiddle part
+  logic signed [13:0] partial_upper_high;
+  logic signed [13:0] partial_upper_low;
+  logic signed [13:0] partial_lower_high;
+  logic signed [13:0] partial_lower_low;
+  logic [4:0]         partial_flags;
   logic [3:0]         partial_bin;
 
-  logic signed [20:0] product_ic_high;
-  logic signed [20:0] product_ic_low;
-  logic signed [20:0] product_qs_high;
-  logic signed [20:0] product_qs_low;
-  logic signed [20:0] product_qc_high;
-  logic signed [20:0] product_qc_low;
-  logic signed [20:0] product_is_high;
-  logic signed [20:0] product_is_low;
-  logic [2:0]         product_flags;
+  logic signed [20:0] product_high;
+  logic signed [20:0] product_low;
+  logic [4:0]         product_flags;
   logic [3:0]         product_bin;
 
-  logic signed [TERM_WIDTH-1:0] full_ic;
-  logic signed [TERM_WIDTH-1:0] full_qs;
-  logic signed [TERM_WIDTH-1:0] full_qc;
-  logic signed [TERM_WIDTH-1:0] full_is;
-  logic [2:0]                   full_flags;
+  logic signed [TERM_WIDTH-1:0] full;
+  logic [4:0]                   full_flags;
   logic [3:0]                   full_bin;
-
-  logic signed [TERM_WIDTH-1:0] term_real;
-  logic signed [TERM_WIDTH-1:0] term_imag;
-  logic [2:0]                   term_flags;
-  logic [3:0]                   term_bin;
 
   logic signed [ACC_WIDTH-1:0] acc_real;
   logic signed [ACC_WIDTH-1:0] acc_imag;
+  logic signed [ACC_WIDTH-1:0] acc_term;
   logic                        acc_done;
   logic [3:0]                  acc_bin;
 
@@ -176,25 +162,30 @@ module zfe_angle_zoom (
     end
   end
 
-  // step through sixteen angle bins of twelve channels each
+  // step through sixteen angle bins of twelve channels of four products
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      part <= 2'd0;
       channel <= 4'd0;
       angle_bin <= 4'd0;
     end else if (loading & value_valid & (slot == 4'(CHANNELS - 1)) & report) begin
       running <= 1'b1;
+      part <= 2'd0;
       channel <= 4'd0;
       angle_bin <= 4'd0;
     end else if (running) begin
-      if (channel == 4'(CHANNELS - 1)) begin
-        channel <= 4'd0;
-        angle_bin <= angle_bin + 4'd1;
-        if (angle_bin == 4'(ANGLE_BINS - 1)) begin
-          running <= 1'b0;
+      part <= part + 2'd1;
+      if (part == 2'd3) begin
+        if (channel == 4'(CHANNELS - 1)) begin
+          channel <= 4'd0;
+          angle_bin <= angle_bin + 4'd1;
+          if (angle_bin == 4'(ANGLE_BINS - 1)) begin
+            running <= 1'b0;
+          end
+        end else begin
+          channel <= channel + 4'd1;
         end
-      end else begin
-        channel <= channel + 4'd1;
       end
     end
   end
@@ -204,11 +195,13 @@ module zfe_angle_zoom (
     if (!running) begin
       phase <= 16'd0;
       phase_step <= angle_start;
-    end else if (channel == 4'(CHANNELS - 1)) begin
-      phase <= 16'd0;
-      phase_step <= phase_step + angle_step;
-    end else begin
-      phase <= phase + phase_step;
+    end else if (part == 2'd3) begin
+      if (channel == 4'(CHANNELS - 1)) begin
+        phase <= 16'd0;
+        phase_step <= phase_step + angle_step;
+      end else begin
+        phase <= phase + phase_step;
+      end
     end
   end
 
@@ -221,14 +214,15 @@ module zfe_angle_zoom (
   end
 
   always_ff @(posedge clk) begin
-    issue_first <= (channel == 4'd0);
-    issue_last <= (channel == 4'(CHANNELS - 1));
+    issue_clear <= (channel == 4'd0) & !part[0];
+    issue_last <= (channel == 4'(CHANNELS - 1)) & (part == 2'd3);
+    issue_part <= part;
     issue_bin <= angle_bin;
     issue_channel <= channel;
     issue_index <= phase[15:8];
   end
 
-  // look up the twiddle and select the channel
+  // look up the twiddle and pick the factors of this product
   zfe_sine_table u_sine_table (
     .index  (issue_index),
     .cosine (table_cosine),
@@ -238,74 +232,52 @@ module zfe_angle_zoom (
   assign channel_value = values[issue_channel];
 
   always_ff @(posedge clk) begin
-    cosine <= table_cosine;
-    sine <= table_sine;
-    value_i <= channel_value[15:0];
-    value_q <= channel_value[31:16];
-    twiddle_flags <= {issue_valid, issue_first, issue_last};
-    twiddle_bin <= issue_bin;
+    if ((issue_part == 2'd1) | (issue_part == 2'd2)) begin
+      factor_value <= {channel_value[29], channel_value[29:15]};
+    end else begin
+      factor_value <= {channel_value[14], channel_value[14:0]};
+    end
+    factor_twiddle <= issue_part[0] ? table_sine : table_cosine;
+    factor_flags <= {issue_valid, issue_clear, issue_last, issue_part};
+    factor_bin <= issue_bin;
   end
 
-  // Each 16 x 9 product is split into a signed upper part and an unsigned
-  // lower nibble of the twiddle, and each of those into two stages by value
-  // byte, to keep every multiplier step well within one cycle.
-  assign factor_value = '{value_i, value_q, value_q, value_i};
-  assign factor_twiddle = '{cosine, sine, cosine, sine};
-
-  // multiply the value bytes by the twiddle parts
+  // Split the 16 x 9 product into a signed upper part and an unsigned lower
+  // nibble of the twiddle, and each of those into two stages by value byte,
+  // to keep every multiplier step well within one cycle.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      partial_upper_high[k] <= 14'($signed(factor_value[k][15:8]) * $signed(factor_twiddle[k][8:4]));
-      partial_upper_low[k] <= 14'($signed(factor_value[k][15:8]) * $signed({1'b0, factor_twiddle[k][3:0]}));
-      partial_lower_high[k] <= 14'($signed({1'b0, factor_value[k][7:0]}) * $signed(factor_twiddle[k][8:4]));
-      partial_lower_low[k] <= 14'($signed({1'b0, factor_value[k][7:0]}) * $signed({1'b0, factor_twiddle[k][3:0]}));
-    end
-    partial_flags <= twiddle_flags;
-    partial_bin <= twiddle_bin;
+    partial_upper_high <= 14'($signed(factor_value[15:8]) * $signed(factor_twiddle[8:4]));
+    partial_upper_low <= 14'($signed(factor_value[15:8]) * $signed({1'b0, factor_twiddle[3:0]}));
+    partial_lower_high <= 14'($signed({1'b0, factor_value[7:0]}) * $signed(factor_twiddle[8:4]));
+    partial_lower_low <= 14'($signed({1'b0, factor_value[7:0]}) * $signed({1'b0, factor_twiddle[3:0]}));
+    partial_flags <= factor_flags;
+    partial_bin <= factor_bin;
   end
 
   // join the bytes
   always_ff @(posedge clk) begin
-    product_ic_high <= (21'(partial_upper_high[0]) <<< 8) + 21'(partial_lower_high[0]);
-    product_ic_low <= (21'(partial_upper_low[0]) <<< 8) + 21'(partial_lower_low[0]);
-    product_qs_high <= (21'(partial_upper_high[1]) <<< 8) + 21'(partial_lower_high[1]);
-    product_qs_low <= (21'(partial_upper_low[1]) <<< 8) + 21'(partial_lower_low[1]);
-    product_qc_high <= (21'(partial_upper_high[2]) <<< 8) + 21'(partial_lower_high[2]);
-    product_qc_low <= (21'(partial_upper_low[2]) <<< 8) + 21'(partial_lower_low[2]);
-    product_is_high <= (21'(partial_upper_high[3]) <<< 8) + 21'(partial_lower_high[3]);
-    product_is_low <= (21'(partial_upper_low[3]) <<< 8) + 21'(partial_lower_low[3]);
+    product_high <= (21'(partial_upper_high) <<< 8) + 21'(partial_lower_high);
+    product_low <= (21'(partial_upper_low) <<< 8) + 21'(partial_lower_low);
     product_flags <= partial_flags;
     product_bin <= partial_bin;
   end
 
-  // join the twiddle parts of each product
+  // join the twiddle parts
   always_ff @(posedge clk) begin
-    full_ic <= (TERM_WIDTH'(product_ic_high) <<< 4) + TERM_WIDTH'(product_ic_low);
-    full_qs <= (TERM_WIDTH'(product_qs_high) <<< 4) + TERM_WIDTH'(product_qs_low);
-    full_qc <= (TERM_WIDTH'(product_qc_high) <<< 4) + TERM_WIDTH'(product_qc_low);
-    full_is <= (TERM_WIDTH'(product_is_high) <<< 4) + TERM_WIDTH'(product_is_low);
+    full <= (TERM_WIDTH'(product_high) <<< 4) + TERM_WIDTH'(product_low);
     full_flags <= product_flags;
     full_bin <= product_bin;
   end
 
-  // add the products of one channel
-  always_ff @(posedge clk) begin
-    term_real <= full_ic + full_qs;
-    term_imag <= full_qc - full_is;
-    term_flags <= full_flags;
-    term_bin <= full_bin;
-  end
+  // accumulate over the twelve channels, subtracting is
+  assign acc_term = (full_flags[1:0] == 2'd3) ? -ACC_WIDTH'(full) : ACC_WIDTH'(full);
 
-  // accumulate over the twelve channels
   always_ff @(posedge clk) begin
-    if (term_flags[2]) begin
-      if (term_flags[1]) begin
-        acc_real <= ACC_WIDTH'(term_real);
-        acc_imag <= ACC_WIDTH'(term_imag);
-      end else begin
-        acc_real <= acc_real + ACC_WIDTH'(term_real);
-        acc_imag <= acc_imag + ACC_WIDTH'(term_imag);
-      end
+    if (full_flags[4] & !full_flags[1]) begin
+      acc_real <= (full_flags[3] ? '0 : acc_real) + acc_term;
+    end
+    if (full_flags[4] & full_flags[1]) begin
+      acc_imag <= (full_flags[3] ? '0 : acc_imag) + acc_term;
     end
   end
 
@@ -313,12 +285,12 @@ module zfe_angle_zoom (
     if (!rst_n) begin
       acc_done <= 1'b0;
     end else begin
-      acc_done <= term_flags[2] & term_flags[0];
+      acc_done <= full_flags[4] & full_flags[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    acc_bin <= term_bin;
+    acc_bin <= full_bin;
   end
 
   // amplitude of each angle bin

@@ -26,62 +26,171 @@ module zfe_column #(
 
   // peak values and their serial read-out
   input  logic        peak_strobe,
-  input  logic        readout_load,
+  input  logic [1:0]  peak_gate,
   input  logic        readout_shift,
-  input  logic [31:0] readout_west,
-  output logic [31:0] readout_east
+  input  logic [29:0] readout_west,
+  output logic [29:0] readout_east
 );
 
-  // The strobe for a cell comes back from the east region nine cycles after
-  // the cell sat in the input register: four magnitude stages, the own sum,
-  // three column stages and the peak compare.
   localparam int MAGNITUDE_LATENCY = 4;
-  localparam int LAST_COLUMN = 2;
-  localparam int HOLD_DELAY = MAGNITUDE_LATENCY + 2 + LAST_COLUMN + 1;
   localparam int OWN_DELAY = COLUMN;
+  localparam int LINE = MAGNITUDE_LATENCY + 1;
 
-  // input register
-  logic        cell_valid;
-  logic [127:0] cell_values;
-  logic [1:0]  cell_gate;
-  logic [3:0]  cell_bin;
+  // A slot is read by the magnitude and by the peak strobe within this many
+  // cycles of its write: three cells waiting, four channels of its own, the
+  // operand, magnitude and sum stages, the chain and the peak.
+  localparam int SLOT_LIFE = 3 * 4 + 4 + 1 + MAGNITUDE_LATENCY + 1 + 3 + 2;
 
-  logic [3:0][15:0]            magnitude;
-  logic [OWN_DELAY:0][17:0]    own_line;
-  logic [HOLD_DELAY-1:0][127:0] value_line;
-  logic [127:0]                held;
-  logic [3:0][31:0]            readout;
+  // Doppler zoom results are at most 11,552 in each component, so the
+  // slots keep the low 15 bits of each.
+  logic [127:0]      cell_result;
+  logic [7:0][14:0]  compact;
+  logic [3:0][119:0] slot_values;
+  logic [119:0]      held;
 
-  // register the partitions' results
+  // cells waiting for the magnitude
+  logic [3:0][5:0] waiting;
+  logic [1:0]      write_pointer;
+  logic [1:0]      read_pointer;
+  logic [2:0]      waiting_count;
+
+  // serial magnitude
+  logic        work_busy;
+  logic [1:0]  work_channel;
+  logic [1:0]  work_gate;
+  logic [3:0]  work_bin;
+  logic        start;
+  logic        operand_valid;
+  logic        operand_first;
+  logic        operand_last;
+  logic [5:0]  operand_tags;
+  logic [29:0] operand;
+  logic [15:0] magnitude;
+  logic [MAGNITUDE_LATENCY-1:0] flag_valid;
+  logic [MAGNITUDE_LATENCY-1:0] flag_first;
+  logic [MAGNITUDE_LATENCY-1:0] flag_last;
+  logic [LINE-1:0][5:0]         flag_tags;
+  logic        own_ready;
+  logic [5:0]  own_tags;
+  logic [OWN_DELAY:0][17:0] own_line;
+
+  // store each cell in the slot of its gate
+  assign cell_result = {res_south, res_north};
+
+  for (genvar part = 0; part < 8; part++) begin : g_compact
+    assign compact[part] = cell_result[16*part +: 15];
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      slot_values[res_gate] <= compact;
+    end
+  end
+
+  // queue the cells for the magnitude
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      waiting[write_pointer] <= {res_bin, res_gate};
+    end
+  end
+
+  assign start = (waiting_count != 3'd0) & (!work_busy | (work_channel == 2'd3));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cell_valid <= 1'b0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      waiting_count <= 3'd0;
     end else begin
-      cell_valid <= res_valid;
+      if (res_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (start) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      waiting_count <= waiting_count + {2'd0, res_valid} - {2'd0, start};
+    end
+  end
+
+  // walk the four channels of each cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work_busy <= 1'b0;
+      work_channel <= 2'd0;
+    end else if (start) begin
+      work_busy <= 1'b1;
+      work_channel <= 2'd0;
+    end else if (work_busy) begin
+      work_busy <= (work_channel != 2'd3);
+      work_channel <= work_channel + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    cell_values <= {res_south, res_north};
-    cell_gate <= res_gate;
-    cell_bin <= res_bin;
+    if (start) begin
+      {work_bin, work_gate} <= waiting[read_pointer];
+    end
   end
 
-  // magnitudes of the four channels
-  for (genvar channel = 0; channel < 4; channel++) begin : g_magnitude
-    zfe_magnitude #(
-      .WIDTH (16)
-    ) u_magnitude (
-      .clk       (clk),
-      .in_i      (cell_values[32*channel +: 16]),
-      .in_q      (cell_values[32*channel+16 +: 16]),
-      .magnitude (magnitude[channel])
-    );
-  end
-
-  // add the own channels and line them up with the partial sum from the west
+  // pick the channel's value
   always_ff @(posedge clk) begin
-    own_line[0] <= 18'(magnitude[0]) + 18'(magnitude[1]) + 18'(magnitude[2]) + 18'(magnitude[3]);
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= work_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_first <= (work_channel == 2'd0);
+    operand_last <= (work_channel == 2'd3);
+    operand_tags <= {work_bin, work_gate};
+    operand <= slot_values[work_gate][30*work_channel +: 30];
+  end
+
+  zfe_magnitude #(
+    .WIDTH (16)
+  ) u_magnitude (
+    .clk       (clk),
+    .in_i      ({operand[14], operand[14:0]}),
+    .in_q      ({operand[29], operand[29:15]}),
+    .magnitude (magnitude)
+  );
+
+  // carry the marks beside the magnitude
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_valid <= '0;
+    end else begin
+      flag_valid <= {flag_valid[MAGNITUDE_LATENCY-2:0], operand_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flag_first <= {flag_first[MAGNITUDE_LATENCY-2:0], operand_first};
+    flag_last <= {flag_last[MAGNITUDE_LATENCY-2:0], operand_last};
+    flag_tags <= {flag_tags[LINE-2:0], operand_tags};
+  end
+
+  // add the four channels of a cell
+  always_ff @(posedge clk) begin
+    if (flag_valid[MAGNITUDE_LATENCY-1]) begin
+      own_line[0] <= (flag_first[MAGNITUDE_LATENCY-1] ? 18'd0 : own_line[0]) + 18'(magnitude);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_ready <= 1'b0;
+    end else begin
+      own_ready <= flag_valid[MAGNITUDE_LATENCY-1] & flag_last[MAGNITUDE_LATENCY-1];
+    end
+  end
+
+  assign own_tags = flag_tags[MAGNITUDE_LATENCY];
+
+  // line the own sum up with the partial sum from the west
+  always_ff @(posedge clk) begin
     for (int stage = 1; stage <= OWN_DELAY; stage++) begin
       own_line[stage] <= own_line[stage-1];
     end
@@ -93,23 +202,18 @@ module zfe_column #(
   end
 
   if (COLUMN == 0) begin : g_tags_own
-    logic [MAGNITUDE_LATENCY:0] valid_line;
-    logic [MAGNITUDE_LATENCY:0][5:0] tag_line;
 
     // carry the cell's tags beside its sum
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_line <= '0;
         east_valid <= 1'b0;
       end else begin
-        valid_line <= {valid_line[MAGNITUDE_LATENCY-1:0], cell_valid};
-        east_valid <= valid_line[MAGNITUDE_LATENCY];
+        east_valid <= own_ready;
       end
     end
 
     always_ff @(posedge clk) begin
-      tag_line <= {tag_line[MAGNITUDE_LATENCY-1:0], {cell_bin, cell_gate}};
-      {east_bin, east_gate} <= tag_line[MAGNITUDE_LATENCY];
+      {east_bin, east_gate} <= own_tags;
     end
 
     // Nothing arrives from the west of the first column.
@@ -134,45 +238,66 @@ module zfe_column #(
     end
 
     // All partitions present the same cell in the same cycle.
-    logic [OWN_DELAY+MAGNITUDE_LATENCY:0][6:0] check_line;
+    logic [OWN_DELAY-1:0][6:0] check_line;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         check_line <= '0;
       end else begin
-        check_line <= {check_line[OWN_DELAY+MAGNITUDE_LATENCY-1:0], {cell_valid, cell_bin, cell_gate}};
+        check_line <= (OWN_DELAY*7)'({check_line, {own_ready, own_tags}});
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n & check_line[OWN_DELAY+MAGNITUDE_LATENCY][6]) begin
-        assert ({west_valid, west_bin, west_gate} == check_line[OWN_DELAY+MAGNITUDE_LATENCY]);
+      if (rst_n & check_line[OWN_DELAY-1][6]) begin
+        assert ({west_valid, west_bin, west_gate} == check_line[OWN_DELAY-1]);
       end
     end
 
   end
 
-  // delay the complex values to meet the strobe
-  always_ff @(posedge clk) begin
-    value_line <= {value_line[HOLD_DELAY-2:0], cell_values};
-  end
-
-  // hold the peak cell's values
+  // Hold the peak cell's values, then shift them out, own channels first. The
+  // next strobe comes with the next cue's first cell, long after the shift.
   always_ff @(posedge clk) begin
     if (peak_strobe) begin
-      held <= value_line[HOLD_DELAY-1];
-    end
-  end
-
-  // read them out serially, own channels first
-  always_ff @(posedge clk) begin
-    if (readout_load) begin
-      readout <= held;
+      held <= slot_values[peak_gate];
     end else if (readout_shift) begin
-      readout <= {readout_west, readout[3:1]};
+      held <= {readout_west, held[119:30]};
     end
   end
 
-  assign readout_east = readout[0];
+  assign readout_east = held[29:0];
+
+  // Results come in bursts of at most four cells, one round of the lanes
+  // apart, so a slot keeps its cell until the magnitude and the strobe have
+  // read it. A fifth waiting cell would need a slot written twice within
+  // that time, so the queue of four never overflows either.
+  logic [3:0][5:0] slot_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_age <= '1;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (res_valid & (res_gate == 2'(slot))) begin
+          slot_age[slot] <= 6'd0;
+        end else if (slot_age[slot] != '1) begin
+          slot_age[slot] <= slot_age[slot] + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (res_valid) begin
+        for (int part = 0; part < 8; part++) begin
+          assert (cell_result[16*part+15] == cell_result[16*part+14]);
+        end
+        assert (slot_age[res_gate] >= 6'(SLOT_LIFE));
+      end
+      assert (!(peak_strobe & readout_shift));
+    end
+  end
 
 endmodule

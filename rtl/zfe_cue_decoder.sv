@@ -17,10 +17,8 @@ module zfe_cue_decoder (
   output logic        queue_cue,
   output logic [103:0] queue_payload,
 
-  // cue taken, with its hit for the history
+  // cue taken
   output logic        cue_taken,
-  output logic [4:0]  hit_index,
-  output logic [37:0] hit,
   output logic        cue_activity
 );
 
@@ -40,7 +38,6 @@ module zfe_cue_decoder (
   logic [2:0]  packet_type;
   logic [1:0]  packet_length;
   logic [47:0] config_header;
-  logic [6:0]  cue_number;
 
   logic        handshake;
   logic        header;
@@ -106,20 +103,8 @@ module zfe_cue_decoder (
   // build the queue entry
   assign queue_write = take_cue | take_config;
   assign queue_cue = take_cue;
-  assign queue_payload = take_cue ? {82'd0, window, beat_data[53:38]} : {config_header, beat_data[59:28], beat_data[27:24], beat_data[19:0]};
-
-  // number cues as they are taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cue_number <= 7'd0;
-    end else if (take_cue) begin
-      cue_number <= cue_number + 7'd1;
-    end
-  end
-
+  assign queue_payload = take_cue ? {44'd0, beat_data[37:0], window, beat_data[53:38]} : {config_header, beat_data[59:28], beat_data[27:24], beat_data[19:0]};
   assign cue_taken = take_cue;
-  assign hit_index = cue_number[4:0];
-  assign hit = beat_data[37:0];
 
   // Ready counts the beat that can still arrive with tlast, because it is
   // written one cycle after its handshake.

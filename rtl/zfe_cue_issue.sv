@@ -6,7 +6,7 @@ module zfe_cue_issue (
   // queue head
   input  logic                           head_valid,
   input  logic                           head_cue,
-  input  logic [21:0]                    head_payload,
+  input  logic [59:0]                    head_payload,
   output logic                           queue_pop,
   output logic                           config_write,
 
@@ -17,6 +17,11 @@ module zfe_cue_issue (
   input  logic                           cue_done,
   input  logic [15:0]                    doppler_step,
   output logic                           cue_issued,
+
+  // hit of each issued cue, by cue number
+  output logic                           hit_write,
+  output logic [6:0]                     hit_number,
+  output logic [37:0]                    hit,
 
   // broadcast, one register per column at the end
   output logic [2:0]                     column_cue_valid,
@@ -46,9 +51,9 @@ module zfe_cue_issue (
 
   // broadcast stages
   logic                  first_valid;
-  logic [37:0]           first_fields;
+  logic [21:0]           first_fields;
   logic                  middle_valid;
-  logic [37:0]           middle_fields;
+  logic [21:0]           middle_fields;
 
   // context of cues in flight
   logic [3:0][28:0]      cue_context;
@@ -74,6 +79,9 @@ module zfe_cue_issue (
   assign config_write = head_valid & !head_cue & (in_flight == 3'd0);
   assign queue_pop = issue | config_write;
   assign cue_issued = issue;
+  assign hit_write = issue;
+  assign hit_number = issue_number;
+  assign hit = head_payload[59:22];
 
   // track cues on the broadcast and in flight
   always_ff @(posedge clk) begin
@@ -103,18 +111,20 @@ module zfe_cue_issue (
     end
   end
 
+  // The configuration changes only while no cue is in flight, so the last
+  // stage takes the Doppler step straight from its register.
   always_ff @(posedge clk) begin
     if (issue) begin
-      first_fields <= {head_payload[21:16], head_payload[15:0], doppler_step};
+      first_fields <= head_payload[21:0];
     end
     if (first_valid) begin
       middle_fields <= first_fields;
     end
     if (middle_valid) begin
       for (int c = 0; c < 3; c++) begin
-        column_window[c] <= middle_fields[37:32];
-        column_zoom_start[c] <= middle_fields[31:16];
-        column_zoom_step[c] <= middle_fields[15:0];
+        column_window[c] <= middle_fields[21:16];
+        column_zoom_start[c] <= middle_fields[15:0];
+        column_zoom_step[c] <= doppler_step;
       end
     end
   end

@@ -8,12 +8,12 @@ module zfe_dup_filter (
   input  logic [15:0] doppler_tolerance,
   input  logic [15:0] angle_tolerance,
 
-  // hits, written as cues are taken
+  // hits, written as cues are issued
   input  logic        hit_write,
-  input  logic [4:0]  hit_index,
+  input  logic [6:0]  hit_number,
   input  logic [37:0] hit,
 
-  // result of the angle zoom
+  // result of the angle zoom, held until its next result
   input  logic        result_valid,
   input  logic        result_report,
   input  logic [6:0]  result_number,
@@ -28,37 +28,31 @@ module zfe_dup_filter (
   output logic        cue_done
 );
 
-  import zfe_pkg::*;
-
   localparam int COMPARES = 8;
 
-  // history of hits by cue number
-  logic [HIT_HISTORY-1:0]        hit_valid;
-  logic [HIT_HISTORY-1:0][37:0]  hits;
+  // The newest hit in the history is at most three cues ahead of the
+  // detection under test, because at most four cues are in flight.
+  localparam int HISTORY = COMPARES + 3;
+
+  // hits of the latest cues, newest first
+  logic [HISTORY-1:0]       hit_valid;
+  logic [HISTORY-1:0][37:0] hits;
+  logic [3:0]               newest_number;
 
   // hits on their way from the west region
   logic        carry_write;
-  logic [4:0]  carry_index;
+  logic [6:0]  carry_number;
   logic [37:0] carry_hit;
   logic        store_write;
-  logic [4:0]  store_index;
+  logic [6:0]  store_number;
   logic [37:0] store_hit;
 
   // detection under test
   logic        checking;
   logic [2:0]  step;
-  logic [5:0]  gate;
-  logic [15:0] angle;
-  logic [15:0] doppler;
+  logic [3:0]  offset;
 
   // compare pipeline
-  logic [4:0]  read_index;
-  logic        select_valid;
-  logic        select_last;
-  logic [1:0]  select_quarter;
-  logic [3:0]  quarter_present;
-  logic [3:0][37:0] quarter_hit;
-
   logic        read_valid;
   logic        read_last;
   logic        read_present;
@@ -84,7 +78,7 @@ module zfe_dup_filter (
   logic        duplicate;
   logic        skip;
 
-  // Carry each taken cue's hit across the die in two stages. The hit is read
+  // Carry each issued cue's hit across the die in two stages. The hit is read
   // only after its cue has run, thousands of cycles later, so the delay is free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,24 +91,26 @@ module zfe_dup_filter (
   end
 
   always_ff @(posedge clk) begin
-    carry_index <= hit_index;
+    carry_number <= hit_number;
     carry_hit <= hit;
-    store_index <= carry_index;
+    store_number <= carry_number;
     store_hit <= carry_hit;
   end
 
-  // write the hit by cue number
+  // shift the hit in, in cue order
   always_ff @(posedge clk) begin
     if (store_write) begin
-      hits[store_index] <= store_hit;
+      hits <= {hits[HISTORY-2:0], store_hit};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_valid <= '0;
+      newest_number <= 4'd0;
     end else if (store_write) begin
-      hit_valid[store_index] <= 1'b1;
+      hit_valid <= {hit_valid[HISTORY-2:0], 1'b1};
+      newest_number <= store_number[3:0];
     end
   end
 
@@ -134,48 +130,29 @@ module zfe_dup_filter (
     end
   end
 
+  // Count the position of the hit under test from the newest, which moves
+  // back one place with every step and every hit shifted in.
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      gate <= result_gate;
-      angle <= result_angle;
-      doppler <= result_doppler;
-      detection <= {result_number, result_sum, result_gate, result_angle, result_doppler};
-    end
-  end
-
-  // walk the read index down from the cue's own number
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      read_index <= result_number[4:0];
+      offset <= newest_number - result_number[3:0] + {3'd0, store_write};
     end else if (checking) begin
-      read_index <= read_index - 5'd1;
+      offset <= offset + 4'd1 + {3'd0, store_write};
     end
   end
 
-  // select within each quarter of the history, then among the quarters
+  // read the hit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      select_valid <= checking;
-      read_valid <= select_valid;
-    end
-  end
-
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-    always_ff @(posedge clk) begin
-      quarter_present[quarter] <= hit_valid[{2'(quarter), read_index[2:0]}];
-      quarter_hit[quarter] <= hits[{2'(quarter), read_index[2:0]}];
+      read_valid <= checking;
     end
   end
 
   always_ff @(posedge clk) begin
-    select_last <= (step == 3'(COMPARES - 1));
-    select_quarter <= read_index[4:3];
-    read_last <= select_last;
-    read_present <= quarter_present[select_quarter];
-    read_hit <= quarter_hit[select_quarter];
+    read_last <= (step == 3'(COMPARES - 1));
+    read_present <= hit_valid[offset];
+    read_hit <= hits[offset];
   end
 
   // take differences, Doppler and angle modulo 65,536
@@ -190,9 +167,9 @@ module zfe_dup_filter (
   always_ff @(posedge clk) begin
     difference_last <= read_last;
     difference_present <= read_present;
-    gate_difference <= 7'(gate) - 7'(read_hit[37:32]);
-    doppler_difference <= doppler - read_hit[31:16];
-    angle_difference <= angle - read_hit[15:0];
+    gate_difference <= 7'(result_gate) - 7'(read_hit[37:32]);
+    doppler_difference <= result_doppler - read_hit[31:16];
+    angle_difference <= result_angle - read_hit[15:0];
   end
 
   // take distances
@@ -245,6 +222,41 @@ module zfe_dup_filter (
       skip <= result_valid & !result_report;
       push <= match_valid & match_last & !duplicate & !match;
       cue_done <= skip | (match_valid & match_last);
+    end
+  end
+
+  assign detection = {result_number, result_sum, result_gate, result_angle, result_doppler};
+
+  // The result stays in the angle zoom's registers until its next result,
+  // which comes a cue time later, and the hit under test stays in the history.
+  logic       busy;
+  logic [6:0] busy_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (result_valid) begin
+      busy <= 1'b1;
+    end else if (cue_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      busy_number <= result_number;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(result_valid & busy));
+      if (busy & store_write) begin
+        assert (7'(store_number - busy_number) < 7'(HISTORY - COMPARES + 1));
+      end
+      if (checking) begin
+        assert (offset < 4'(HISTORY));
+      end
     end
   end
 

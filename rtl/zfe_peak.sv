@@ -13,7 +13,7 @@ module zfe_peak (
 
   // strobe and read-out to the columns
   output logic        peak_strobe,
-  output logic        readout_load,
+  output logic [1:0]  strobe_gate,
   output logic        readout_shift,
 
   // end of a cue
@@ -34,6 +34,7 @@ module zfe_peak (
   logic        last_cell;
   logic        new_peak;
   logic        cue_end;
+  logic        readout_load;
   logic [3:0]  shift_count;
 
   // The first cell of a cue starts the search, and a later cell replaces the
@@ -54,6 +55,10 @@ module zfe_peak (
   end
 
   always_ff @(posedge clk) begin
+    strobe_gate <= cell_gate;
+  end
+
+  always_ff @(posedge clk) begin
     if (new_peak) begin
       best_sum <= cell_sum;
       best_gate <= cell_gate;
@@ -70,7 +75,7 @@ module zfe_peak (
   assign peak_bin = best_bin;
   assign peak_report = (best_sum >= threshold);
 
-  // load the read-out once the last strobe has landed, then shift twelve values
+  // shift twelve values out once the last strobe has landed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readout_load <= 1'b0;

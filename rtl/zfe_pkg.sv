@@ -4,7 +4,7 @@ package zfe_pkg;
   // lanes and scan chains
   localparam int LANES = 5;
   localparam int PART_CHAINS = 8;
-  localparam int TOP_CHAINS = 54;
+  localparam int TOP_CHAINS = 30;
   localparam int SCAN_PORTS = 6 * PART_CHAINS + TOP_CHAINS;
 
   // cube and cue sizes
