@@ -18,22 +18,34 @@ PARTITION_SDC ?= constraints/zfe_partition_flow.sdc
 TOP_SDC ?= constraints/zfe_flow.sdc
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 RTL := $(sort $(wildcard rtl/*.sv))
+# The partition's own units. Its design description lists the top's too,
+# because its bench runs it where it stands.
+PARTITION_RTL := $(addprefix rtl/zfe_,$(addsuffix .sv,pkg partition cube_writer window_gen sram_array sram \
+	clock_gate lane bank_select twiddle sine_table result_collect))
 
-.PHONY: ci fourstate pictures synth-partition floorplan-partition power-partition place-partition abstract-partition \
-	synth-top floorplan-top power-top place-top groute-top place groute \
-	check-floorplan ci-flow clean-partition clean-top FORCE
+.PHONY: ci fourstate pictures synth-partition floorplan-partition power-partition place-partition cts-partition \
+	groute-partition droute-partition final-partition abstract-partition \
+	synth-top floorplan-top power-top place-top cts-top groute-top droute-top final-top place groute \
+	check-floorplan ci-flow bumps check-bumps signoff clean-partition clean-top FORCE
 
 synth-partition: $(P)/synth/zfe_partition.synth.v
 floorplan-partition: $(P)/floorplan/zfe_partition.odb
 power-partition: $(P)/power/zfe_partition.odb
 place-partition: $(P)/place/zfe_partition.odb
+cts-partition: $(P)/cts/zfe_partition.odb
+groute-partition: $(P)/groute/zfe_partition.odb
+droute-partition: $(P)/droute/zfe_partition.odb
+final-partition: $(P)/final/zfe_partition.odb
 abstract-partition: $(P)/abstract/zfe_partition.lef
 
 synth-top: $(T)/synth/zfe.synth.v
 floorplan-top: $(T)/floorplan/zfe.odb
 power-top: $(T)/power/zfe.odb
 place-top: $(T)/place/zfe.odb
+cts-top: $(T)/cts/zfe.odb
 groute-top: $(T)/groute/zfe.odb
+droute-top: $(T)/droute/zfe.odb
+final-top: $(T)/final/zfe.odb
 
 place: place-partition place-top
 groute: groute-top
@@ -85,7 +97,7 @@ define run
 endef
 
 # Partition
-$(P)/synth/inputs.sha: flow/synth.tcl $(PARTITION_JSON) $(RTL) FORCE
+$(P)/synth/inputs.sha: flow/synth.tcl $(PARTITION_JSON) $(PARTITION_RTL) FORCE
 	$(call stamp)
 $(P)/synth/zfe_partition.synth.v: $(P)/synth/inputs.sha
 	@$(call run,$(@D),synth,env DESIGN=zfe_partition OUT=$(@D) DESIGN_JSON=$(PARTITION_JSON) $(YOSYS) -c flow/synth.tcl)
@@ -108,12 +120,38 @@ $(P)/place/inputs.sha: $(P)/power/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) 
 $(P)/place/zfe_partition.odb: $(P)/place/inputs.sha
 	@$(call run,$(@D),place,env FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe_partition/place.tcl)
 
+$(P)/cts/inputs.sha: $(P)/place/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+		flow/zfe_partition/setup.tcl flow/stages/cts.tcl FORCE
+	$(call stamp)
+$(P)/cts/zfe_partition.odb: $(P)/cts/inputs.sha
+	@$(call run,$(@D),cts,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/cts.tcl)
+
+$(P)/groute/inputs.sha: $(P)/cts/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+		flow/zfe_partition/setup.tcl flow/stages/groute.tcl FORCE
+	$(call stamp)
+$(P)/groute/zfe_partition.odb: $(P)/groute/inputs.sha
+	@$(call run,$(@D),groute,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/groute.tcl)
+
+$(P)/droute/inputs.sha: $(P)/groute/zfe_partition.odb $(LIBRARY) \
+		flow/zfe_partition/setup.tcl flow/stages/droute.tcl FORCE
+	$(call stamp)
+$(P)/droute/zfe_partition.odb: $(P)/droute/inputs.sha
+	@$(call run,$(@D),droute,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/droute.tcl)
+
+$(P)/final/inputs.sha: $(P)/droute/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+		flow/zfe_partition/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE
+	$(call stamp)
+$(P)/final/zfe_partition.odb: $(P)/final/inputs.sha
+	@$(call run,$(@D),final,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/final.tcl)
+	@$(call run,$(@D),gds,scripts/gds.sh zfe_partition $(@D))
+
 # Abstract and timing views, one session a corner
-$(P)/abstract/inputs.sha: $(P)/place/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/abstract/inputs.sha: $(P)/final/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/zfe_partition/abstract.tcl FORCE
 	$(call stamp)
 $(P)/abstract/zfe_partition.lef: $(P)/abstract/inputs.sha
 	@$(call run,$(@D),abstract_slow,env FLOW_SDC=$(PARTITION_SDC) CORNER=slow THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe_partition/abstract.tcl)
+	@$(call run,$(@D),abstract_typical,env FLOW_SDC=$(PARTITION_SDC) CORNER=typical THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe_partition/abstract.tcl)
 	@$(call run,$(@D),abstract_fast,env FLOW_SDC=$(PARTITION_SDC) CORNER=fast THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe_partition/abstract.tcl)
 
 # Top
@@ -138,14 +176,44 @@ $(T)/place/inputs.sha: $(T)/power/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.t
 $(T)/place/zfe.odb: $(T)/place/inputs.sha
 	@$(call run,$(@D),place,env FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/place.tcl)
 
-$(T)/groute/inputs.sha: $(T)/place/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/groute.tcl FORCE
+$(T)/cts/inputs.sha: $(T)/place/zfe.odb $(P)/abstract/zfe_partition.lef $(TOP_SDC) $(LIBRARY) \
+		flow/zfe/setup.tcl flow/stages/cts.tcl FORCE
+	$(call stamp)
+$(T)/cts/zfe.odb: $(T)/cts/inputs.sha
+	@$(call run,$(@D),cts,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/cts.tcl)
+
+$(T)/groute/inputs.sha: $(T)/cts/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/groute.tcl FORCE
 	$(call stamp)
 $(T)/groute/zfe.odb: $(T)/groute/inputs.sha
-	@$(call run,$(@D),groute,env FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/groute.tcl)
+	@$(call run,$(@D),groute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/groute.tcl)
+
+$(T)/droute/inputs.sha: $(T)/groute/zfe.odb $(LIBRARY) flow/zfe/setup.tcl flow/stages/droute.tcl FORCE
+	$(call stamp)
+$(T)/droute/zfe.odb: $(T)/droute/inputs.sha
+	@$(call run,$(@D),droute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/droute.tcl)
+
+$(T)/final/inputs.sha: $(T)/droute/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(LIBRARY) \
+		flow/zfe/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE
+	$(call stamp)
+$(T)/final/zfe.odb: $(T)/final/inputs.sha
+	@$(call run,$(@D),final,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/final.tcl)
+	@$(call run,$(@D),gds,scripts/gds.sh zfe $(@D) $(P)/abstract/zfe_partition.lef $(P)/final/zfe_partition.gds)
+
+# Bump feed points of the sign-off's drop analysis, from the routed top
+$(T)/final/zfe.power.toml: $(T)/final/zfe.odb flow/zfe/bumps.tcl flow/zfe/setup.tcl
+	@$(call run,$(@D),bumps,env OUT=$@ $(OPENROAD) -exit -no_init flow/zfe/bumps.tcl)
+bumps: $(T)/final/zfe.power.toml
+	cp $< signoff/zfe.power.toml
+check-bumps: $(T)/final/zfe.power.toml
+	cmp $< signoff/zfe.power.toml && echo "bumps: signoff/zfe.power.toml matches the routed top"
+
+# Both levels to GDS, sign-off at both and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 clean-partition:
-	rm -rf $(P)/synth $(P)/floorplan $(P)/power $(P)/place $(P)/abstract $(P)/check
+	rm -rf $(P)/synth $(P)/floorplan $(P)/power $(P)/place $(P)/cts $(P)/groute $(P)/droute $(P)/final $(P)/abstract $(P)/check
 clean-top:
-	rm -rf $(T)/synth $(T)/floorplan $(T)/power $(T)/place $(T)/groute $(T)/check
+	rm -rf $(T)/synth $(T)/floorplan $(T)/power $(T)/place $(T)/cts $(T)/groute $(T)/droute $(T)/final $(T)/check
 
 FORCE:

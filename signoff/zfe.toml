@@ -1,10 +1,17 @@
 # Honeyeater-ZFE top
-include = "signoff/zfe.limits.toml"
+include = ["signoff/zfe.limits.toml", "signoff/zfe.power.toml"]
 design = "designs/zfe.json"
+patience = 3
+
+# Workload of the power and drop analysis: back-to-back cues, or continuous
+# shift with -D workload=test=shift -D power_mode=shift
+[vars]
+workload = "test=workload"
+power_mode = "func"
 
 [files]
 synth = "build/zfe/synth/zfe.synth.v"
-odb = "build/zfe/place/zfe.odb"
+odb = "build/zfe/final/zfe.odb"
 gds = "build/zfe/final/zfe.gds"
 
 # Timing modes
@@ -29,6 +36,11 @@ lib = { slow = "build/zfe_partition/abstract/zfe_partition_slow.lib", typical = 
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Bump feed points, generated from the routed top
+[[rebuilt]]
+committed = "signoff/zfe.power.toml"
+built = "build/zfe/final/zfe.power.toml"
 
 # Scan chains
 [[inserted]]

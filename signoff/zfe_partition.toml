@@ -2,9 +2,19 @@
 include = "signoff/zfe_partition.limits.toml"
 design = "designs/zfe_partition.json"
 
+# Workload of the power and drop analysis: back-to-back cues, or continuous
+# shift with -D workload=test=shift -D power_mode=shift
+[vars]
+workload = "test=workload"
+power_mode = "func"
+
+[power]
+mode = "$power_mode"
+workload = "$workload"
+
 [files]
 synth = "build/zfe_partition/synth/zfe_partition.synth.v"
-odb = "build/zfe_partition/place/zfe_partition.odb"
+odb = "build/zfe_partition/final/zfe_partition.odb"
 gds = "build/zfe_partition/final/zfe_partition.gds"
 
 # Timing modes

@@ -14,18 +14,19 @@ proc read_platform_lefs {} {
   read_lef $platform_dir/lef/fakeram_256x64.lef
 }
 
-# Read one corner's Liberty: slow (SS, 0.63 V, 100 C) or fast (FF)
-proc read_platform_libs {corner} {
+# Read one corner's Liberty: slow (SS, 0.63 V, 100 C), typical (TT) or fast (FF). With
+# several corners defined, the views go to the corner of the same name.
+proc read_platform_libs {corner {corner_args {}}} {
   global lib_dir vt_list
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vt_list {
     foreach lib [glob $lib_dir/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_${process}_nldm_211120.lib.gz] {
-      read_liberty $lib
+      read_liberty {*}$corner_args $lib
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty {*}$corner_args $lib_dir/fakeram_256x64.lib
 }
 
 # Apply wire parasitics and cells kept from the resizer

@@ -95,3 +95,25 @@ proc save_layout_images {dir {congestion 0}} {
     puts "report: image $dir/congestion.png"
   }
 }
+
+# Write the clock latency, skew and hold slack of each corner to the stage's reports
+proc report_clock_tree {stage {step ""}} {
+  if {$step eq ""} {
+    set step $stage
+  }
+  set dir [stage_dir $stage]/reports
+  file mkdir $dir
+  set handle [open $dir/$step.clock.txt w]
+  foreach corner [sta::scenes] {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    puts $handle "corner $corner setup_wns_ps [format %.1f $setup] hold_wns_ps [format %.1f $hold]"
+    puts "report: $step $corner setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps"
+  }
+  close $handle
+  foreach corner [sta::scenes] {
+    report_clock_latency -scenes $corner -digits 1 >> $dir/$step.clock.txt
+    report_clock_skew -scenes $corner -digits 1 >> $dir/$step.clock.txt
+  }
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $dir/$step.worst_hold_paths.rpt
+}

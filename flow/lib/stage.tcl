@@ -26,6 +26,19 @@ proc open_stage {stage {corner slow}} {
   puts "flow: $::design opened at $stage ($corner corner)"
 }
 
+# Read a stage database with the slow and fast views, for repair at both corners
+proc open_stage_corners {stage} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_platform_libs $corner [list -corner $corner]
+    foreach lib [block_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [stage_db $stage]
+  puts "flow: $::design opened at $stage (slow and fast corners)"
+}
+
 # Liberty views of hardened blocks below this level
 proc block_libs {corner} {
   set libs {}

@@ -107,7 +107,9 @@ place_edge_pins $east_pins east M4 $channel_middle 0.576
 # Test pins on the south edge: each column's chains under it, the clock and
 # static test pins in the middle
 set column_pins {{} {} {}}
-set chains_per_partition [expr {[llength [port_names scan_in*]] / 6 - 1}]
+set chains_per_partition [llength [lmap mterm [$master getMTerms] {
+  expr {[string match scan_in* [$mterm getName]] ? 1 : [continue]}
+}]]
 foreach direction {scan_in scan_out} {
   set bits [port_names $direction*]
   set top_chains [expr {[llength $bits] - 6 * $chains_per_partition}]

@@ -9,15 +9,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails and channel straps as in the partition, then M7, M8 and M9
-# straps over the whole die with the supply pins on M9 under the bumps
+# straps over the whole die with the supply pins on M9. A VDD and VSS pair
+# of M8 and M9 straps is centred on every bump row and column.
+set bump_pitch_half [expr {$bump_pitch / 2.0}]
+set strap_offset [expr {$bump_origin - 1.2 - 0.8 - $core_margin}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $bump_pitch_half -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $bump_pitch_half -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

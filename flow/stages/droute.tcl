@@ -1,0 +1,17 @@
+# Detailed route
+source flow/$::env(DESIGN)/setup.tcl
+open_stage_corners groute
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set dir [stage_dir droute]
+file mkdir $dir/reports
+
+# Route on the guides of global route
+detailed_route -output_drc $dir/reports/route_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+
+# Fill the rows and connect the fill to the rails
+filler_placement {FILLER.* DECAP.*}
+global_connect
+check_placement -verbose
+
+save_stage droute
