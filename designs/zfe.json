@@ -22,6 +22,7 @@
     "rtl/zfe_reset.sv",
     "rtl/zfe_reset_sync.sv",
     "rtl/zfe_result_collect.sv",
+    "rtl/zfe_scan_clock_gate.sv",
     "rtl/zfe_sine_table.sv",
     "rtl/zfe_sram.sv",
     "rtl/zfe_sram_array.sv",

@@ -44,6 +44,7 @@
       "rtl/zfe_peak.sv",
       "rtl/zfe_reset.sv",
       "rtl/zfe_reset_sync.sv",
+      "rtl/zfe_scan_clock_gate.sv",
       "rtl/zfe_test_clock.sv",
       "tb/zfe_tb.sv"
     ],

@@ -273,8 +273,146 @@ group holds a third of the top's scanned flops within 5%. Group A clocks the
 cue port, decoder, queue, issue and column 0, group B column 1, the
 configuration, peak and angle zoom, and group C column 2, the cube port,
 duplicate suppression and the detection FIFO. The
-counter, the clock gates, the scan enable register and the reset synchronizer
-run on the free clock and are not scanned.
+counter, the controller's clock gates, the scan enable register and the reset
+synchronizer run on the free clock and are not scanned.
+
+Most of the top's flops sit in wide register banks that load rarely. The
+flow's only flop has no enable, so each bank of eight or more flops with one
+common load enable has its own clock gate (``zfe_scan_clock_gate``) below the
+clock of its unit's phase group, and the enable drives the gate instead of a
+multiplexer at every flop. The gate's test enable is the controller's scan
+enable, so in ``shift`` every bank takes each pulse of its group and the chains
+shift, while in ``capture`` the banks keep their functional enables. A bank
+stays in the phase group of its unit. The flow finds a flop's group by walking
+up from its clock pin through bank gates and buffers to the controller's gate.
+
+.. list-table:: Gated register banks of the top
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Flops
+     - Gates
+     - Load enable
+   * - Cube port
+     - Stream register
+     - 80
+     - 1
+     - Port ready
+   * - Cube port
+     - Central channel bus, three stages
+     - 225
+     - 3
+     - Word in the stage before
+   * - Cue decoder
+     - Stream register
+     - 65
+     - 1
+     - Port ready
+   * - Cue decoder
+     - Configuration header
+     - 48
+     - 1
+     - Header beat
+   * - Cue queue
+     - Entries
+     - 840
+     - 8
+     - Write at the entry
+   * - Cue issue
+     - Broadcast stages
+     - 158
+     - 3
+     - Cue in the stage before
+   * - Cue issue
+     - Context of the cues in flight
+     - 116
+     - 4
+     - Issue at the entry
+   * - Configuration
+     - Registers
+     - 104
+     - 1
+     - Write or reset
+   * - Columns
+     - Cell slots
+     - 1,440
+     - 12
+     - Result for the slot's gate
+   * - Columns
+     - Held peak values
+     - 360
+     - 3
+     - Peak strobe or read-out shift
+   * - Columns
+     - Own partial sums
+     - 54
+     - 3
+     - Magnitude valid
+   * - Peak
+     - Running peak
+     - 26
+     - 1
+     - New peak
+   * - Angle zoom
+     - Channel values
+     - 360
+     - 12
+     - Value of the channel
+   * - Angle zoom
+     - Peak tags
+     - 55
+     - 1
+     - Cue end
+   * - Angle zoom
+     - Phase and phase step
+     - 32
+     - 1
+     - Idle, or last product of a channel
+   * - Angle zoom
+     - Accumulators
+     - 60
+     - 2
+     - Product of the accumulator's sum
+   * - Angle zoom
+     - Largest amplitude
+     - 34
+     - 1
+     - First bin or larger amplitude
+   * - Angle zoom
+     - Result
+     - 65
+     - 1
+     - Result ready
+   * - Duplicate suppression
+     - Hit history
+     - 418
+     - 1
+     - Hit arriving
+   * - Duplicate suppression
+     - History marks and newest cue number
+     - 15
+     - 1
+     - Hit arriving or reset
+   * - Detection FIFO
+     - Entries
+     - 192
+     - 3
+     - Push at the entry
+   * - Total
+     -
+     - 4,747
+     - 64
+     -
+
+The stream registers of the cube and cue ports load whenever their port is
+ready rather than at a handshake, so that ``cube_tvalid``, ``cube_tdest`` and
+``cue_tvalid`` reach no gate enable and keep their port budgets. Their
+contents are read only while their valid flag is set. The output register of
+the detection FIFO keeps its multiplexer for the same reason, because
+``det_tready`` has only 358 ps inside the block. Note that a gate enable is
+checked against the clock at the gate, which arrives earlier than at the
+bank's registers, so an enable has less of the cycle than a data input.
 
 ``rst_n`` enters a two-flop synchronizer (``zfe_reset_sync``) whose flops are
 cleared asynchronously and release on ``clk``. Registered stages then carry the
@@ -577,9 +715,10 @@ Scan chains
 -----------
 
 Synthesis at five lanes gives 1,642 flops a partition and 6,258 at the top,
-16,110 together (flow/synth.tcl). Nine of the top's flops (the reset
-synchronizer, the controller and the port gates) run on the free clock and are
-not scanned, which leaves 6,249. The phase groups hold 2,075, 2,070 and 2,104
+16,110 together (flow/synth.tcl). With its banks gated, the top synthesizes
+to 24,938 cells. Nine of the top's flops (the reset synchronizer, the
+controller and the port gates) run on the free clock and are not scanned,
+which leaves 6,249. The phase groups hold 2,075, 2,070 and 2,104
 of them, each within 1% of a third. A phase group clocks two partitions (3,284
 flops) and its share of the top, so group C, the largest, puts 5,388 flops or
 33% of all scanned flops on its shift edge, below the limit of 40%.

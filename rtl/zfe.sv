@@ -189,6 +189,7 @@ module zfe (
   zfe_cube_port u_cube_port (
     .clk            (clk_c),
     .rst_n          (unit_rst_n[UNIT_CUBE]),
+    .scan_enable    (scan_enable),
     .port_open      (cube_open),
     .cube_tdata     (cube_tdata),
     .cube_tdest     (cube_tdest),
@@ -213,6 +214,7 @@ module zfe (
   zfe_cue_decoder u_cue_decoder (
     .clk           (clk_a),
     .rst_n         (unit_rst_n[UNIT_DECODER]),
+    .scan_enable   (scan_enable),
     .port_open     (cue_open),
     .cue_tdata     (cue_tdata),
     .cue_tlast     (cue_tlast),
@@ -231,6 +233,7 @@ module zfe (
   zfe_cue_queue u_cue_queue (
     .clk           (clk_a),
     .rst_n         (unit_rst_n[UNIT_QUEUE]),
+    .scan_enable   (scan_enable),
     .write         (queue_write),
     .write_cue     (queue_cue),
     .write_payload (queue_payload),
@@ -246,6 +249,7 @@ module zfe (
   zfe_config u_config (
     .clk               (clk_b),
     .rst_n             (unit_rst_n[UNIT_CONFIG]),
+    .scan_enable       (scan_enable),
     .write             (config_write),
     .payload           (head_payload),
     .doppler_step      (doppler_step),
@@ -261,6 +265,7 @@ module zfe (
   zfe_cue_issue u_cue_issue (
     .clk                (clk_a),
     .rst_n              (unit_rst_n[UNIT_ISSUE]),
+    .scan_enable        (scan_enable),
     .head_valid         (head_valid),
     .head_cue           (head_cue),
     .head_payload       (head_payload[59:0]),
@@ -437,6 +442,7 @@ module zfe (
     ) u_column (
       .clk           (group_clk[c]),
       .rst_n         (unit_rst_n[UNIT_COLUMN + c]),
+      .scan_enable   (scan_enable),
       .res_valid     (res_valid[c]),
       .res_north     (res_data[c]),
       .res_south     (res_data[c + 3]),
@@ -462,6 +468,7 @@ module zfe (
   zfe_peak u_peak (
     .clk           (clk_b),
     .rst_n         (unit_rst_n[UNIT_PEAK]),
+    .scan_enable   (scan_enable),
     .cell_valid    (chain_valid[3]),
     .cell_sum      (chain_sum[3]),
     .cell_gate     (chain_gate[3]),
@@ -482,6 +489,7 @@ module zfe (
   zfe_angle_zoom u_angle_zoom (
     .clk             (clk_b),
     .rst_n           (unit_rst_n[UNIT_ANGLE]),
+    .scan_enable     (scan_enable),
     .angle_start     (angle_start),
     .angle_step      (angle_step),
     .doppler_step    (doppler_step),
@@ -508,6 +516,7 @@ module zfe (
   zfe_dup_filter u_dup_filter (
     .clk               (clk_c),
     .rst_n             (unit_rst_n[UNIT_DUP]),
+    .scan_enable       (scan_enable),
     .gate_tolerance    (gate_tolerance),
     .doppler_tolerance (doppler_tolerance),
     .angle_tolerance   (angle_tolerance),
@@ -530,6 +539,7 @@ module zfe (
   zfe_det_fifo u_det_fifo (
     .clk        (clk_c),
     .rst_n      (unit_rst_n[UNIT_FIFO]),
+    .scan_enable (scan_enable),
     .port_open  (det_open),
     .push       (push),
     .detection  (detection),

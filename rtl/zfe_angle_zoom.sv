@@ -2,6 +2,7 @@
 module zfe_angle_zoom (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // configuration
   input  logic [15:0] angle_start,
@@ -56,6 +57,8 @@ module zfe_angle_zoom (
   logic [15:0] zoom_start;
   logic        loading;
   logic [3:0]  slot;
+  logic [3:0]  load_channel;
+  logic        tags_clk;
 
   // issue counters
   logic        running;
@@ -64,6 +67,7 @@ module zfe_angle_zoom (
   logic [3:0]  angle_bin;
   logic [15:0] phase;
   logic [15:0] phase_step;
+  logic        phase_clk;
 
   // The four real products of a channel, ic and qs into the real sum, qc and
   // is into the imaginary one, go through one multiplier in turn.
@@ -105,6 +109,8 @@ module zfe_angle_zoom (
   logic signed [ACC_WIDTH-1:0] acc_term;
   logic                        acc_done;
   logic [3:0]                  acc_bin;
+  logic                        real_clk;
+  logic                        imag_clk;
 
   logic [ACC_WIDTH-1:0]              amplitude;
   logic [AMPLITUDE_LATENCY-1:0]      amplitude_done;
@@ -112,6 +118,7 @@ module zfe_angle_zoom (
 
   logic [ACC_WIDTH-1:0] best_amplitude;
   logic [3:0]           best_bin;
+  logic                 best_clk;
 
   // result stages
   logic        finish;
@@ -119,18 +126,24 @@ module zfe_angle_zoom (
   logic [15:0] angle_offset;
   logic [15:0] doppler_offset;
   logic [5:0]  gate_sum;
+  logic        result_clk;
 
   // copy the peak's tags when the cue ends
-  always_ff @(posedge clk) begin
-    if (peak_valid) begin
-      sum <= peak_sum;
-      gate <= peak_gate;
-      bin <= peak_bin;
-      report <= peak_report;
-      number <= peak_number;
-      window <= peak_window;
-      zoom_start <= peak_zoom_start;
-    end
+  zfe_scan_clock_gate u_tags_gate (
+    .clk         (clk),
+    .enable      (peak_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (tags_clk)
+  );
+
+  always_ff @(posedge tags_clk) begin
+    sum <= peak_sum;
+    gate <= peak_gate;
+    bin <= peak_bin;
+    report <= peak_report;
+    number <= peak_number;
+    window <= peak_window;
+    zoom_start <= peak_zoom_start;
   end
 
   // The previous cue's zoom must be done before the next peak arrives.
@@ -156,10 +169,24 @@ module zfe_angle_zoom (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loading & value_valid) begin
-      values[SLOT_CHANNEL[4*slot +: 4]] <= value;
+  assign load_channel = SLOT_CHANNEL[4*slot +: 4];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_value
+    logic        value_clk;
+    logic [29:0] stored;
+
+    zfe_scan_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (loading & value_valid & (load_channel == 4'(c))),
+      .scan_enable (scan_enable),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      stored <= value;
     end
+
+    assign values[c] = stored;
   end
 
   // step through sixteen angle bins of twelve channels of four products
@@ -191,17 +218,22 @@ module zfe_angle_zoom (
   end
 
   // phase of channel c is c times the bin's angle
-  always_ff @(posedge clk) begin
+  zfe_scan_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (!running | (part == 2'd3)),
+    .scan_enable (scan_enable),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (!running) begin
       phase <= 16'd0;
       phase_step <= angle_start;
-    end else if (part == 2'd3) begin
-      if (channel == 4'(CHANNELS - 1)) begin
-        phase <= 16'd0;
-        phase_step <= phase_step + angle_step;
-      end else begin
-        phase <= phase + phase_step;
-      end
+    end else if (channel == 4'(CHANNELS - 1)) begin
+      phase <= 16'd0;
+      phase_step <= phase_step + angle_step;
+    end else begin
+      phase <= phase + phase_step;
     end
   end
 
@@ -272,13 +304,26 @@ module zfe_angle_zoom (
   // accumulate over the twelve channels, subtracting is
   assign acc_term = (full_flags[1:0] == 2'd3) ? -ACC_WIDTH'(full) : ACC_WIDTH'(full);
 
-  always_ff @(posedge clk) begin
-    if (full_flags[4] & !full_flags[1]) begin
-      acc_real <= (full_flags[3] ? '0 : acc_real) + acc_term;
-    end
-    if (full_flags[4] & full_flags[1]) begin
-      acc_imag <= (full_flags[3] ? '0 : acc_imag) + acc_term;
-    end
+  zfe_scan_clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (full_flags[4] & !full_flags[1]),
+    .scan_enable (scan_enable),
+    .gated_clk   (real_clk)
+  );
+
+  zfe_scan_clock_gate u_imag_gate (
+    .clk         (clk),
+    .enable      (full_flags[4] & full_flags[1]),
+    .scan_enable (scan_enable),
+    .gated_clk   (imag_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    acc_real <= (full_flags[3] ? '0 : acc_real) + acc_term;
+  end
+
+  always_ff @(posedge imag_clk) begin
+    acc_imag <= (full_flags[3] ? '0 : acc_imag) + acc_term;
   end
 
   always_ff @(posedge clk) begin
@@ -316,13 +361,16 @@ module zfe_angle_zoom (
   end
 
   // keep the first largest amplitude
-  always_ff @(posedge clk) begin
-    if (amplitude_done[AMPLITUDE_LATENCY-1]) begin
-      if ((amplitude_bin[AMPLITUDE_LATENCY-1] == 4'd0) | (amplitude > best_amplitude)) begin
-        best_amplitude <= amplitude;
-        best_bin <= amplitude_bin[AMPLITUDE_LATENCY-1];
-      end
-    end
+  zfe_scan_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (amplitude_done[AMPLITUDE_LATENCY-1] & ((amplitude_bin[AMPLITUDE_LATENCY-1] == 4'd0) | (amplitude > best_amplitude))),
+    .scan_enable (scan_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_amplitude <= amplitude;
+    best_bin <= amplitude_bin[AMPLITUDE_LATENCY-1];
   end
 
   // finish after the last bin, or at once when nothing is reported
@@ -346,15 +394,20 @@ module zfe_angle_zoom (
   end
 
   // form the detection
-  always_ff @(posedge clk) begin
-    if (finish_products) begin
-      result_report <= report;
-      result_number <= number;
-      result_sum <= sum;
-      result_gate <= gate_sum;
-      result_angle <= angle_start + angle_offset;
-      result_doppler <= zoom_start + doppler_offset;
-    end
+  zfe_scan_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finish_products),
+    .scan_enable (scan_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_report <= report;
+    result_number <= number;
+    result_sum <= sum;
+    result_gate <= gate_sum;
+    result_angle <= angle_start + angle_offset;
+    result_doppler <= zoom_start + doppler_offset;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module zfe_column #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // results of the north and south partitions
   input  logic        res_valid,
@@ -47,6 +48,7 @@ module zfe_column #(
   logic [7:0][14:0]  compact;
   logic [3:0][119:0] slot_values;
   logic [119:0]      held;
+  logic              held_clk;
 
   // cells waiting for the magnitude
   logic [3:0][5:0] waiting;
@@ -59,6 +61,7 @@ module zfe_column #(
   logic [1:0]  work_channel;
   logic [1:0]  work_gate;
   logic [3:0]  work_bin;
+  logic [119:0] work_slot;
   logic        start;
   logic        operand_valid;
   logic        operand_first;
@@ -73,6 +76,7 @@ module zfe_column #(
   logic        own_ready;
   logic [5:0]  own_tags;
   logic [OWN_DELAY:0][17:0] own_line;
+  logic        own_clk;
 
   // store each cell in the slot of its gate
   assign cell_result = {res_south, res_north};
@@ -81,10 +85,22 @@ module zfe_column #(
     assign compact[part] = cell_result[16*part +: 15];
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      slot_values[res_gate] <= compact;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic         slot_clk;
+    logic [119:0] stored;
+
+    zfe_scan_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (res_valid & (res_gate == 2'(slot))),
+      .scan_enable (scan_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= compact;
     end
+
+    assign slot_values[slot] = stored;
   end
 
   // queue the cells for the magnitude
@@ -141,11 +157,13 @@ module zfe_column #(
     end
   end
 
+  assign work_slot = slot_values[work_gate];
+
   always_ff @(posedge clk) begin
     operand_first <= (work_channel == 2'd0);
     operand_last <= (work_channel == 2'd3);
     operand_tags <= {work_bin, work_gate};
-    operand <= slot_values[work_gate][30*work_channel +: 30];
+    operand <= work_slot[30*work_channel +: 30];
   end
 
   zfe_magnitude #(
@@ -173,10 +191,15 @@ module zfe_column #(
   end
 
   // add the four channels of a cell
-  always_ff @(posedge clk) begin
-    if (flag_valid[MAGNITUDE_LATENCY-1]) begin
-      own_line[0] <= (flag_first[MAGNITUDE_LATENCY-1] ? 18'd0 : own_line[0]) + 18'(magnitude);
-    end
+  zfe_scan_clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (flag_valid[MAGNITUDE_LATENCY-1]),
+    .scan_enable (scan_enable),
+    .gated_clk   (own_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_line[0] <= (flag_first[MAGNITUDE_LATENCY-1] ? 18'd0 : own_line[0]) + 18'(magnitude);
   end
 
   always_ff @(posedge clk) begin
@@ -258,10 +281,17 @@ module zfe_column #(
 
   // Hold the peak cell's values, then shift them out, own channels first. The
   // next strobe comes with the next cue's first cell, long after the shift.
-  always_ff @(posedge clk) begin
+  zfe_scan_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (peak_strobe | readout_shift),
+    .scan_enable (scan_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (peak_strobe) begin
       held <= slot_values[peak_gate];
-    end else if (readout_shift) begin
+    end else begin
       held <= {readout_west, held[119:30]};
     end
   end

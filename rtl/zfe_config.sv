@@ -2,6 +2,7 @@
 module zfe_config (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic         write,
   input  logic [103:0] payload,
 
@@ -14,8 +15,18 @@ module zfe_config (
   output logic [19:0]  threshold
 );
 
+  logic register_clk;
+
+  // clock the registers on a write or a reset
+  zfe_scan_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (write | !rst_n),
+    .scan_enable (scan_enable),
+    .gated_clk   (register_clk)
+  );
+
   // write a whole packet at once
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (!rst_n) begin
       doppler_step <= 16'h0040;
       angle_step <= 16'h0800;
@@ -24,7 +35,7 @@ module zfe_config (
       doppler_tolerance <= 16'h0080;
       gate_tolerance <= 4'd1;
       threshold <= 20'd0;
-    end else if (write) begin
+    end else begin
       doppler_step <= payload[103:88];
       angle_step <= payload[87:72];
       angle_start <= payload[71:56];

@@ -2,6 +2,7 @@
 module zfe_cube_port (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_enable,
   input  logic                                   port_open,
 
   // cube stream
@@ -66,6 +67,10 @@ module zfe_cube_port (
   logic                  bus_empty;
   logic [PARTITIONS-1:0] forward_select;
 
+  // clocks of the stream register and the bus stages
+  logic                  main_clk;
+  logic [2:0]            bus_clk;
+
   assign handshake = cube_tvalid & cube_tready;
   assign dest_valid = (cube_tdest < 4'(CHANNELS));
   assign load = handshake & dest_valid;
@@ -90,15 +95,24 @@ module zfe_cube_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      main_data <= cube_tdata;
-      main_dest <= cube_tdest;
-      main_chirp <= cube_tuser[5:0];
-      main_group <= cube_tuser[9:6];
-      main_first <= cube_tuser[10];
-      main_last <= cube_tlast;
-    end
+  // Load the beat whenever the port is ready, so that cube_tvalid and
+  // cube_tdest keep their port budget and reach no clock gate. The port is
+  // ready only while the register is empty or its beat leaves, and the beat
+  // is read only with main_valid.
+  zfe_scan_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (cube_tready),
+    .scan_enable (scan_enable),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= cube_tdata;
+    main_dest <= cube_tdest;
+    main_chirp <= cube_tuser[5:0];
+    main_group <= cube_tuser[9:6];
+    main_first <= cube_tuser[10];
+    main_last <= cube_tlast;
   end
 
   // Close the port ahead of a first beat that may have to wait. Guessing from
@@ -179,25 +193,46 @@ module zfe_cube_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward) begin
-      bus_data[0] <= main_data;
-      bus_channel[0] <= main_dest[0];
-      bus_chirp[0] <= main_chirp;
-      bus_group[0] <= main_group;
-    end
-    if (bus_select[0] != '0) begin
-      bus_data[1] <= bus_data[0];
-      bus_channel[1] <= bus_channel[0];
-      bus_chirp[1] <= bus_chirp[0];
-      bus_group[1] <= bus_group[0];
-    end
-    if (bus_select[1] != '0) begin
-      bus_data[2] <= bus_data[1];
-      bus_channel[2] <= bus_channel[1];
-      bus_chirp[2] <= bus_chirp[1];
-      bus_group[2] <= bus_group[1];
-    end
+  zfe_scan_clock_gate u_bus_gate_0 (
+    .clk         (clk),
+    .enable      (forward),
+    .scan_enable (scan_enable),
+    .gated_clk   (bus_clk[0])
+  );
+
+  zfe_scan_clock_gate u_bus_gate_1 (
+    .clk         (clk),
+    .enable      (bus_select[0] != '0),
+    .scan_enable (scan_enable),
+    .gated_clk   (bus_clk[1])
+  );
+
+  zfe_scan_clock_gate u_bus_gate_2 (
+    .clk         (clk),
+    .enable      (bus_select[1] != '0),
+    .scan_enable (scan_enable),
+    .gated_clk   (bus_clk[2])
+  );
+
+  always_ff @(posedge bus_clk[0]) begin
+    bus_data[0] <= main_data;
+    bus_channel[0] <= main_dest[0];
+    bus_chirp[0] <= main_chirp;
+    bus_group[0] <= main_group;
+  end
+
+  always_ff @(posedge bus_clk[1]) begin
+    bus_data[1] <= bus_data[0];
+    bus_channel[1] <= bus_channel[0];
+    bus_chirp[1] <= bus_chirp[0];
+    bus_group[1] <= bus_group[0];
+  end
+
+  always_ff @(posedge bus_clk[2]) begin
+    bus_data[2] <= bus_data[1];
+    bus_channel[2] <= bus_channel[1];
+    bus_chirp[2] <= bus_chirp[1];
+    bus_group[2] <= bus_group[1];
   end
 
   // partition p takes the stage of column p mod 3

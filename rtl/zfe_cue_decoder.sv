@@ -2,6 +2,7 @@
 module zfe_cue_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        port_open,
 
   // cue stream
@@ -38,6 +39,8 @@ module zfe_cue_decoder (
   logic [2:0]  packet_type;
   logic [1:0]  packet_length;
   logic [47:0] config_header;
+  logic        beat_clk;
+  logic        header_clk;
 
   logic        handshake;
   logic        header;
@@ -57,11 +60,19 @@ module zfe_cue_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handshake) begin
-      beat_data <= cue_tdata;
-      beat_last <= cue_tlast;
-    end
+  // Load the beat whenever the port is ready, so that cue_tvalid keeps its
+  // port budget and reaches no clock gate. The beat is read only with
+  // beat_valid.
+  zfe_scan_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (cue_tready),
+    .scan_enable (scan_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= cue_tdata;
+    beat_last <= cue_tlast;
   end
 
   // A header always opens a packet, a payload beat extends the open one, and
@@ -91,10 +102,15 @@ module zfe_cue_decoder (
   end
 
   // keep the configuration header for its payload
-  always_ff @(posedge clk) begin
-    if (beat_valid & header) begin
-      config_header <= beat_data[47:0];
-    end
+  zfe_scan_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (beat_valid & header),
+    .scan_enable (scan_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    config_header <= beat_data[47:0];
   end
 
   // clamp the window start

@@ -2,6 +2,7 @@
 module zfe_cue_issue (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_enable,
 
   // queue head
   input  logic                           head_valid,
@@ -61,6 +62,11 @@ module zfe_cue_issue (
   logic [1:0]            context_tail;
   logic [28:0]           context_entry;
 
+  // clocks of the broadcast stages
+  logic                  first_clk;
+  logic                  middle_clk;
+  logic                  column_clk;
+
   // register the partitions' ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,29 +117,63 @@ module zfe_cue_issue (
     end
   end
 
+  // clock each stage only when a cue passes it
+  zfe_scan_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .scan_enable (scan_enable),
+    .gated_clk   (first_clk)
+  );
+
+  zfe_scan_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (first_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (middle_clk)
+  );
+
+  zfe_scan_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (middle_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_fields <= head_payload[21:0];
+  end
+
+  always_ff @(posedge middle_clk) begin
+    middle_fields <= first_fields;
+  end
+
   // The configuration changes only while no cue is in flight, so the last
   // stage takes the Doppler step straight from its register.
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      first_fields <= head_payload[21:0];
-    end
-    if (first_valid) begin
-      middle_fields <= first_fields;
-    end
-    if (middle_valid) begin
-      for (int c = 0; c < 3; c++) begin
-        column_window[c] <= middle_fields[21:16];
-        column_zoom_start[c] <= middle_fields[15:0];
-        column_zoom_step[c] <= doppler_step;
-      end
+  always_ff @(posedge column_clk) begin
+    for (int c = 0; c < 3; c++) begin
+      column_window[c] <= middle_fields[21:16];
+      column_zoom_start[c] <= middle_fields[15:0];
+      column_zoom_step[c] <= doppler_step;
     end
   end
 
   // keep the context of each cue in flight
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      cue_context[context_tail] <= {issue_number, head_payload[21:0]};
+  for (genvar index = 0; index < 4; index++) begin : g_context
+    logic        context_clk;
+    logic [28:0] stored;
+
+    zfe_scan_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue & (context_tail == 2'(index))),
+      .scan_enable (scan_enable),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      stored <= {issue_number, head_payload[21:0]};
     end
+
+    assign cue_context[index] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module zfe_cue_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
 
   input  logic         write,
   input  logic         write_cue,
@@ -23,12 +24,26 @@ module zfe_cue_queue (
   logic [2:0]                        head;
   logic [2:0]                        tail;
 
-  // store at the tail
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry_cue[tail] <= write_cue;
-      entry_payload[tail] <= write_payload;
+  // store at the tail, each entry behind its own clock gate
+  for (genvar index = 0; index < CUE_QUEUE_DEPTH; index++) begin : g_entry
+    logic         entry_clk;
+    logic         stored_cue;
+    logic [103:0] stored_payload;
+
+    zfe_scan_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write & (tail == 3'(index))),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_cue <= write_cue;
+      stored_payload <= write_payload;
     end
+
+    assign entry_cue[index] = stored_cue;
+    assign entry_payload[index] = stored_payload;
   end
 
   // move the pointers

@@ -2,6 +2,7 @@
 module zfe_det_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        port_open,
 
   input  logic        push,
@@ -42,10 +43,22 @@ module zfe_det_fifo (
   assign stored_popped = stored_held - 2'd1;
 
   // write pushes into the store
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= detection;
+  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_word;
+
+    zfe_scan_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 2'(index))),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= detection;
     end
+
+    assign entry[index] = entry_word;
   end
 
   always_ff @(posedge clk) begin

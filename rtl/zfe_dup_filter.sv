@@ -2,6 +2,7 @@
 module zfe_dup_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // tolerances
   input  logic [3:0]  gate_tolerance,
@@ -38,6 +39,8 @@ module zfe_dup_filter (
   logic [HISTORY-1:0]       hit_valid;
   logic [HISTORY-1:0][37:0] hits;
   logic [3:0]               newest_number;
+  logic                     history_clk;
+  logic                     valid_clk;
 
   // hits on their way from the west region
   logic        carry_write;
@@ -98,17 +101,29 @@ module zfe_dup_filter (
   end
 
   // shift the hit in, in cue order
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      hits <= {hits[HISTORY-2:0], store_hit};
-    end
+  zfe_scan_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (store_write),
+    .scan_enable (scan_enable),
+    .gated_clk   (history_clk)
+  );
+
+  zfe_scan_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (store_write | !rst_n),
+    .scan_enable (scan_enable),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    hits <= {hits[HISTORY-2:0], store_hit};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       hit_valid <= '0;
       newest_number <= 4'd0;
-    end else if (store_write) begin
+    end else begin
       hit_valid <= {hit_valid[HISTORY-2:0], 1'b1};
       newest_number <= store_number[3:0];
     end

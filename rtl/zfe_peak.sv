@@ -2,6 +2,7 @@
 module zfe_peak (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // sums from the east column
   input  logic        cell_valid,
@@ -36,6 +37,7 @@ module zfe_peak (
   logic        cue_end;
   logic        readout_load;
   logic [3:0]  shift_count;
+  logic        best_clk;
 
   // The first cell of a cue starts the search, and a later cell replaces the
   // peak only when its sum is strictly larger.
@@ -58,12 +60,17 @@ module zfe_peak (
     strobe_gate <= cell_gate;
   end
 
-  always_ff @(posedge clk) begin
-    if (new_peak) begin
-      best_sum <= cell_sum;
-      best_gate <= cell_gate;
-      best_bin <= cell_bin;
-    end
+  zfe_scan_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (new_peak),
+    .scan_enable (scan_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_sum <= cell_sum;
+    best_gate <= cell_gate;
+    best_bin <= cell_bin;
   end
 
   // Hand the peak over in the cycle after the last cell, before the next

@@ -1,0 +1,17 @@
+// Register bank clock gate
+module zfe_scan_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  // Pass every edge while the chains shift.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
