@@ -211,6 +211,9 @@ check-bumps: $(T)/final/zfe.power.toml
 signoff:
 	bash scripts/signoff.sh
 
+include flow/scan.mk
+include flow/flat.mk
+
 clean-partition:
 	rm -rf $(P)/synth $(P)/floorplan $(P)/power $(P)/place $(P)/cts $(P)/groute $(P)/droute $(P)/final $(P)/abstract $(P)/check
 clean-top:

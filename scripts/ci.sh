@@ -37,6 +37,10 @@ function_job=$!
 step flow_partition make ci-flow THREADS=8
 step synth_top make synth-top
 
+# scan chains of the placed partition, shifted through, and both checks seen to fail on a cut chain
+step scan_partition make scan-shift-partition SCAN_STAGE=place
+step scan_selftest make scan-selftest SCAN_STAGE=place
+
 # constraints and taps before routing, at both levels
 step early_partition signoff run signoff/zfe_partition.toml -j 4 --early build/zfe_partition/place/zfe_partition.odb --out build/ci/early_partition
 step early_zfe signoff run signoff/zfe.toml -j 4 --early build/zfe/synth/zfe.synth.v --out build/ci/early_zfe

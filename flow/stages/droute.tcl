@@ -8,10 +8,4 @@ file mkdir $dir/reports
 # Route on the guides of global route
 detailed_route -output_drc $dir/reports/route_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
-
-# Fill the rows and connect the fill to the rails
-filler_placement {FILLER.* DECAP.*}
-global_connect
-check_placement -verbose
-
 save_stage droute

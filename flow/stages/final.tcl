@@ -7,6 +7,11 @@ set_propagated_clock [all_clocks]
 set dir [stage_dir final]
 file mkdir $dir/reports
 
+# Fill the rows and connect the fill to the rails
+filler_placement {FILLER* DECAP*}
+global_connect
+check_placement -verbose
+
 # Write the database, the DEF for the GDS and the netlist first, because
 # extraction drops the router's patches
 save_stage final

@@ -61,3 +61,32 @@ proc report_channels {report} {
   close $handle
   puts "report: global route overflow $total, in the central channel $central"
 }
+
+# Phase group of a top flop: the topmost clock gate above its clock pin. Bank
+# clock gates and buffers are walked through up to the test clock
+# controller's gate.
+proc phase_gate_of {inst} {
+  set gate ""
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $gate
+}
