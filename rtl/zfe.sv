@@ -553,9 +553,19 @@ module zfe (
   // tie the chains low until scan insertion
   assign scan_out = '0;
 
+  // Arm the assertions once reset has acted, because a random start can
+  // hold any state before it. The register serves only the assertions.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The writers never wait, and both rows present the same cell.
   always_ff @(posedge clk) begin
-    if (sync_rst_n & !test_mode) begin
+    if (checks_armed & sync_rst_n & !test_mode) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         assert (!part_cube_valid[p] | part_cube_ready[p]);
       end

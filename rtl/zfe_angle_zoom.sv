@@ -146,9 +146,19 @@ module zfe_angle_zoom (
     zoom_start <= peak_zoom_start;
   end
 
+  // Arm the assertions once reset has acted, because a random start can
+  // hold any state before it. The register serves only the assertions.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The previous cue's zoom must be done before the next peak arrives.
   always_ff @(posedge clk) begin
-    if (rst_n & peak_valid) begin
+    if (checks_armed & rst_n & peak_valid) begin
       assert (!loading & !running);
     end
   end

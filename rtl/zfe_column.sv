@@ -33,6 +33,16 @@ module zfe_column #(
   output logic [29:0] readout_east
 );
 
+  // Arm the assertions once reset has acted, because a random start can
+  // hold any state before it. The register serves only the assertions.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int MAGNITUDE_LATENCY = 4;
   localparam int OWN_DELAY = COLUMN;
   localparam int LINE = MAGNITUDE_LATENCY + 1;
@@ -241,7 +251,9 @@ module zfe_column #(
 
     // Nothing arrives from the west of the first column.
     always_ff @(posedge clk) begin
-      assert ({west_valid, west_bin, west_gate} == 7'd0);
+      if (checks_armed) begin
+        assert ({west_valid, west_bin, west_gate} == 7'd0);
+      end
     end
 
   end else begin : g_tags_west
@@ -272,7 +284,7 @@ module zfe_column #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n & check_line[OWN_DELAY-1][6]) begin
+      if (checks_armed & rst_n & check_line[OWN_DELAY-1][6]) begin
         assert ({west_valid, west_bin, west_gate} == check_line[OWN_DELAY-1]);
       end
     end
@@ -319,7 +331,7 @@ module zfe_column #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed & rst_n) begin
       if (res_valid) begin
         for (int part = 0; part < 8; part++) begin
           assert (cell_result[16*part+15] == cell_result[16*part+14]);

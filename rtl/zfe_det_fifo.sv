@@ -96,8 +96,18 @@ module zfe_det_fifo (
 
   // The issue rule leaves room for every detection, counting the output
   // register as an entry.
+  // Arm the assertions once reset has acted, because a random start can
+  // hold any state before it. The register serves only the assertions.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n & push) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed & rst_n & push) begin
       assert ((stored < 2'(STORE_DEPTH)) | pop);
     end
   end

@@ -263,8 +263,18 @@ module zfe_dup_filter (
     end
   end
 
+  // Arm the assertions once reset has acted, because a random start can
+  // hold any state before it. The register serves only the assertions.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed & rst_n) begin
       assert (!(result_valid & busy));
       if (busy & store_write) begin
         assert (7'(store_number - busy_number) < 7'(HISTORY - COMPARES + 1));
