@@ -24,8 +24,8 @@ PARTITION_RTL := $(addprefix rtl/zfe_,$(addsuffix .sv,pkg partition cube_writer 
 	clock_gate lane bank_select twiddle sine_table result_collect))
 
 .PHONY: ci fourstate pictures synth-partition floorplan-partition power-partition place-partition cts-partition \
-	groute-partition droute-partition final-partition abstract-partition \
-	synth-top floorplan-top power-top place-top cts-top groute-top droute-top final-top place groute \
+	groute-partition droute-partition eco-partition final-partition abstract-partition \
+	synth-top floorplan-top power-top place-top cts-top groute-top droute-top eco-top final-top place groute \
 	check-floorplan ci-flow bumps check-bumps signoff clean-partition clean-top FORCE
 
 synth-partition: $(P)/synth/zfe_partition.synth.v
@@ -35,6 +35,7 @@ place-partition: $(P)/place/zfe_partition.odb
 cts-partition: $(P)/cts/zfe_partition.odb
 groute-partition: $(P)/groute/zfe_partition.odb
 droute-partition: $(P)/droute/zfe_partition.odb
+eco-partition: $(P)/eco/zfe_partition.odb
 final-partition: $(P)/final/zfe_partition.odb
 abstract-partition: $(P)/abstract/zfe_partition.lef
 
@@ -45,6 +46,7 @@ place-top: $(T)/place/zfe.odb
 cts-top: $(T)/cts/zfe.odb
 groute-top: $(T)/groute/zfe.odb
 droute-top: $(T)/droute/zfe.odb
+eco-top: $(T)/eco/zfe.odb
 final-top: $(T)/final/zfe.odb
 
 place: place-partition place-top
@@ -138,7 +140,13 @@ $(P)/droute/inputs.sha: $(P)/groute/zfe_partition.odb $(LIBRARY) \
 $(P)/droute/zfe_partition.odb: $(P)/droute/inputs.sha
 	@$(call run,$(@D),droute,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/droute.tcl)
 
-$(P)/final/inputs.sha: $(P)/droute/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/eco/inputs.sha: $(P)/droute/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+		flow/zfe_partition/setup.tcl flow/stages/eco.tcl FORCE
+	$(call stamp)
+$(P)/eco/zfe_partition.odb: $(P)/eco/inputs.sha
+	@$(call run,$(@D),eco,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/eco.tcl)
+
+$(P)/final/inputs.sha: $(P)/eco/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE
 	$(call stamp)
 $(P)/final/zfe_partition.odb: $(P)/final/inputs.sha
@@ -177,22 +185,27 @@ $(T)/place/zfe.odb: $(T)/place/inputs.sha
 	@$(call run,$(@D),place,env FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/place.tcl)
 
 $(T)/cts/inputs.sha: $(T)/place/zfe.odb $(P)/abstract/zfe_partition.lef $(TOP_SDC) $(LIBRARY) \
-		flow/zfe/setup.tcl flow/stages/cts.tcl FORCE
+		flow/zfe/setup.tcl flow/zfe/cts.tcl FORCE
 	$(call stamp)
 $(T)/cts/zfe.odb: $(T)/cts/inputs.sha
-	@$(call run,$(@D),cts,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/cts.tcl)
+	@$(call run,$(@D),cts,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/cts.tcl)
 
-$(T)/groute/inputs.sha: $(T)/cts/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/groute.tcl FORCE
+$(T)/groute/inputs.sha: $(T)/cts/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/groute.tcl FORCE
 	$(call stamp)
 $(T)/groute/zfe.odb: $(T)/groute/inputs.sha
-	@$(call run,$(@D),groute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/groute.tcl)
+	@$(call run,$(@D),groute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/groute.tcl)
 
 $(T)/droute/inputs.sha: $(T)/groute/zfe.odb $(LIBRARY) flow/zfe/setup.tcl flow/stages/droute.tcl FORCE
 	$(call stamp)
 $(T)/droute/zfe.odb: $(T)/droute/inputs.sha
 	@$(call run,$(@D),droute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/droute.tcl)
 
-$(T)/final/inputs.sha: $(T)/droute/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(LIBRARY) \
+$(T)/eco/inputs.sha: $(T)/droute/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/eco.tcl FORCE
+	$(call stamp)
+$(T)/eco/zfe.odb: $(T)/eco/inputs.sha
+	@$(call run,$(@D),eco,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/eco.tcl)
+
+$(T)/final/inputs.sha: $(T)/eco/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(LIBRARY) \
 		flow/zfe/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE
 	$(call stamp)
 $(T)/final/zfe.odb: $(T)/final/inputs.sha
@@ -213,10 +226,11 @@ signoff:
 
 include flow/scan.mk
 include flow/flat.mk
+include flow/targets.mk
 
 clean-partition:
-	rm -rf $(P)/synth $(P)/floorplan $(P)/power $(P)/place $(P)/cts $(P)/groute $(P)/droute $(P)/final $(P)/abstract $(P)/check
+	rm -rf $(P)/synth $(P)/floorplan $(P)/power $(P)/place $(P)/cts $(P)/groute $(P)/droute $(P)/eco $(P)/final $(P)/abstract $(P)/check
 clean-top:
-	rm -rf $(T)/synth $(T)/floorplan $(T)/power $(T)/place $(T)/cts $(T)/groute $(T)/droute $(T)/final $(T)/check
+	rm -rf $(T)/synth $(T)/floorplan $(T)/power $(T)/place $(T)/cts $(T)/groute $(T)/droute $(T)/eco $(T)/final $(T)/check
 
 FORCE:

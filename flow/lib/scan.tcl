@@ -181,20 +181,6 @@ proc remove_unloaded_drivers {net} {
   }
 }
 
-# Phase group of a flop: the clock gate that drives its clock net
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return ""
-}
-
 # Hang a hardened block's chains between the given top ports
 proc connect_block_chains {inst in_ports out_ports} {
   set block [ord::get_db_block]

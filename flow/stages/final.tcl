@@ -1,6 +1,6 @@
 # Final views
 source flow/$::env(DESIGN)/setup.tcl
-open_stage_corners droute
+open_stage_corners eco
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]

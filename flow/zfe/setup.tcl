@@ -28,7 +28,8 @@ set bump_pad 16.0
 # the top's registers
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_gates_off_tree ""
+set clock_root_gates u_test_clock.u_gate_*
+set clock_gate_master ICGx4_ASAP7_75t_SL
 
 # Repair margins in ps
 set setup_margin 5

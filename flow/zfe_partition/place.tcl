@@ -5,13 +5,15 @@ read_flow_constraints
 set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Give each tie load its own tie cell
+# Float the scan inputs, then give each remaining tie load its own tie cell.
+# In the other order every scan input keeps a tie cell that the stitch leaves
+# driving nothing.
+release_scan_inputs
 foreach tie_pin [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {
   repair_tie_fanout -separation 0 $tie_pin
 }
 
 # Place timing driven at the slow corner
-release_scan_inputs
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement

@@ -1,0 +1,36 @@
+# Top global route
+source flow/zfe/setup.tcl
+open_stage_corners cts
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# Route and keep the congestion report
+set dir [stage_dir groute]
+file mkdir $dir/reports
+global_route -congestion_iterations 30 -congestion_report_file $dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute routed
+if {[info procs report_channels] ne ""} {
+  report_channels $dir/reports/congestion.rpt
+}
+
+# Repair what the routes changed, then route the changes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25} message]} {
+  puts "groute: hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $dir/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+report_stage groute
+report_clock_tree groute
+
+save_stage groute
+save_layout_images $dir 1
