@@ -64,7 +64,8 @@
       "+test=duplicates",
       "+test=backpressure",
       "+test=config",
-      "+test=cube_rate"
+      "+test=cube_rate",
+      "+test=handover"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,7 +55,18 @@
     "seconds": 11,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=shift",
+      "+test=reset_traffic",
+      "+test=reset_min",
+      "+test=fence",
+      "+test=peaks",
+      "+test=packets",
+      "+test=duplicates",
+      "+test=backpressure",
+      "+test=config",
+      "+test=cube_rate",
+      "+test=handover"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,6 +71,11 @@ stream to drain, for a given number of beats to be taken, for the expected
 detections) order the two streams wherever the outcome depends on it. One
 operation presents a cue and a frame start in the same cycle, once both ready
 signals are 1, and the bench then checks that both were taken at that edge.
+Another operation offers the next cue so that it is taken a set number of
+cycles after the cue before, counted from the time of a lone cue's rounds
+(``ceil(128/LANES)`` rounds of 64 cycles), and the bench then checks that it
+was taken in exactly that cycle. The offset therefore holds for every accepted
+``LANES``.
 A reset operation drops ``rst_n`` at a chosen sixteenth of a cycle, holds it
 for a chosen number of cycles, and either drops the pending stream beats (an
 upstream reset with the engine) or keeps offering them through the reset (an
@@ -193,6 +198,18 @@ Runs
      - Two frames back to back at one beat a cycle with no cue, then one cue.
      - ``cube_tready`` stays 1 from the first beat taken to the last, and the
        cue reads the second frame.
+   * - ``handover``
+     - One frame, then nine pairs of cues in which the second cue is taken
+       from four cycles before to four cycles after a lone cue's rounds have
+       passed. Then ten back-to-back cues that alternate between a window in
+       the upper gates (36 to 60) and a window at gate 4 on a strong target,
+       aimed so that it peaks in its first cell.
+     - The middle pair brings the second cue to the partitions in the last
+       cycle of the first cue's last round, where it must start at once, with
+       no repeated round and no extra result cells. In the shared last rounds
+       of the chain, the low cue's first items and the high cue's last items
+       are read in one cycle from different gate blocks, so an address bit of
+       one lane that reaches another bank's read changes the low cue's peak.
 
 Running the bench
 -----------------
@@ -214,7 +231,7 @@ Note that the kit's behavioral ``fakeram_256x64`` ORs written data into the
 old word. The sign-off command corrects it, but with the kit's file a second
 frame comes out wrong and the fence, reset and rate runs fail.
 
-All eleven runs take about 10 seconds of Verilator run time together on the
+All twelve runs take about 14 seconds of Verilator run time together on the
 RTL with ``LANES`` at 5.
 
 Points the model settles
@@ -255,3 +272,53 @@ What is not tested
   because their outcome is not specified beyond the memory contents.
 * An absolute difference of exactly 32,768 in the Doppler or angle compare is
   not generated.
+
+Mutants that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check draws single-bit changes of the RTL and
+counts those that no run catches. The partition is tested inside the top, so
+a change in ``zfe_partition`` counts as caught only when it reaches a port of
+``zfe``. The changes below cannot do that under any stimulus that the
+interface specification allows, so no run can catch them. You will find them
+among the survivors of the partition's draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why no port of the top shows it
+   * - A bit of ``read_bank`` of ``zfe_window_gen`` stuck at 1
+     - The bank is read in every cycle. Every lane with a valid item reads a
+       bank whose ``read_bank`` bit is already 1 in that cycle, and a write
+       still takes the bank over a read, so the extra words reach only lanes
+       whose items are invalid and whose sums are never sent. Only the SRAM
+       power rises.
+   * - ``cue_valid`` stuck at 1 or inverted as the load condition of
+       ``next_window_q`` or ``next_step_q``
+     - The partition's ``cue_window`` and ``cue_zoom_step`` come from the
+       last broadcast stage, which loads only when a cue passes it, or at the
+       first edge of a reset that clears the partition as well. A slot loaded
+       in every cycle, or one cycle late, therefore holds the same value when
+       it is promoted. The one exception is a promotion in the cycle after
+       ``cue_valid``, where a late load leaves the Doppler step of the cue
+       before, and that step is equal because ``doppler_step`` is written
+       only while no cue is in flight.
+   * - ``promote`` stuck at 0 as the load condition of ``head_step_q``
+     - A promoted cue keeps the Doppler step of the cue before it. The two
+       cues were in the partition together, so no configuration packet was
+       written between their issues, and the steps are equal.
+   * - Reset of ``issue_last`` lost
+     - ``issue_last`` can differ only in the cycle after the first reset
+       edge, because ``busy_q`` is 0 from then on. In that cycle it loads only
+       the held items of ``zfe_result_collect``, and the next round end
+       overwrites them before any result is scanned. The difference would
+       survive only a partition reset of one cycle, but the synchronizer and
+       the reset stages hold the partition's reset for at least two cycles,
+       even when ``rst_n`` is low for less than one.
+   * - ``sum_re_q[23]`` of ``zfe_lane`` inverted at the register output
+     - Inverting the top bit adds 2^23 modulo 2^24 to every read. The first
+       write of a round starts from 128 and ignores the output, and each later
+       write adds a term to the output, so after write ``n`` the output is off
+       by ``n`` x 2^23. Result collection reads it after write 64, where the
+       error is a multiple of 2^24 and so zero.

@@ -57,6 +57,7 @@ OP_RANDOM = 0x12
 OP_MODE = 0x13
 OP_SHIFT = 0x14
 OP_PRINT = 0x15
+OP_CUE_AT = 0x16
 
 CUBE_START = 0x01
 CUBE_LAST = 0x02
@@ -474,6 +475,10 @@ class Scenario:
 
     def wait_cycles(self, cycles):
         self.emit(OP_WAIT_CYCLES, a=cycles, comment="wait %d cycles" % cycles)
+
+    def cue_at(self, offset):
+        self.emit(OP_CUE_AT, a=max(offset, 0), b=max(-offset, 0),
+                  comment="take the next cue %+d cycles from a lone cue's rounds after the one before" % offset)
 
     def wait_dets(self):
         self.emit(OP_WAIT_DETS, comment="wait for the expected detections")
@@ -1139,8 +1144,45 @@ def case_cube_rate(frames):
     return s
 
 
+def case_handover(frames):
+    s = Scenario("handover", frames, "cues that meet the end of the previous cue and shared rounds across gate blocks")
+    rng = np.random.default_rng(12)
+    frame = frames[4]
+    s.cube(frame, gaps=0)
+    s.wait_cube()
+    s.cue_gaps(0)
+
+    # second cue arriving in each cycle around the last round of a lone cue
+    s.say("last")
+    for offset in range(-4, 5):
+        first = aim(frame, 6, rng)
+        s.cue(first[0], first[1], far_hit(first[0]))
+        s.wait_cue()
+        s.cue_at(offset)
+        second = aim(frame, 5, rng)
+        s.cue(second[0], second[1], far_hit(second[0]))
+        s.wait_cue()
+        s.wait_cycles(4200)
+
+    # back-to-back cues alternating between the high and the low gate block
+    s.say("blocks")
+    low_gate, low_doppler = frame.targets[0][0], frame.targets[0][1]
+    for high in (5, 7, 3, 5, 7):
+        window, zoom = aim(frame, high, rng)
+        s.cue(window, zoom, far_hit(window))
+        s.cue(low_gate, low_doppler, far_hit(low_gate))
+    s.end()
+
+    results = s.epoch_results[0]
+    for entry in results[18:]:
+        cue = entry["cue"]
+        if cue["window"] == low_gate and (entry["result"]["gate"], entry["result"]["doppler"]) != (low_gate, low_doppler):
+            raise ScenarioError("handover: the low cue does not peak in its first cell")
+    return s
+
+
 CASES = [case_workload, case_shift, case_reset_traffic, case_reset_min, case_fence, case_peaks,
-         case_packets, case_duplicates, case_backpressure, case_config, case_cube_rate]
+         case_packets, case_duplicates, case_backpressure, case_config, case_cube_rate, case_handover]
 
 
 def write_frames(frames, folder):

@@ -14,6 +14,7 @@ module zfe_tb;
   localparam int RESET_CYCLES = 16;
   localparam int OPEN_FIRST_EDGE = 6;
   localparam int CUE_CYCLES = (8192 + LANES - 1) / LANES;
+  localparam int LONE_CUE_CYCLES = (ITEMS + LANES - 1) / LANES * CHIRPS;
   localparam longint RUN_LIMIT = 1500000;
   localparam longint WAIT_LIMIT = 40 * CUE_CYCLES + 40000;
   localparam int END_IDLE = 400;
@@ -41,6 +42,7 @@ module zfe_tb;
   localparam logic [7:0] OP_MODE = 8'h13;
   localparam logic [7:0] OP_SHIFT = 8'h14;
   localparam logic [7:0] OP_PRINT = 8'h15;
+  localparam logic [7:0] OP_CUE_AT = 8'h16;
 
   // ports
   logic clk = 1'b0;
@@ -103,6 +105,7 @@ module zfe_tb;
   int expect_index = 0;
   longint cube_taken = 0;
   longint cue_taken = 0;
+  longint cue_taken_cycle = 0;
   longint det_taken = 0;
   logic cube_handshake = 1'b0;
   logic cue_handshake = 1'b0;
@@ -168,6 +171,7 @@ module zfe_tb;
   longint wait_until = 0;
   logic waiting = 1'b0;
   longint cue_mark = 0;
+  longint cue_at_cycle = -1;
   int measure_skip = -1;
   longint end_cycle = -1;
   logic [31:0] random_state = 32'h1;
@@ -299,6 +303,8 @@ module zfe_tb;
     cue_handshake = cue_hs;
     if (cube_hs) cube_taken = cube_taken + 1;
     if (cue_hs) cue_taken = cue_taken + 1;
+    if (cue_hs) cue_taken_cycle = cycle;
+    if (cycle == cue_at_cycle && !cue_hs) fail($sformatf("the timed cue was not taken at cycle %0d", cue_at_cycle));
     if (cue_tvalid && !cue_tready) stall_run = stall_run + 1;
     else stall_run = 0;
     if (test_mode && (cube_hs || cue_hs || det_hs))
@@ -581,6 +587,24 @@ module zfe_tb;
           end
           if (shift_left == 0) begin
             waiting = 1'b0;
+            pc = pc + 1;
+          end else begin
+            blocked = 1'b1;
+          end
+        end
+        // Offer the next cue so that it is taken a lone cue's rounds plus a minus b cycles
+        // after the cue before. At offset 0 it reaches the partitions at that cue's last round end.
+        OP_CUE_AT: begin
+          if (!waiting) begin
+            waiting = 1'b1;
+            wait_until = cue_taken_cycle + LONE_CUE_CYCLES + a - b - 1;
+          end
+          if (cycle >= wait_until) begin
+            waiting = 1'b0;
+            if (cycle > wait_until) fail($sformatf("the timed cue comes %0d cycles late", cycle - wait_until));
+            cue_at_cycle = cycle + 1;
+            $display("cycle %0d: next cue timed for cycle %0d, %0d after the cue before", cycle, cue_at_cycle,
+                     cue_at_cycle - cue_taken_cycle);
             pc = pc + 1;
           end else begin
             blocked = 1'b1;
