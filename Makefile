@@ -56,11 +56,11 @@ groute: groute-top
 ci:
 	bash scripts/ci.sh
 
-# Layout pictures of the documents, from the placed partition and the routed top
+# Layout pictures of the documents, from the routed levels and the top's global route
 PICTURE = env DATABASE=$(1) PICTURE=doc/images/$(2).png PIXELS=$(3) $(4) $(OPENROAD) -exit -no_init scripts/pictures.tcl
 pictures:
-	$(call PICTURE,$(P)/place/zfe_partition.odb,zfe_partition_place,480)
-	$(call PICTURE,$(T)/groute/zfe.odb,zfe_groute,640)
+	$(call PICTURE,$(P)/final/zfe_partition.odb,zfe_partition_final,480)
+	$(call PICTURE,$(T)/final/zfe.odb,zfe_final,640)
 	$(call PICTURE,$(T)/groute/zfe.odb,zfe_groute_congestion,640,HEAT_MAP="Routing Congestion")
 
 # Four-state reset simulation of the RTL
@@ -143,7 +143,9 @@ $(P)/droute/zfe_partition.odb: $(P)/droute/inputs.sha
 $(P)/eco/inputs.sha: $(P)/droute/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/stages/eco.tcl FORCE
 	$(call stamp)
-$(P)/eco/zfe_partition.odb: $(P)/eco/inputs.sha
+$(P)/eco/droute.spef: $(P)/droute/zfe_partition.odb flow/stages/extract.tcl
+	@$(call run,$(@D),extract,env DESIGN=zfe_partition OUT=$@ THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/extract.tcl)
+$(P)/eco/zfe_partition.odb: $(P)/eco/inputs.sha $(P)/eco/droute.spef
 	@$(call run,$(@D),eco,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/eco.tcl)
 
 $(P)/final/inputs.sha: $(P)/eco/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
@@ -202,7 +204,9 @@ $(T)/droute/zfe.odb: $(T)/droute/inputs.sha
 
 $(T)/eco/inputs.sha: $(T)/droute/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/eco.tcl FORCE
 	$(call stamp)
-$(T)/eco/zfe.odb: $(T)/eco/inputs.sha
+$(T)/eco/droute.spef: $(T)/droute/zfe.odb flow/stages/extract.tcl
+	@$(call run,$(@D),extract,env DESIGN=zfe OUT=$@ THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/extract.tcl)
+$(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/eco.tcl)
 
 $(T)/final/inputs.sha: $(T)/eco/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(LIBRARY) \

@@ -8,11 +8,10 @@ set_flow_dont_use
 set dir [stage_dir eco]
 file mkdir $dir/reports
 
-# Time the routed wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $dir/$design.spef
+# Time the routed wires at both corners, from the parasitics extracted in a
+# session of their own
 foreach corner {slow fast} {
-  read_spef -corner $corner $dir/$design.spef
+  read_spef -corner $corner $dir/droute.spef
 }
 report_stage eco routed
 report_clock_tree eco routed
