@@ -35,8 +35,10 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - The controller samples ``scan_en`` once a test frame and switches the
        gate pattern and every scan enable between the C pulse and the next A
        pulse. The multicycle paths carry a reason and an assertion.
-     - Capture-mode timing at both corners (sign-off timing). Planned: scan
-       shift simulation switching shift, capture, shift.
+     - Capture-mode timing at both corners (sign-off timing of the partition,
+       run ``s3``). ``make scan-shift-partition`` switches shift, capture,
+       shift on the routed partition and checks every chain. The top's
+       simulation waits for a routed top.
    * - R3
      - The SRAM Liberty view charges 1.345 pJ on every clock edge, so 48
        macros clocked in every cycle draw about 155 mW and the top's IR share
@@ -45,8 +47,8 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - The SRAM wrapper gates each macro's clock with its chip enable. Each
        SRAM is charged at least 2 mW at one access a cycle, scaled by its
        access rate.
-     - ``+test=workload`` for the activity. Planned: IR runs of both levels
-       with power per SRAM.
+     - ``+test=workload`` for the activity. Partition sign-off run ``s3``
+       (drop 0.23%). The top's IR runs wait for a routed top.
    * - R4
      - At six lanes a window at group 15 reads banks 3 and 7 in every cycle,
        so a cube beat for those banks stalls the shared cube stream for as
@@ -71,8 +73,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - Each column keeps its own channels' values and passes only the partial
        sum and tags east. The twelve values go serially to the angle zoom.
-     - Global route of the top, run ``t2``. Open: 392 congestion markers lie
-       in the central channel (``runs/top_first_placement.rst``).
+     - Global route of the top, runs ``t2`` and ``t3``. Open: the top's
+       global route still overflows after 30 extra iterations in run ``t3``
+       (``runs/first_full_pass.rst``).
    * - R7
      - A reset of the engine after the header of a configuration packet leaves
        the payload upstream, and the decoder takes it as a header, making a
@@ -104,9 +107,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - The top's registers are shared among the three gates by flop count,
        starting from the nearest column.
-     - The floorplan check on the stitched chains, run ``t2``. Open: the
-       phase groups hold 3,617, 3,984 and 3,748 top flops, so the chains are
-       11% apart.
+     - The floorplan check on the stitched chains, run ``t3``. The phase
+       groups hold 2,075, 2,070 and 2,104 top flops in chains of 207 to 211,
+       within 3% of the partitions' 205 and 206.
    * - R11
      - With 3, 5 or 6 lanes, whole rounds give 2,752, 1,664 or 1,408 cycles a
        cue, above ``8192/LANES``.
@@ -164,5 +167,5 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - The south-edge output ``scan_frame``, registered on ``clk``, marks
        counter state 0, and scan timing is given for each phase group from
        it.
-     - ``+test=shift`` (``scan_frame`` period). Planned: scan shift
-       simulation.
+     - ``+test=shift`` (``scan_frame`` period), ``make scan-shift-partition``
+       (frames located by ``scan_frame``).

@@ -570,12 +570,28 @@ with a skew of at most 100 ps. About 300 ps are budgeted at the top, from the
 pin at the middle of the south edge through the test clock controller's gates
 to the six partition clock pins, which lie up to about 300 um away. About
 200 ps are budgeted inside a partition. The 500 ps together leave 95 ps of
-margin. The top's tree is balanced to the same arrival at the six partition
-pins and at the top's registers beside them, so the cue broadcast, the result
-ports and the twelve-channel sum cross the boundaries without skew tuning. With
-an OCV derate of 5%, the unshared clock path of a boundary path (at most
-500 ps) costs it at most 25 ps. The three test clocks run through the same
-trees in ``shift`` and ``capture``.
+margin. The top's registers should see the clock at the partition pin's
+arrival plus the partition's own insertion, so that the cue broadcast, the
+result ports and the twelve-channel sum cross the boundaries at the mean
+arrival that the partition's port budgets assume. With an OCV derate of 5%,
+the unshared clock path of a boundary path (at most 500 ps) costs it at most
+25 ps. The three test clocks run through the same trees in ``shift`` and
+``capture``.
+
+Inside the partition the tree is built in SLVT buffers with its wires
+estimated on M5. Each SRAM's chip-enable gate is an ICGx4, because an ICGx1
+takes 190 ps to drive the macro's 25 fF clock pin, and it hangs ahead of the
+nearest leaf buffer, so that its own delay takes the leaf's place. The routed
+partition reaches its registers 153 ps after ``clk`` at the slow corner with
+28 ps of skew (sign-off run ``s3``).
+
+At the top the tree builder balances the gated branches by inserting delay
+buffers, and through the phase gates and the bank gates below them it delayed
+every register past 700 ps. The flow removes those buffers, sizes the phase
+gates to ICGx4 and keeps the free-clock registers on the root buffer. The
+registers then see the clock 175 to 574 ps after ``clk`` at the slow corner
+(run ``t3``), so the top misses the skew limit. Meeting it needs a tree
+balanced by hand across the nested gates.
 
 SRAM read path
 ~~~~~~~~~~~~~~

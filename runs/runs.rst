@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with
-the flow's own SDC, 5% derates, 25 ps of setup uncertainty, scan flops and
-clock gates in, and ideal clocks. Hold, DRC and IR were not run in any of
-them, because no level has a clock tree or routing yet.
+the flow's own SDC, 5% derates, 25 ps of setup uncertainty, and scan flops
+and clock gates in. Runs ``p1`` to ``t2`` stop at placement or global route
+with ideal clocks. From ``p4`` and ``t3`` on, clocks are propagated after the
+tree and hold is given at the fast corner. Sign-off runs are named ``s`` and
+list the command's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +72,41 @@ them, because no level has a clock tree or routing yet.
      - not run
      - 59,308 cells
 
+   * - ``p4``
+     - partition, first full pass
+     - 2e7ff7e, flow 7eb945c
+     - GDS
+     - +9.1 (sign-off)
+     - 0
+     - +5.3 ps at FF
+     - 0
+     - 0 markers
+     - 26,493 cells, 54.6%
+   * - ``s3``
+     - ``signoff run signoff/zfe_partition.toml`` on ``p4``
+     - 2e7ff7e, flow 7eb945c
+     - SIGNOFF PASS
+     - +9.1
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - drop 0.23%, 20.3 mW
+   * - ``t3``
+     - top with bank clock gates
+     - 2e7ff7e
+     - global route, stopped with overflow
+     - +6.1 placed, -34.3 after the tree
+     - -777.7 after the tree
+     - -74.7 ps at FF after the tree
+     - not resolved in 30 extra iterations
+     - not run
+     - 25,244 cells placed, 34,085 after the tree
+
 The records below explain the runs that decided something.
 
 * ``lanes.rst``: the lane count and the partition's placement (``p1`` to ``p3``).
 * ``top_first_placement.rst``: the top's first placement and global route
   (``t1``, ``t2``).
+* ``first_full_pass.rst``: the partition to GDS and sign-off, and the top's
+  clock tree and global route (``p4``, ``s3``, ``t3``).

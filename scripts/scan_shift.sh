@@ -104,10 +104,19 @@ if [ ! -s $cells ]; then
   mv "$cells.$$" $cells
 fi
 
+# Give every other clock gate of the netlists the ICGx1 model's behaviour
+gates="$out/clock_gates.v"
+: > "$gates"
+for master in $(grep -ohE '^ ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]+ ' "${netlists[@]}" | tr -d ' ' | sort -u); do
+  if [ "$master" != ICGx1_ASAP7_75t_R ]; then
+    sed "s/^module ICGx1_ASAP7_75t_R /module $master /" tb/cells/ICGx1_ASAP7_75t_R.sv >> "$gates"
+  fi
+done
+
 # Give cells without function an empty model, and fail on any other missing model
 stubs="$out/physical_cells.v"
 : > "$stubs"
-defined=$(grep -ohE '^module [A-Za-z0-9_]+' $cells tb/cells/ICGx1_ASAP7_75t_R.sv tests/scan_shift/fakeram_256x64.sv "${netlists[@]}" | cut -d' ' -f2 | sort -u)
+defined=$(grep -ohE '^module [A-Za-z0-9_]+' $cells tb/cells/ICGx1_ASAP7_75t_R.sv "$gates" tests/scan_shift/fakeram_256x64.sv "${netlists[@]}" | cut -d' ' -f2 | sort -u)
 used=$(grep -ohE '^ [A-Za-z][A-Za-z0-9_]* ' "${netlists[@]}" | tr -d ' ' | grep -vxE 'input|output|inout|wire|assign' | sort -u)
 for master in $(comm -23 <(echo "$used") <(echo "$defined")); do
   if [[ $master =~ ^(TAPCELL|FILLER|DECAP) ]]; then
@@ -156,7 +165,7 @@ if [ "$package_ports" != "$chains" ]; then
 fi
 
 # build the simulation
-design_files=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv tests/scan_shift/fakeram_256x64.sv "$stubs" "${netlists[@]}")
+design_files=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv "$gates" tests/scan_shift/fakeram_256x64.sv "$stubs" "${netlists[@]}")
 if [ $top -eq 1 ]; then
   design_files+=(tests/scan_shift/scan_shift_top.sv)
 else

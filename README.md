@@ -9,81 +9,92 @@ hit. It is built in ASAP7 for 1.2 GHz as six identical hardened partitions
 (`zfe_partition`, five multiply-accumulate lanes and eight 256x64 SRAMs each)
 under one top (`zfe`), with scan shift staggered over three clock phases.
 
-![Placed partition, run p3](doc/images/zfe_partition_place.png)
+![Routed partition, run p4](doc/images/zfe_partition_final.png)
 
-The placed partition (run p3): four facing SRAM pairs against the north edge,
+The routed partition (run p4): four facing SRAM pairs against the north edge,
 the lanes and bank select between them and the port edge, and 207 pins on the
 south edge.
 
 ## Status
 
-The design is **not signed off**. The specification, the RTL of both levels,
-the reference model, the testbench, the constraints of every mode and the flow
-through placement exist. The partition is placed at full size, and the top is
-placed and globally routed with congestion in its central channel. No level has
-a clock tree, routing, GDS or a whole `signoff run` yet. Every miss is listed in
-`signoff/pending`.
+The partition is **signed off**: `signoff run signoff/zfe_partition.toml`
+gives SIGNOFF PASS (run s3, commit 7eb945c). The top is **not signed off**.
+It is placed and has a clock tree, but its global route overflows in the
+central channel, so it has no detailed route, GDS or whole sign-off run yet.
+RTL freeze is not declared. Every miss is listed in `signoff/pending`.
 
 | Item | State |
 |---|---|
 | Specification, interface, design review table, integration notes | closed (`doc/`) |
-| RTL of partition and top, at full size | closed, `LANES` = 5 |
-| Reference model, cases and testbench (eleven runs) | closed, all runs pass |
-| Mutants and coverage | closed at the bars, five survivors explained in `doc/verification.rst` |
-| Constraints by level and mode, early checks | closed, both levels SIGNOFF PARTIAL with nothing failed |
-| Partition placed near the period | closed, +4.1 ps at the slow corner |
-| Top placed near the period, central channel without overflow | **open**: -90.8 ps placed, overflow 7,622 at global route |
-| Scan chains within 10% of each other | **open**: 200 to 222 flops, 11% apart |
-| Clock trees, routing, GDS, whole sign-off, IR, flat timing, scan shift simulation | **open**, not started |
+| RTL of partition and top, at full size | closed, `LANES` = 5, top banks clock-gated |
+| Reference model, cases and testbench (twelve runs) | closed, all runs pass |
+| Mutants and coverage | closed at the bars at both levels |
+| Partition to GDS and sign-off | closed, SIGNOFF PASS (run s3) |
+| Scan chains within 10% of each other | closed: 205 to 211 flops (chain maps in `doc/`) |
+| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; run on the partition |
+| Top placed near the period | closed, +6.1 ps (run t3) |
+| Top clock tree to 595 ps and 100 ps | **open**: 175 to 574 ps at the slow corner (run t3) |
+| Top central channel without overflow, routing, GDS, sign-off | **open**: global route does not converge (run t3) |
+| IR runs of both workloads, flat timing of the whole block | **open**, need the routed top |
+| RTL freeze | **open** |
 
 ## Targets
 
-Partition figures come from commit 68060cb (run p3). Top figures come from
-the RTL of commit 2eae5b5 and the flow of commit fa7b3b5 (run t2), and the
-bench figures from commit 9525ccb. The runs are described in `runs/`.
+Partition figures come from sign-off run s3 (commit 7eb945c) unless a run is
+named. Top figures come from run t3 (RTL of commit 2e7ff7e). The bench
+figures come from commit 0dc185e. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 ps | partition placed WNS +4.1 ps; top placed -90.8 ps (functional), -2,020 ps at global route | p3, t2 |
-| Setup at SS and hold at SS and FF, three modes | met | not run (no clock tree) | |
-| Core clock insertion and skew | 595 ps, 100 ps | not run | |
-| SLVT share of cells | at most 35% | 21.6% partition, 9.5% top, at synthesis | `make synth-partition`, `make synth-top` |
-| Hold buffers | at most 8% of cell area | not run | |
-| Partition starting utilization | 53% | 54.0% at global placement | p3 |
-| Top channels | at most 12 um | 11.66 um between columns and at the edges, 11.88 um between rows | t2 |
-| Static IR drop at 1.25 times each workload | at most 3% | not run | |
-| Shift edge share | at most 40% of flops | 34% (group B: 3,984 top and 3,284 partition flops of 21,209) | p3, t2 |
-| Chain length | at most 250 flops | 206 partition, 222 top | p3, t2 |
-| Chain spread | within 10% | 11% (200 to 222) | t2 |
+| Core clock | 833 ps | partition setup +9.1 ps at SS; top +6.1 ps placed, -34.3 ps after its tree | s3, t3 |
+| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top -74.7 ps after its tree | s3, t3 |
+| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; top 574 ps and 399 ps at SS, not yet counted through the partitions | `make targets`, t3 |
+| SLVT share of cells | at most 35% | 16.8% partition | `make targets` |
+| Hold buffers | at most 8% of cell area | 2.7% partition | `make targets` |
+| Partition starting utilization | 53% | 53.6% at global placement | `make targets` |
+| Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets` |
+| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.29% at 1.25 times the cue workload (0.23%); shift workload and top not run | s3 |
+| Shift edge share | at most 40% of flops | 33.4% (group C, 5,388 flops) | chain maps |
+| Chain length | at most 250 flops | 211 | chain maps |
+| Chain spread | within 10% | 2.9% (205 to 211) | chain maps |
 | Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
-| Partition cells | about 24,000 | 24,930 at synthesis | `make synth-partition` |
-| Top cells | about 15,000 | 46,162 at synthesis, 11,357 flops | `make synth-top` |
-| Bench | every run passes | 11 of 11 | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | `signoff run --only coverage` |
+| Partition cells | about 24,000 | 24,930 at synthesis, 26,493 placed | s3 |
+| Top cells | about 15,000; 30,000 at sign-off | 24,906 at synthesis, 34,085 after the tree | `make synth-top`, t3 |
+| Bench | every run passes | 12 of 12 | s3 |
+| Mutants | 26 of 30, 14 of 20 | partition 29 of 30, 14 of 20; top 28 of 30, 17 of 20 | s3, function checks |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | s3 |
 
 ## Using the repository
 
 You need the installed tools of this machine: `signoff` (the project's
 sign-off, configured in `signoff/`), Yosys with its built-in SystemVerilog
 frontend, OpenROAD with OpenSTA, Verilator, Icarus Verilog, Python 3 with
-NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+NumPy, KLayout with its Python module, ImageMagick for the pictures, and the
+ASAP7 platform under `$FLOW_HOME/platforms/asap7`. Only `signoff` decides
+whether a level is signed off; the scripts of `scripts/` measure what it does
+not (flat timing, scan shift, chain maps and the specification's targets).
 
 The test command is `make ci`. It runs the function checks of the top
 (lock, design, bench, coverage and mutants), the partition through global
-placement with the floorplan and scan check, the top's synthesis, the early
-constraint checks at both levels, the partition's bench where it stands, and
-the four-state reset simulation, and ends with a line `N passed, N failed`.
+placement with the floorplan and scan check, the top's synthesis, the scan
+shift simulation of the placed partition with the chain map and simulation
+seen to fail on a cut chain, the early constraint checks at both levels, the
+partition's bench where it stands, and the four-state reset simulation, and
+ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The checks above, about 20 minutes on 15 cores. |
-| `make place` | Both levels through placement, `build/zfe_partition` and `build/zfe`. |
-| `make groute-top` | The top through global route, with the congestion report. |
+| `make signoff` | Both levels from the sources to GDS, `signoff run` at both levels, the shift workload's drop, and the project's own scripts. |
+| `make final-partition abstract-partition` | The partition to GDS and its abstract and timing views. |
+| `make final-top` | The top to GDS (needs the partition). |
+| `make targets` | The project's target scripts on the latest databases, into `build/targets/targets.tsv`. |
+| `make chain-maps` | The scan chain maps of `doc/` from the routed databases. |
+| `make scan-shift-partition`, `make scan-shift-top` | The scan shift simulation of a level's netlist. |
+| `make flat-timing` | Flat timing of the whole block in each mode at the slow and fast corners. |
 | `make fourstate` | The four-state reset simulation in Icarus. |
 | `make pictures` | The layout pictures of `doc/images` from the build databases. |
 | `python3 model/zfe_model.py --out tests/cases` | Regenerates the test cases. |
-| `signoff run signoff/zfe.toml --only bench` | The eleven testbench runs. |
 
 `build/` holds every result and is never committed. Each stage keeps its
 database and restarts only when the content of its inputs changes.
