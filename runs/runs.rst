@@ -92,6 +92,16 @@ list the command's own figures.
      - 0
      - 0
      - drop 0.23%, 20.3 mW
+   * - ``s4``
+     - ``signoff run ... -D workload=test=shift -D power_mode=shift --only power,ir`` on ``p4``
+     - 2e7ff7e, flow 7eb945c
+     - SIGNOFF PARTIAL, both passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - drop 0.055%, 6.5 mW
    * - ``t3``
      - top with bank clock gates
      - 2e7ff7e

@@ -8,14 +8,22 @@ set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-# Route and keep the congestion report
+# Route and keep the congestion report. With overflow left, draw the layout
+# and the congestion map and stop, because detailed route would not close.
 set dir [stage_dir groute]
 file mkdir $dir/reports
-global_route -congestion_iterations 30 -congestion_report_file $dir/reports/congestion.rpt -verbose
+global_route -congestion_iterations 10 -congestion_report_file $dir/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage groute routed
-if {[info procs report_channels] ne ""} {
-  report_channels $dir/reports/congestion.rpt
+report_channels $dir/reports/congestion.rpt
+set handle [open $dir/reports/channels.txt]
+set channels [read $handle]
+close $handle
+regexp {(?n)^overflow (\d+)} $channels -> overflow
+regexp {(?n)^central_channel_overflow (\d+)} $channels -> central
+if {$overflow > 0} {
+  save_layout_images $dir 1
+  utl::error FLW 70 "global route left $overflow overflow, $central in the central channel"
 }
 
 # Repair what the routes changed, then route the changes

@@ -53,7 +53,7 @@ figures come from commit 0dc185e. The runs are described in `runs/`.
 | Hold buffers | at most 8% of cell area | 2.7% partition | `make targets` |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets` |
 | Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets` |
-| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.29% at 1.25 times the cue workload (0.23%); shift workload and top not run | s3 |
+| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.29% at 1.25 times the cue workload (0.23%, 20.3 mW) and 0.07% for continuous shift (0.055%, 6.5 mW); top not run | s3, s4 |
 | Shift edge share | at most 40% of flops | 33.4% (group C, 5,388 flops) | chain maps |
 | Chain length | at most 250 flops | 211 | chain maps |
 | Chain spread | within 10% | 2.9% (205 to 211) | chain maps |
