@@ -3,27 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
-
-# run one step with its log and count its verdict
-step() {
-  local name=$1
-  shift
-  echo "ci: $name started $(date +%T)"
-  "$@" >"build/ci/$name.log" 2>&1
-  local status=$?
-  tail -n 4 "build/ci/$name.log" | sed "s/^/ci: $name: /"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "ci: $name passed"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: $name FAILED (exit $status, log build/ci/$name.log)"
-  fi
-}
+step_dir=build/ci
+step_prefix=ci
+source scripts/steps.sh
 
 # start the function checks of the top beside the flow, four cores
 (

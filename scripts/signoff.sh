@@ -4,27 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=""
-
-# run one step with its log and record its verdict
-step() {
-  local name=$1
-  shift
-  echo "signoff: $name started $(date +%T)"
-  "$@" >"build/release/$name.log" 2>&1
-  local status=$?
-  tail -n 3 "build/release/$name.log" | sed "s/^/signoff: $name: /"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "signoff: $name passed"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "signoff: $name FAILED (exit $status, log build/release/$name.log)"
-  fi
-}
+step_dir=build/release
+step_prefix=signoff
+source scripts/steps.sh
 
 # verdict line of a sign-off run, which passes as OPEN only with every miss pending
 verdict() {
