@@ -71,8 +71,11 @@ the registers at 175 to 574 ps at the slow corner. Hold repair then added
 
 Global route did not converge. The top logic crowds the central channel and
 the column channels next to it, as in run ``t2``, and 30 extra iterations
-did not remove the overflow. No detailed route, GDS or sign-off run of the
-top exists yet.
+did not remove the overflow; that run was stopped after 50 minutes. A
+second run with ten iterations a round and congestion allowed, which would
+have drawn the congestion map, was still in its fifth round after 68 minutes
+and was stopped too. No detailed route, GDS or sign-off run of the top exists
+yet.
 
 What failed or was not checked:
 
