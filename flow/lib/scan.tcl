@@ -90,12 +90,17 @@ proc serpentine_order {insts band} {
   return [lmap item $sorted {lindex $item 2}]
 }
 
-# Stitch scan flops into chains of equal length, from scan_in to scan_out ports
-proc stitch_chains {flops in_ports out_ports} {
+# Stitch scan flops into chains of equal length, from scan_in to scan_out
+# ports. The flops are ordered along a serpentine, or taken in the order
+# given when given_order is 1.
+proc stitch_chains {flops in_ports out_ports {given_order 0}} {
   set block [ord::get_db_block]
   set count [llength $in_ports]
   set dbu [[ord::get_db] getDbuPerMicron]
-  set ordered [serpentine_order $flops [expr {20 * $dbu}]]
+  set ordered $flops
+  if {!$given_order} {
+    set ordered [serpentine_order $flops [expr {20 * $dbu}]]
+  }
   set total [llength $ordered]
   set lengths {}
   for {set chain 0} {$chain < $count} {incr chain} {

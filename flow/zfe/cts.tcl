@@ -24,6 +24,43 @@ proc hang_on_net {registers net} {
   puts "clock: [llength $registers] registers on [$net getName]"
 }
 
+# Drive a list of {instance pin} pairs from a new buffer at a location, and
+# return the buffer's output net
+proc drive_from_buffer {name master_name x y net pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach pin $pins {
+    set iterm [[lindex $pin 0] findITerm [lindex $pin 1]]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+# Connect a gate's clock pin to the input net of the buffer that drives it,
+# one level nearer the root, to make up for the gate's own delay
+proc advance_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 71 "clock gate [$inst getName] has no clock net"
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect [[[$driver getInst] findITerm A] getNet]
+      return 1
+    }
+  }
+  return 0
+}
+
 open_stage_corners place
 read_flow_constraints
 set_flow_dont_use
@@ -36,6 +73,7 @@ estimate_parasitics -placement
 
 # Size up the test clock controller's gates, which drive whole phase groups
 set block [ord::get_db_block]
+set dbu [[ord::get_db] getDbuPerMicron]
 set root_gates [lmap inst [$block getInsts] {
   expr {[string match $clock_root_gates [$inst getName]] ? [list $inst NULL] : [continue]}
 }]
@@ -43,13 +81,80 @@ size_clock_gates $root_gates $clock_gate_master
 
 # Take the registers on the free clock off it. The tree builder would delay
 # them to the deepest gated register.
-set free [take_free_registers_off [[$block findBTerm clk] getNet]]
+set clk_net [[$block findBTerm clk] getNet]
+set free [take_free_registers_off $clk_net]
 
-# Build the tree in SLVT buffers
+# Build the trunk by hand, from a buffer at the clock port on the south edge
+# along the south channel to the nearest column channel, up that channel to
+# the central channel and back to the middle, where the last buffer drives
+# the three phase gates placed beside it. Global route takes no wire over a
+# partition, so the trunk keeps to the channels.
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {int(($core_margin + 1.0) * $dbu)}]
+set partitions [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $partition_master ? $inst : [continue]}
+}]
+set rows [lsort -unique -integer [lmap inst $partitions {[$inst getBBox] yMin}]]
+set channel_y [expr {([lindex $rows 1] + [lindex $rows 0] + [[[ord::get_db] findMaster $partition_master] getHeight]) / 2}]
+set column_x ""
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box xMin] <= $port_x && $port_x <= [$box xMax] && [$box yMin] == [lindex $rows 0]} {
+    set column_x [expr {[$box xMax] + round($column_channel * $dbu / 2)}]
+  }
+}
+if {$column_x eq ""} {
+  utl::error FLW 74 "no partition above the clock port"
+}
+set gate_pins [lmap gate $root_gates {list [lindex $gate 0] CLK}]
+set trunk_points [list [list $port_x $port_y] [list $column_x $port_y] [list $column_x $channel_y] [list $port_x $channel_y]]
+set trunk_nets {}
+set net $clk_net
+set index 0
+foreach point $trunk_points {
+  set net [drive_from_buffer clock_trunk_$index $clock_root_buffer {*}$point $net $gate_pins]
+  lappend trunk_nets [list $net {*}$point]
+  incr index
+}
+set offset [expr {-2 * $dbu}]
+foreach gate $root_gates {
+  [lindex $gate 0] setLocation [expr {$port_x + $offset}] $channel_y
+  [lindex $gate 0] setPlacementStatus PLACED
+  incr offset [expr {2 * $dbu}]
+}
+puts "clock: trunk of [llength $trunk_points] buffers from the port at [format %.1f [expr {double($port_x) / $dbu}]] um by the column channel at [format %.1f [expr {double($column_x) / $dbu}]] um to the central channel at [format %.1f [expr {double($channel_y) / $dbu}]] um"
+
+# Build a tree under every clock gate, and none above them
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+# The tree gets no wider spacing rule: on its 1,066 nets that took the last
+# tracks of the channels, and global route overflowed by 830 where it
+# routed clean without the rule.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -clk_nets [join [lmap net $gated_nets {$net getName}] " "] \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The tree builder clones a gate whose registers lie far apart, but with a
+# list of nets it leaves the clone's clock pin unconnected: connect it where
+# the original gate's is.
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {[string match ICG* [[$inst getMaster] getName]] && [$iterm getNet] eq "NULL"} {
+    if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+      utl::error FLW 72 "clock gate [$inst getName] has no clock net"
+    }
+    set original [$block findInst $original_name]
+    $iterm connect [[$original findITerm CLK] getNet]
+    puts "clock: cloned gate [$inst getName] clocked beside $original_name"
+  }
+}
 
 # Remove the buffers that the tree builder adds to balance gated branches.
 # Through the nested bank gates they delayed every register by 150 ps and
@@ -62,8 +167,32 @@ if {[llength $delay_buffers] > 0} {
   puts "clock: [llength $delay_buffers] balancing buffers removed"
 }
 
-# Hang the free registers on the root buffer's net
-hang_on_net $free [[[$block findInst clkbuf_0_clk] findITerm Y] getNet]
+# Hang each bank gate one buffer nearer its phase gate, so that its own
+# delay takes that buffer's place
+if {$advance_bank_gates} {
+  set advanced 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match $clock_root_gates [$inst getName]]} {
+      incr advanced [advance_gate $inst]
+    }
+  }
+  puts "clock: $advanced bank gates advanced by one buffer"
+}
+
+# Hang each free register on the nearest buffer of the trunk
+foreach register $free {
+  lassign [[lindex $register 0] getLocation] x y
+  set best ""
+  foreach trunk $trunk_nets {
+    lassign $trunk net trunk_x trunk_y
+    set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  hang_on_net [list $register] $best
+}
 
 estimate_parasitics -placement
 detailed_placement

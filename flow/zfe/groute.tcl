@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # and the congestion map and stop, because detailed route would not close.
 set dir [stage_dir groute]
 file mkdir $dir/reports
-global_route -congestion_iterations 10 -congestion_report_file $dir/reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 30 -congestion_report_file $dir/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage groute routed
 report_channels $dir/reports/congestion.rpt

@@ -13,6 +13,39 @@ foreach tie_pin [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}]
   repair_tie_fanout -separation 0 $tie_pin
 }
 
+# Keep the detection FIFO in the east edge channel beside its port. Placed
+# by its pull alone it sat 135 um inside, where det_tready missed its port
+# budget by 40 ps after the clock tree.
+set block [ord::get_db_block]
+set dbu [[ord::get_db] getDbuPerMicron]
+set east_edge [expr {[[$block getDieArea] xMax] - round($core_margin * $dbu)}]
+set fence_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set fence_west [expr {max($fence_west, [[$inst getBBox] xMax] + round($partition_halo * $dbu))}]
+  }
+}
+set fence_middle [expr {round($det_fence_middle * $dbu)}]
+set fence_half [expr {round($det_fence_height * $dbu / 2)}]
+set fence [odb::dbRegion_create $block det_fifo_fence]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence $fence_west [expr {$fence_middle - $fence_half}] $east_edge [expr {$fence_middle + $fence_half}]
+set group [odb::dbGroup_create $fence det_fifo]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $det_fence_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {$members == 0} {
+  utl::error FLW 73 "no instance matches $det_fence_patterns"
+}
+puts "place: $members instances of $det_fence_patterns fenced in the east edge channel"
+
 # Place timing driven at the slow corner
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
@@ -20,7 +53,6 @@ estimate_parasitics -placement
 report_stage place global_place
 
 # Hang each partition's chains on its own scan ports, partition p on bits 8p to 8p+7
-set block [ord::get_db_block]
 set scan_in_ports [port_names scan_in*]
 set scan_out_ports [port_names scan_out*]
 set partitions [lsort -dictionary [lmap inst [$block getInsts] {
@@ -36,7 +68,10 @@ foreach name $partitions {
   connect_block_chains [$block findInst $name] [lrange $scan_in_ports $first $last] [lrange $scan_out_ports $first $last]
 }
 
-# Stitch the top's flops by location, each phase group on its own third of the top chains
+# Stitch the top's flops by location, each phase group on its own third of
+# the top chains. A chain takes the flops of one clock gate before those of
+# the next, so that few shift paths cross between gated branches of the tree,
+# whose skew would need hold buffers.
 set groups {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -50,7 +85,8 @@ foreach gate [lsort [dict keys $groups]] {
   set first [expr {$first_top + $group_index * $chains_per_group}]
   set last [expr {$first + $chains_per_group - 1}]
   puts "scan: group $group_index clocked by $gate"
-  stitch_chains [dict get $groups $gate] [lrange $scan_in_ports $first $last] [lrange $scan_out_ports $first $last]
+  stitch_chains [order_by_clock_gate [dict get $groups $gate]] \
+    [lrange $scan_in_ports $first $last] [lrange $scan_out_ports $first $last] 1
   incr group_index
 }
 estimate_parasitics -placement

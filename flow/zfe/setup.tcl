@@ -1,6 +1,10 @@
 # Top setup
 set design zfe
 set build_dir build/zfe
+# A trial run may read and write its stages elsewhere
+if {[info exists ::env(TRIAL_DIR)]} {
+  set build_dir $::env(TRIAL_DIR)
+}
 set hard_blocks {zfe_partition}
 
 # Flow constraints, in ps
@@ -19,6 +23,12 @@ set outer_channel 5.94
 set core_margin 1.08
 set partition_halo 1.08
 
+# Fence of the detection FIFO and its output register in the east edge
+# channel, centred on the det_ pins
+set det_fence_patterns {u_det_fifo.* det_t*_reg}
+set det_fence_middle 130.68
+set det_fence_height 60.0
+
 # Bumps on a 50 um grid, VDD where row and column add up to an even number
 set bump_pitch 50.0
 set bump_origin 25.0
@@ -28,8 +38,10 @@ set bump_pad 16.0
 # the top's registers
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root_gates u_test_clock.u_gate_*
+set clock_root_gates u_test_clock.u_gate_?.u_icg
 set clock_gate_master ICGx4_ASAP7_75t_SL
+# Hang each bank gate one buffer nearer the root, to make up for its delay
+set advance_bank_gates 1
 
 # Repair margins in ps
 set setup_margin 5
@@ -38,7 +50,10 @@ set hold_margin 10
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set routing_adjustment 0.25
+# Global route keeps a tenth of each layer free. With a quarter, the placed
+# top already overflowed on M6 in the central channel, whose horizontal
+# tracks it fills to about three quarters.
+set routing_adjustment 0.10
 
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
@@ -90,4 +105,36 @@ proc phase_gate_of {inst} {
     }
   }
   return $gate
+}
+
+# Order flops by the gate or port that drives their clock net: gates from west
+# to east by the mean x of their flops, and each gate's flops along a
+# serpentine of 20 um bands
+proc order_by_clock_gate {flops} {
+  set members {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    dict lappend members $driver $inst
+  }
+  set keyed {}
+  dict for {driver insts} $members {
+    set sum 0.0
+    foreach inst $insts {
+      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $insts]}] $driver]
+  }
+  set band [expr {20 * [[ord::get_db] getDbuPerMicron]}]
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[serpentine_order [dict get $members [lindex $item 1]] $band]
+  }
+  puts "scan: [llength $ordered] flops ordered under [dict size $members] clock drivers"
+  return $ordered
 }
