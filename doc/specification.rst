@@ -459,7 +459,17 @@ of 1.83:1, and no channel is wider than 12 um.
 The top's logic lies in the west and east edge channels and the central
 channel, 11,928 um² together. Its estimated 15,000 cells, 2,500 of them flops,
 take about 2,300 um² at the cell sizes above, under 20% of that area, so the
-channels keep most of their tracks for the wires between regions.
+channels keep most of their tracks for the wires between regions. The first
+synthesis gave 24,906 cells and 6,258 flops instead, which the placer puts at
+about 60% in the central channel.
+
+The north and south edge channels hold pins and wires only. Global route
+gives no capacity over a partition, so a cell in those channels reaches the
+central channel only through a column channel, and the flow moves every cell
+that global placement leaves there into the nearest channel that reaches the
+central one. The detection FIFO and its output register are fenced in the
+east edge channel beside the ``det_`` pins, so that ``det_tready`` keeps its
+port budget.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -533,6 +543,15 @@ peak values in parallel would take 384 wires instead of about 34 and overflow
 the channel, which is why each column keeps its own values and sends them
 serially.
 
+The wires between regions are not the whole load: the top's own logic sits in
+the channel too. In the placed top the router's guides cover about 8 tracks a
+gcell on M2, 6.5 on M4 and 4.5 on M6, and the busiest 20 um of the channel
+needs about 516 horizontal tracks (trial ``g3`` in the record of run ``t4``).
+With a quarter of each layer kept free that is within 5% of the capacity, and
+M6 overflowed in layer assignment; the flow keeps a tenth free, which routes
+without overflow. The clock tree gets no wider spacing rule for the same
+reason.
+
 Power grid and static IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -585,13 +604,37 @@ nearest leaf buffer, so that its own delay takes the leaf's place. The routed
 partition reaches its registers 153 ps after ``clk`` at the slow corner with
 28 ps of skew (sign-off run ``s3``).
 
-At the top the tree builder balances the gated branches by inserting delay
-buffers, and through the phase gates and the bank gates below them it delayed
-every register past 700 ps. The flow removes those buffers, sizes the phase
-gates to ICGx4 and keeps the free-clock registers on the root buffer. The
-registers then see the clock 175 to 574 ps after ``clk`` at the slow corner
-(run ``t3``), so the top misses the skew limit. Meeting it needs a tree
-balanced by hand across the nested gates.
+At the top the clock is built by hand down to the gates and by the tree
+builder below them:
+
+* The ``clk`` pin drives a buffer at the foot of the nearest column channel
+  over the south edge channel, which holds no cells. Two more buffers carry
+  the clock up the column channel and back along the central channel to its
+  middle, where the three phase gates of the test clock controller, sized to
+  ICGx4, stand side by side. The trunk keeps to the channels because global
+  route gives no capacity over a partition.
+* The tree builder is given only the nets below the clock gates: the three
+  phase nets, with the partition clock pins and the bank gates on them, and
+  the 64 bank nets. It gets no delay buffers, no dummy loads and no wider
+  spacing rule, and partition pins and gates form clusters at most 40 um
+  wide. Each bank gate is then hung one buffer nearer its phase gate, so that
+  its own delay takes that buffer's place.
+* The nine registers on the free clock (test clock controller and reset
+  synchronizers) hang on the nearest trunk buffer through a chain of buffers
+  that brings them 50 ps ahead of the gated registers' median arrival. On the
+  trunk itself they ran 250 ps ahead, and the scan enable and resets that
+  they drive missed hold at 4,944 endpoints.
+* Scan chains take the flops of one clock gate before those of the next, so
+  that few shift paths cross between gated branches.
+
+After the tree of run ``t4`` (slow corner, wires estimated from the
+placement) registers under a phase gate alone see the clock 347 to 542 ps
+after ``clk``, those under a bank gate too 364 to 541 ps, and the partition
+pins 383 to 435 ps. With the partition's own 142 to 198 ps its registers lie
+at about 525 to 633 ps, so the top misses both the insertion limit and the
+skew limit by this estimate. Closing them needs the partition pins about
+100 ps nearer the root than the bank gates, and a phase tree balanced across
+the length of the central channel.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -112,6 +112,16 @@ list the command's own figures.
      - not resolved in 30 extra iterations
      - not run
      - 25,244 cells placed, 34,085 after the tree
+   * - ``s5``
+     - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop
+     - 2e7ff7e, flow 5b2d6ed
+     - SIGNOFF PASS, 28 passed; shift drop run passed
+     - +9.1 (sign-off)
+     - 0
+     - +5.3 ps at FF
+     - 0
+     - 0 markers
+     - same LEF and views as ``p4``, byte for byte; 6.5 mW at shift
 
 The records below explain the runs that decided something.
 
@@ -120,3 +130,5 @@ The records below explain the runs that decided something.
   (``t1``, ``t2``).
 * ``first_full_pass.rst``: the partition to GDS and sign-off, and the top's
   clock tree and global route (``p4``, ``s3``, ``t3``).
+* ``top_route.rst``: the top's global route at placement, its hand-built
+  clock trunk and its route to GDS (``t4``).

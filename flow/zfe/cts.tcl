@@ -1,5 +1,10 @@
 # Top clock tree
 source flow/zfe/setup.tcl
+
+# The gates and partition pins of one phase net form clusters at most this
+# wide, in um. The tree builder's own setting let one leaf net of the phase
+# tree run 750 um.
+set macro_cluster_diameter 40
 # Disconnect the registers that a clock net drives directly, other than gates
 proc take_free_registers_off {net} {
   set registers {}
@@ -84,14 +89,14 @@ size_clock_gates $root_gates $clock_gate_master
 set clk_net [[$block findBTerm clk] getNet]
 set free [take_free_registers_off $clk_net]
 
-# Build the trunk by hand, from a buffer at the clock port on the south edge
-# along the south channel to the nearest column channel, up that channel to
-# the central channel and back to the middle, where the last buffer drives
-# the three phase gates placed beside it. Global route takes no wire over a
-# partition, so the trunk keeps to the channels.
+# Build the trunk by hand: from the clock port on the south edge along the
+# south channel, which holds no cells, to a buffer at the foot of the nearest
+# column channel, up that channel to the central channel and back to the
+# middle, where the last buffer drives the three phase gates placed beside
+# it. Global route takes no wire over a partition, so the trunk keeps to the
+# channels.
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {int(($core_margin + 1.0) * $dbu)}]
 set partitions [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $partition_master ? $inst : [continue]}
 }]
@@ -108,7 +113,8 @@ if {$column_x eq ""} {
   utl::error FLW 74 "no partition above the clock port"
 }
 set gate_pins [lmap gate $root_gates {list [lindex $gate 0] CLK}]
-set trunk_points [list [list $port_x $port_y] [list $column_x $port_y] [list $column_x $channel_y] [list $port_x $channel_y]]
+set foot_y [expr {[lindex $rows 0] + round($partition_halo * $dbu)}]
+set trunk_points [list [list $column_x $foot_y] [list $column_x $channel_y] [list $port_x $channel_y]]
 set trunk_nets {}
 set net $clk_net
 set index 0
@@ -138,7 +144,8 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -clk_nets [join [lmap net $gated_nets {$net getName}] " "] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
+  -macro_clustering_max_diameter $macro_cluster_diameter
 set_propagated_clock [all_clocks]
 
 # The tree builder clones a gate whose registers lie far apart, but with a
@@ -179,7 +186,12 @@ if {$advance_bank_gates} {
   puts "clock: $advanced bank gates advanced by one buffer"
 }
 
-# Hang each free register on the nearest buffer of the trunk
+# Hang each free register on the nearest buffer of the trunk, through a
+# chain of buffers beside it that brings its clock to about the median
+# arrival of the gated registers less free_clock_lead. Without the chains the
+# free registers ran 250 ps ahead, and the scan enable and resets that they
+# drive missed hold at 4,944 endpoints.
+set groups {}
 foreach register $free {
   lassign [[lindex $register 0] getLocation] x y
   set best ""
@@ -187,11 +199,42 @@ foreach register $free {
     lassign $trunk net trunk_x trunk_y
     set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best [$net getName]
       set best_distance $distance
     }
   }
-  hang_on_net [list $register] $best
+  dict lappend groups $best $register
+}
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {$arrival eq "" || abs($arrival) > 1e9 ? [continue] : $arrival}
+}]]
+set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $free_clock_lead}]
+puts "clock: median register arrival [format %.1f [lindex $arrivals [expr {[llength $arrivals] / 2}]]] ps at the slow corner, free registers aimed at [format %.1f $target] ps"
+set chain 0
+dict for {net_name registers} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach register $registers {
+    lassign [[lindex $register 0] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $registers]}]
+  set y [expr {$sum_y / [llength $registers]}]
+  set net [$block findNet $net_name]
+  hang_on_net $registers $net
+  set probe [get_pins [[lindex $registers 0 0] getName]/[lindex $registers 0 1]]
+  for {set stage 0} {$stage < $free_clock_stages} {incr stage} {
+    estimate_parasitics -placement
+    if {[get_property $probe arrival_max_rise] >= $target} {
+      break
+    }
+    set net [drive_from_buffer free_clock_${chain}_$stage [lindex $clock_buffers 0] $x $y $net $registers]
+  }
+  puts "clock: [llength $registers] free registers on $net_name through $stage buffers, [format %.1f [get_property $probe arrival_max_rise]] ps"
+  incr chain
 }
 
 estimate_parasitics -placement

@@ -12,7 +12,17 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # and the congestion map and stop, because detailed route would not close.
 set dir [stage_dir groute]
 file mkdir $dir/reports
+# The router writes its congestion report only where overflow is left, so
+# an old report is removed first, and the total is read from the router's
+# own final table as well.
+file delete -force $dir/reports/congestion.rpt
+utl::redirectStringBegin
 global_route -congestion_iterations 30 -congestion_report_file $dir/reports/congestion.rpt -allow_congestion -verbose
+set route_log [utl::redirectStringEnd]
+puts -nonewline $route_log
+if {![regexp {(?n)^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> table_overflow]} {
+  utl::error FLW 75 "no final congestion table in the global route's output"
+}
 estimate_parasitics -global_routing
 report_stage groute routed
 report_channels $dir/reports/congestion.rpt
@@ -21,6 +31,10 @@ set channels [read $handle]
 close $handle
 regexp {(?n)^overflow (\d+)} $channels -> overflow
 regexp {(?n)^central_channel_overflow (\d+)} $channels -> central
+if {$overflow != $table_overflow && !($overflow == 0 && ![file exists $dir/reports/congestion.rpt])} {
+  puts "groute: the congestion report counts $overflow overflow, the router's table $table_overflow"
+}
+set overflow [expr {max($overflow, $table_overflow)}]
 if {$overflow > 0} {
   save_layout_images $dir 1
   utl::error FLW 70 "global route left $overflow overflow, $central in the central channel"

@@ -13,11 +13,12 @@ foreach tie_pin [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}]
   repair_tie_fanout -separation 0 $tie_pin
 }
 
+set block [ord::get_db_block]
+set dbu [[ord::get_db] getDbuPerMicron]
+
 # Keep the detection FIFO in the east edge channel beside its port. Placed
 # by its pull alone it sat 135 um inside, where det_tready missed its port
 # budget by 40 ps after the clock tree.
-set block [ord::get_db_block]
-set dbu [[ord::get_db] getDbuPerMicron]
 set east_edge [expr {[[$block getDieArea] xMax] - round($core_margin * $dbu)}]
 set fence_west 0
 foreach inst [$block getInsts] {
@@ -51,6 +52,52 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_stage place global_place
+
+# Move the cells out of the north and south edge channels into the nearest
+# channel that reaches the central one. Global route takes no wire over a
+# partition, so a cell there reaches the central channel only through a
+# column channel: a register that the placer had put beside the reset pin got
+# its clock over a 550 ps detour. Blockages there stop global placement from
+# converging and fail the tap cells' placement check.
+set die [$block getDieArea]
+set outer [expr {round($outer_channel * $dbu)}]
+set edges [list [$die xMin] [$die xMax]]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lappend edges [$box xMin] [$box xMax]
+    lappend rows [$box yMin] [$box yMax]
+  }
+}
+set edges [lsort -integer -unique $edges]
+set centres {}
+foreach {left right} $edges {
+  lappend centres [expr {($left + $right) / 2}]
+}
+set rows [lsort -integer -unique $rows]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y >= [$die yMin] + $outer && $y + [$master getHeight] <= [$die yMax] - $outer} {
+    continue
+  }
+  set best [lindex $centres 0]
+  foreach centre $centres {
+    if {abs($centre - $x) < abs($best - $x)} {
+      set best $centre
+    }
+  }
+  set target_y [expr {$y < [$die yMin] + $outer ? [lindex $rows 0] + round($partition_halo * $dbu) : [lindex $rows end] - round($partition_halo * $dbu) - [$master getHeight]}]
+  $inst setLocation $best $target_y
+  incr moved
+}
+puts "place: $moved cells moved out of the north and south edge channels"
+
 
 # Hang each partition's chains on its own scan ports, partition p on bits 8p to 8p+7
 set scan_in_ports [port_names scan_in*]

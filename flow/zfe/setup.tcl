@@ -42,6 +42,11 @@ set clock_root_gates u_test_clock.u_gate_?.u_icg
 set clock_gate_master ICGx4_ASAP7_75t_SL
 # Hang each bank gate one buffer nearer the root, to make up for its delay
 set advance_bank_gates 1
+# The free-clock registers get their clock this much ahead of the gated
+# registers' median, in ps at the slow corner, through at most this many
+# buffers
+set free_clock_lead 50
+set free_clock_stages 16
 
 # Repair margins in ps
 set setup_margin 5
