@@ -73,9 +73,13 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - Each column keeps its own channels' values and passes only the partial
        sum and tags east. The twelve values go serially to the angle zoom.
-     - Global route of the top, runs ``t2`` and ``t3``. Open: the top's
-       global route still overflows after 30 extra iterations in run ``t3``
-       (``runs/first_full_pass.rst``).
+     - Global route of the top, runs ``t2`` to ``t4``. Run ``t4`` routes the
+       top globally after its clock tree with no overflow, once global route
+       keeps a tenth of each layer free and the tree has no wider spacing
+       rule (``runs/top_route.rst``, congestion map
+       ``doc/images/zfe_groute_congestion.png``). The central channel still
+       carries the top's own logic, about 25,000 cells against the plan's
+       15,000, and short nets detour around its middle.
    * - R7
      - A reset of the engine after the header of a configuration packet leaves
        the payload upstream, and the decoder takes it as a header, making a

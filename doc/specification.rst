@@ -815,3 +815,22 @@ The engine does not correct the following cases.
 * A frame counts as complete at its last beat. The engine does not count
   beats, so a frame sent with beats missing leaves words of the earlier frame
   (or unwritten words after power-up) in the cube, and cues read them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2e7ff7e: the files of ``rtl/`` have not changed
+since, and the first full pass at both levels was built from them. The runs
+of that pass called for one more change that is not made, and it stays open
+in ``signoff/pending``:
+
+* The top's own logic is 24,906 cells and 6,258 flops at synthesis against
+  the plan's 15,000 and 2,500. Placed in the central channel it fills about
+  three quarters of the channel's horizontal tracks, and global route
+  detours short nets around its middle (run ``t4``). A smaller top, for
+  example one comparator shared over the duplicate-suppression history,
+  would need the function checks, the mutants and the layout again.
+
+A change after the freeze is made only for a failing check, with its reason
+from a report, a review or a failing test, and the freeze moves to its
+commit.

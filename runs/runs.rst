@@ -112,6 +112,16 @@ list the command's own figures.
      - not resolved in 30 extra iterations
      - not run
      - 25,244 cells placed, 34,085 after the tree
+   * - ``t4``
+     - top, hand-built trunk, chains ordered by clock gate
+     - 2e7ff7e, flow 37d33f4
+     - global route without overflow; detailed route started
+     - -48.4 placed, -8.5 after the tree, -61.6 after global route and repair
+     - -8.5 after the tree
+     - +8.4 ps at FF after the tree; 3,051 misses with global route parasitics
+     - 0
+     - not run
+     - 25,450 cells placed, 29,185 after the tree
    * - ``s5``
      - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop
      - 2e7ff7e, flow 5b2d6ed

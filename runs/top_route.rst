@@ -73,13 +73,20 @@ phase gate and a bank gate.
      - 315 to 510
      - 281 to 339
      - 7,486
-   * - ``t4``
-     - trunk through the channels, chains ordered by clock gate, free
+   * - ``c3``
+     - trunk along the south channel, chains ordered by clock gate, free
        registers behind buffer chains
      - 334 to 533
      - 363 to 533
      - 360 to 416
      - 1,395
+   * - ``t4``
+     - as ``c3``, trunk from the foot of the column channel, no cells in the
+       north and south channels, gate clusters at most 40 um wide
+     - 347 to 542
+     - 364 to 541
+     - 383 to 435
+     - 1,548
 
 In ``t3`` the clock took 188 ps from the port to the phase gates: the tree
 builder's first buffer sat in the column channel 100 um from the port, and
@@ -107,8 +114,16 @@ them now hangs behind a chain of buffers that brings it to 50 ps ahead of the
 gated registers' median (16 buffers for the 8 near the port, 11 for the one
 in the middle).
 
-After the tree and its repair ``t4`` stands at +4.1 ps setup at the slow
-corner and +8.8 ps hold at the fast one, with 29,279 cells.
+``c3`` stood at +4.1 ps setup at the slow corner and +8.8 ps hold at the
+fast one after the tree and its repair, with 29,279 cells, but its global
+route left a register beside the reset pin, in the south channel, on a clock
+branch that detoured 550 ps through a column channel. ``t4`` therefore moves
+every cell that global placement leaves in the north and south channels
+into the nearest channel that reaches the central one (125 cells), and
+starts the trunk at the foot of the column channel. Blockages over those
+channels instead stopped global placement from converging (GPL-0305) and
+failed the tap cells' placement check. After its tree and repair ``t4``
+stands at -8.5 ps setup (one endpoint) and +8.4 ps hold, with 29,185 cells.
 
 Global route after the tree
 ---------------------------
@@ -116,6 +131,13 @@ Global route after the tree
 The router writes its congestion report only where overflow is left. The
 flow had read the previous run's report after a clean route and stopped; it
 now removes the old report first and also reads the router's final table.
-``t4`` routes globally with no overflow. The congested middle of the central
-channel pushes some short nets into long detours (one at 90 fF and 850 ps of
-wire before repair), which the repair after global route buffers.
+
+``t4`` routes globally with no overflow in 30 extra iterations. The congested
+middle of the central channel pushes some short nets into long detours: the
+operand registers of column 1, which the placer had put in the column channel
+beside the magnitude unit, got 87 fF and 583 ps of wire from their select
+logic 115 um away (-461.6 ps before repair). Repair of slew and setup after
+global route brought setup to -61.6 ps on 63 endpoints, at the enable of a
+cube port clock gate. With the global route's parasitics 3,051 endpoints then
+missed hold by up to 295 ps, and hold repair had not ended after 50 minutes,
+so it was stopped. The flow no longer repairs hold after global route.

@@ -42,11 +42,12 @@ if {$overflow > 0} {
 
 # Repair what the routes changed, then route the changes
 global_route -start_incremental
+# Hold is not repaired here. With the parasitics of global route, whose
+# detours around the middle of the central channel lengthen some clock
+# branches, 3,051 endpoints missed hold by up to 295 ps in run t4, and the
+# repair had not ended after 50 minutes. Hold is judged after detailed route.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25} message]} {
-  puts "groute: hold repair stopped: $message"
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

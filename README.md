@@ -18,37 +18,42 @@ south edge.
 ## Status
 
 The partition is **signed off**: `signoff run signoff/zfe_partition.toml`
-gives SIGNOFF PASS (run s3, commit 7eb945c). The top is **not signed off**.
-It is placed and has a clock tree, but its global route overflows in the
-central channel, so it has no detailed route, GDS or whole sign-off run yet.
-RTL freeze is not declared. Every miss is listed in `signoff/pending`.
+gives SIGNOFF PASS (run s3, commit 7eb945c), and a clean clone's
+`make signoff` rebuilt it to the same views and passed again (run s5, flow
+commit 5b2d6ed). The top is **not signed off**. In run t4 (flow commit
+37d33f4) its global route has no overflow after the clock tree, and it goes
+on to detailed route; the README names the stage that it reached below. RTL
+freeze is declared at the RTL of commit 2e7ff7e (see the specification's
+known limits). Every miss is listed in `signoff/pending`.
 
 | Item | State |
 |---|---|
 | Specification, interface, design review table, integration notes | closed (`doc/`) |
-| RTL of partition and top, at full size | closed, `LANES` = 5, top banks clock-gated |
+| RTL of partition and top, at full size | closed, `LANES` = 5, top banks clock-gated; frozen at 2e7ff7e |
 | Reference model, cases and testbench (twelve runs) | closed, all runs pass |
-| Mutants and coverage | closed at the bars at both levels |
-| Partition to GDS and sign-off | closed, SIGNOFF PASS (run s3) |
+| Mutants and coverage | closed at the bars at both levels, in CI |
+| Partition to GDS and sign-off | closed, SIGNOFF PASS (runs s3, s5) |
 | Scan chains within 10% of each other | closed: 205 to 211 flops (chain maps in `doc/`) |
 | Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; run on the partition |
-| Top placed near the period | closed, +6.1 ps (run t3) |
-| Top clock tree to 595 ps and 100 ps | **open**: 175 to 574 ps at the slow corner (run t3) |
-| Top central channel without overflow, routing, GDS, sign-off | **open**: global route does not converge (run t3) |
+| Top placed near the period | partly: -48.4 ps placed with ideal clocks, on the scan enable (5.8% of the period), -8.5 ps after the tree (run t4) |
+| Top central channel without overflow | closed: no overflow after the tree (run t4) |
+| Top clock tree to 595 ps and 100 ps | **open**: top registers 347 to 542 ps and partition pins 383 to 435 ps at the slow corner, estimated (run t4) |
+| Top detailed route, GDS, whole sign-off | **open**: detailed route of run t4 started after this commit |
 | IR runs of both workloads, flat timing of the whole block | **open**, need the routed top |
-| RTL freeze | **open** |
 
 ## Targets
 
 Partition figures come from sign-off run s3 (commit 7eb945c) unless a run is
-named. Top figures come from run t3 (RTL of commit 2e7ff7e). The bench
-figures come from commit 0dc185e. The runs are described in `runs/`.
+named; run s5 repeated them from a clean clone at flow commit 5b2d6ed. Top
+figures come from run t4 (RTL of commit 2e7ff7e, flow commit 37d33f4), with
+wires estimated from the placement or the global route. The bench figures
+come from commit 0dc185e. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 ps | partition setup +9.1 ps at SS; top +6.1 ps placed, -34.3 ps after its tree | s3, t3 |
-| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top -74.7 ps after its tree | s3, t3 |
-| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; top 574 ps and 399 ps at SS, not yet counted through the partitions | `make targets`, t3 |
+| Core clock | 833 ps | partition setup +9.1 ps at SS; top -8.5 ps after its tree, -61.6 ps after global route | s3, t4 |
+| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top +8.4 ps after its tree, 3,051 misses to -295 ps with global route parasitics | s3, t4 |
+| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; top registers 347 to 542 ps, partition registers about 525 to 633 ps at SS, estimated | `make targets`, t4 |
 | SLVT share of cells | at most 35% | 16.8% partition | `make targets` |
 | Hold buffers | at most 8% of cell area | 2.7% partition | `make targets` |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets` |
@@ -59,7 +64,7 @@ figures come from commit 0dc185e. The runs are described in `runs/`.
 | Chain spread | within 10% | 2.9% (205 to 211) | chain maps |
 | Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
 | Partition cells | about 24,000 | 24,930 at synthesis, 26,493 placed | s3 |
-| Top cells | about 15,000; 30,000 at sign-off | 24,906 at synthesis, 34,085 after the tree | `make synth-top`, t3 |
+| Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 24,906 at synthesis (size check passes), 29,185 after the tree | `make synth-top`, t4 |
 | Bench | every run passes | 12 of 12 | s3 |
 | Mutants | 26 of 30, 14 of 20 | partition 29 of 30, 14 of 20; top 28 of 30, 17 of 20 | s3, function checks |
 | Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | s3 |
