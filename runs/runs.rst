@@ -116,9 +116,9 @@ list the command's own figures.
      - top, hand-built trunk, chains ordered by clock gate
      - 2e7ff7e, flow 37d33f4
      - global route without overflow; detailed route started
-     - -48.4 placed, -8.5 after the tree, -61.6 after global route and repair
+     - -48.4 placed, -8.5 after the tree, -213.4 after global route and repair
      - -8.5 after the tree
-     - +8.4 ps at FF after the tree; 3,051 misses with global route parasitics
+     - +8.4 ps at FF after the tree; -383.2 ps at FF after global route, not repaired
      - 0
      - not run
      - 25,450 cells placed, 29,185 after the tree

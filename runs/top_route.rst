@@ -141,3 +141,8 @@ global route brought setup to -61.6 ps on 63 endpoints, at the enable of a
 cube port clock gate. With the global route's parasitics 3,051 endpoints then
 missed hold by up to 295 ps, and hold repair had not ended after 50 minutes,
 so it was stopped. The flow no longer repairs hold after global route.
+
+The stage as committed (slew and setup repair only, then incremental global
+route) ended at -213.4 ps setup at the slow corner and -383.2 ps hold at the
+fast one with global route parasitics, 29,646 cells, in 2,110 s. Detailed
+route started from it; its result is not recorded here.

@@ -38,7 +38,7 @@ known limits). Every miss is listed in `signoff/pending`.
 | Top placed near the period | partly: -48.4 ps placed with ideal clocks, on the scan enable (5.8% of the period), -8.5 ps after the tree (run t4) |
 | Top central channel without overflow | closed: no overflow after the tree (run t4) |
 | Top clock tree to 595 ps and 100 ps | **open**: top registers 347 to 542 ps and partition pins 383 to 435 ps at the slow corner, estimated (run t4) |
-| Top detailed route, GDS, whole sign-off | **open**: detailed route of run t4 started after this commit |
+| Top detailed route, GDS, whole sign-off | **open**: detailed route of run t4 was running at this commit; no top GDS or whole top sign-off run yet |
 | IR runs of both workloads, flat timing of the whole block | **open**, need the routed top |
 
 ## Targets
@@ -51,8 +51,8 @@ come from commit 0dc185e. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 ps | partition setup +9.1 ps at SS; top -8.5 ps after its tree, -61.6 ps after global route | s3, t4 |
-| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top +8.4 ps after its tree, 3,051 misses to -295 ps with global route parasitics | s3, t4 |
+| Core clock | 833 ps | partition setup +9.1 ps at SS; top -8.5 ps after its tree, -213.4 ps after global route and repair | s3, t4 |
+| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top +8.4 ps after its tree, -383.2 ps at FF after global route (hold not repaired there) | s3, t4 |
 | Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; top registers 347 to 542 ps, partition registers about 525 to 633 ps at SS, estimated | `make targets`, t4 |
 | SLVT share of cells | at most 35% | 16.8% partition | `make targets` |
 | Hold buffers | at most 8% of cell area | 2.7% partition | `make targets` |
