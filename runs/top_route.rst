@@ -146,3 +146,39 @@ The stage as committed (slew and setup repair only, then incremental global
 route) ended at -213.4 ps setup at the slow corner and -383.2 ps hold at the
 fast one with global route parasitics, 29,646 cells, in 2,110 s. Detailed
 route started from it; its result is not recorded here.
+
+Global route with the layers' resistance (run ``t5``)
+-----------------------------------------------------
+
+The clock paths of ``t4`` after global route showed where its hold misses
+came from. The worst (-383.2 ps at FF) launched from a column register at
+282 ps and captured at 740 ps: its branch ran from the phase gate's H-tree
+root through a 59 fF net, 426 um of guides for 216 um of bounding box, a
+third of it on M2 and M3, into a bank gate in a column channel (250 ps for
+that one stage). The tree builder had also moved phase gate A from the middle
+of the central channel to the centroid of its registers in a column channel,
+so the net from the trunk to the gate ran 441 um for 130 um of bounding box.
+The tree's delays were estimated on M5; the router gave the long branches
+detours on the lower layers.
+
+``t5`` routes the same tree (the ``cts`` database of ``t4``) with the layers'
+resistance in the router's cost (``global_route -resistance_aware``):
+
+======================================  =============  =============
+After global route, before repair       ``t4``         ``t5``
+======================================  =============  =============
+Overflow                                0              0
+Setup WNS at SS                         -461.6 ps      -52.6 ps
+Setup TNS at SS                         -34,606.6 ps   -2,847.9 ps
+Hold WNS at SS / FF                     not reported   +21.7 / -12.9 ps
+Clock arrival at SS, top sinks          332 to 830 ps  271 to 465 ps
+======================================  =============  =============
+
+The arrival row counts the top's registers and the partition clock pins; the
+``t4`` figures are from its database after repair (``u_partition_3`` pin the
+latest). Repair after the resistance-aware route stopped in
+``repair_design`` at its first step, on the router's heap underflow
+(GRT-0183, net ``net3845``), once with the router's incremental mode and once
+without it (two trial runs), so the stage now routes, reports and saves, and
+the cells are repaired by ECO on the routed database. The stage took 704 s at
+eight threads, against 2,110 s for ``t4`` with its repair.

@@ -8,6 +8,11 @@ set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# Route with the layers' resistance in the cost, so that long nets take the
+# upper layers. Without it the tree's branches and long data nets ran on M2
+# to M4 around the middle of the central channel: in run t4 the worst path
+# before repair read -461.6 ps, against -52.6 ps with it.
+#
 # Route and keep the congestion report. With overflow left, draw the layout
 # and the congestion map and stop, because detailed route would not close.
 set dir [stage_dir groute]
@@ -17,14 +22,12 @@ file mkdir $dir/reports
 # own final table as well.
 file delete -force $dir/reports/congestion.rpt
 utl::redirectStringBegin
-global_route -congestion_iterations 30 -congestion_report_file $dir/reports/congestion.rpt -allow_congestion -verbose
+global_route -resistance_aware -congestion_iterations 30 -congestion_report_file $dir/reports/congestion.rpt -allow_congestion -verbose
 set route_log [utl::redirectStringEnd]
 puts -nonewline $route_log
 if {![regexp {(?n)^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> table_overflow]} {
   utl::error FLW 75 "no final congestion table in the global route's output"
 }
-estimate_parasitics -global_routing
-report_stage groute routed
 report_channels $dir/reports/congestion.rpt
 set handle [open $dir/reports/channels.txt]
 set channels [read $handle]
@@ -40,16 +43,12 @@ if {$overflow > 0} {
   utl::error FLW 70 "global route left $overflow overflow, $central in the central channel"
 }
 
-# Repair what the routes changed, then route the changes
-global_route -start_incremental
-# Hold is not repaired here. With the parasitics of global route, whose
-# detours around the middle of the central channel lengthen some clock
-# branches, 3,051 endpoints missed hold by up to 295 ps in run t4, and the
-# repair had not ended after 50 minutes. Hold is judged after detailed route.
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-detailed_placement
-global_route -end_incremental -congestion_report_file $dir/reports/congestion_repaired.rpt
+# Nothing is repaired here. After a route with the resistance in the cost,
+# repair_design stopped on the router's heap underflow (GRT-0183) at its
+# first step, with or without the router's incremental mode. The route met
+# the period within 53 ps and hold within 13 ps (run t5), so the cells are
+# repaired by ECO on the routed database, where detailed route has made up
+# some of the setup.
 estimate_parasitics -global_routing
 check_placement -verbose
 report_stage groute
