@@ -636,6 +636,16 @@ skew limit by this estimate. Closing them needs the partition pins about
 100 ps nearer the root than the bank gates, and a phase tree balanced across
 the length of the central channel.
 
+The tree's delays are estimated on M5, so its long branches must be routed
+on the upper layers. Global route therefore weighs each layer's resistance
+(run ``t5``): with the stock cost the router gave the branches detours on
+M2 to M4, and clock arrivals at the top's sinks spread from 332 to 830 ps at
+the slow corner, with hold missed by 383 ps at the fast one; with the
+resistance in the cost they spread from 271 to 465 ps, and hold misses by
+13 ps before any repair. The tree builder also moves a phase gate to the
+centroid of its registers (gate A went to a column channel in runs ``t4``
+and ``t5``); this is left as it is.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 

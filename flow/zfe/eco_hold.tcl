@@ -1,9 +1,9 @@
 # Top hold ECO on the routed database, after the SLVT swaps of the ECO stage.
 # Each SLVT data cell on a path that misses hold is swapped to LVT, where its
 # setup slack allows. The flavours share footprint and pins, so the routing
-# stays as it is. Hold buffers follow only where misses are left, because the
-# router's incremental mode, which they need, stopped on a heap underflow
-# (GRT-0183) after global route at this level. RVT is not
+# stays as it is. Hold buffers follow only where misses are left and only on
+# request, because the router's incremental mode, which they need, stopped on
+# a heap underflow (GRT-0183) after global route at this level. RVT is not
 # used: the platform's fast and slow RVT views differ in their arcs
 # (STA-1111), and in a trial on the global-route database swaps to RVT
 # turned the worst slack to -781.7 ps on paths that report_checks did not
@@ -142,9 +142,15 @@ proc route_hold_buffers {} {
   check_placement -verbose
 }
 
+# The step is off unless ECO_HOLD_BUFFERS is 1: its incremental detailed
+# route of the whole top has not been run to its end yet, and run t5 went to
+# GDS without it.
 set misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
 puts "eco: $misses endpoints miss hold after the swaps"
-if {$misses > 0} {
+set buffers [expr {[info exists ::env(ECO_HOLD_BUFFERS)] && $::env(ECO_HOLD_BUFFERS) eq "1"}]
+if {$misses > 0 && !$buffers} {
+  puts "eco: hold buffers are off (ECO_HOLD_BUFFERS), $misses endpoints stay short"
+} elseif {$misses > 0} {
   set_flow_dont_use
   set_routing_layers -signal $signal_layers -clock $clock_layers
   if {[catch {route_hold_buffers} message]} {
