@@ -122,6 +122,16 @@ list the command's own figures.
      - 0
      - not run
      - 25,450 cells placed, 29,185 after the tree
+   * - ``t5``
+     - top, ``t4``'s tree routed with the layers' resistance in the router's cost
+     - 2e7ff7e, flow 08e2cc5
+     - global route without overflow; detailed route running at this commit
+     - -52.6 after global route, not repaired
+     - -2,847.9 after global route
+     - +21.7 ps at SS, -12.9 ps at FF after global route, not repaired
+     - 0
+     - 251 markers after 17 detailed-route iterations
+     - 29,185 cells, 86.9% of the top's free area
    * - ``s5``
      - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop
      - 2e7ff7e, flow 5b2d6ed
@@ -141,4 +151,4 @@ The records below explain the runs that decided something.
 * ``first_full_pass.rst``: the partition to GDS and sign-off, and the top's
   clock tree and global route (``p4``, ``s3``, ``t3``).
 * ``top_route.rst``: the top's global route at placement, its hand-built
-  clock trunk and its route to GDS (``t4``).
+  clock trunk and its route to GDS (``t4``, ``t5``).

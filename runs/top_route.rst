@@ -182,3 +182,25 @@ latest). Repair after the resistance-aware route stopped in
 without it (two trial runs), so the stage now routes, reports and saves, and
 the cells are repaired by ECO on the routed database. The stage took 704 s at
 eight threads, against 2,110 s for ``t4`` with its repair.
+
+Detailed route and ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of ``t4``'s database (the stock route cost) came down to
+8 violations by its 23rd iteration and was stopped there, since ``t5``
+replaced it. The detailed route of ``t5`` converges more slowly, with its
+markers in the middle of the central channel (y = 124 to 130 um): 18,562
+after the first iteration, 328 after the sixth, 90 after the sixteenth and
+251 after the seventeenth, about 2 h 40 min at eight threads. It was still
+running at this commit, so the top has no GDS yet.
+
+The ECO stage after it is scripted in two steps: SLVT swaps on the paths
+that miss setup, as at the partition, then ``flow/zfe/eco_hold.tcl``, which
+swaps SLVT data cells on the paths within the hold margin to LVT where the
+cell keeps 40 ps of setup slack, and adds hold buffers with an incremental
+route only when ``ECO_HOLD_BUFFERS`` is 1. On ``t5``'s global-route database
+with estimated wires (a trial of the script, not a run of the flow) 20
+endpoints lay within the 10 ps margin (the worst at +4.4 ps at FF) and no
+cell on them could be swapped: the worst ten listed are ``det_tdata`` output
+registers driving their ports with no cell between, which only buffers can
+delay.

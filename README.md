@@ -20,11 +20,13 @@ south edge.
 The partition is **signed off**: `signoff run signoff/zfe_partition.toml`
 gives SIGNOFF PASS (run s3, commit 7eb945c), and a clean clone's
 `make signoff` rebuilt it to the same views and passed again (run s5, flow
-commit 5b2d6ed). The top is **not signed off**. In run t4 (flow commit
-37d33f4) its global route has no overflow after the clock tree, and it goes
-on to detailed route; the README names the stage that it reached below. RTL
-freeze is declared at the RTL of commit 2e7ff7e (see the specification's
-known limits). Every miss is listed in `signoff/pending`.
+commit 5b2d6ed). The top is **not signed off**. In run t5 (flow commit 08e2cc5) it routes
+globally with no overflow after its clock tree, with the layers' resistance
+in the router's cost, at -52.6 ps setup and -12.9 ps hold before any repair;
+its detailed route was still running when this landed, so there is no top
+GDS and no whole top sign-off run yet. RTL freeze is declared at the RTL of
+commit 2e7ff7e (see the specification's known limits). Every miss is listed
+in `signoff/pending`.
 
 | Item | State |
 |---|---|
@@ -34,26 +36,27 @@ known limits). Every miss is listed in `signoff/pending`.
 | Mutants and coverage | closed at the bars at both levels, in CI |
 | Partition to GDS and sign-off | closed, SIGNOFF PASS (runs s3, s5) |
 | Scan chains within 10% of each other | closed: 205 to 211 flops (chain maps in `doc/`) |
-| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; run on the partition |
+| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; run on the partition; the top's scan shift passes on the global-route databases (run t5) |
 | Top placed near the period | partly: -48.4 ps placed with ideal clocks, on the scan enable (5.8% of the period), -8.5 ps after the tree (run t4) |
-| Top central channel without overflow | closed: no overflow after the tree (run t4) |
-| Top clock tree to 595 ps and 100 ps | **open**: top registers 347 to 542 ps and partition pins 383 to 435 ps at the slow corner, estimated (run t4) |
-| Top detailed route, GDS, whole sign-off | **open**: detailed route of run t4 was running at this commit; no top GDS or whole top sign-off run yet |
+| Top central channel without overflow | closed: no overflow after the tree (runs t4, t5) |
+| Top clock tree to 595 ps and 100 ps | **open**: the top's sinks 271 to 465 ps at the slow corner after global route (run t5), partition registers later by their own 142 to 198 ps |
+| Top detailed route, GDS, whole sign-off | **open**: detailed route of run t5 was running at this commit (251 markers after 17 iterations); no top GDS or whole top sign-off run yet |
 | IR runs of both workloads, flat timing of the whole block | **open**, need the routed top |
 
 ## Targets
 
 Partition figures come from sign-off run s3 (commit 7eb945c) unless a run is
 named; run s5 repeated them from a clean clone at flow commit 5b2d6ed. Top
-figures come from run t4 (RTL of commit 2e7ff7e, flow commit 37d33f4), with
-wires estimated from the placement or the global route. The bench figures
-come from commit 0dc185e. The runs are described in `runs/`.
+figures come from runs t4 (flow commit 37d33f4) and t5 (flow commit
+08e2cc5), both from the RTL of commit 2e7ff7e, with wires estimated from the
+placement or the global route. The bench figures come from commit 0dc185e.
+The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 ps | partition setup +9.1 ps at SS; top -8.5 ps after its tree, -213.4 ps after global route and repair | s3, t4 |
-| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top +8.4 ps after its tree, -383.2 ps at FF after global route (hold not repaired there) | s3, t4 |
-| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; top registers 347 to 542 ps, partition registers about 525 to 633 ps at SS, estimated | `make targets`, t4 |
+| Core clock | 833 ps | partition setup +9.1 ps at SS; top -8.5 ps after its tree (t4), -52.6 ps after global route, not repaired (t5) | s3, t4, t5 |
+| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top +8.4 ps after its tree (t4), -12.9 ps at FF after global route, not repaired (t5) | s3, t4, t5 |
+| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; the top's sinks 271 to 465 ps at SS after global route, partition registers later by 142 to 198 ps | `make targets`, t5 |
 | SLVT share of cells | at most 35% | 16.8% partition | `make targets` |
 | Hold buffers | at most 8% of cell area | 2.7% partition | `make targets` |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets` |
