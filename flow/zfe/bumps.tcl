@@ -16,6 +16,10 @@ foreach name {VDD VSS} {
   set straps($name) {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
+      # via boxes have no layer of their own
+      if {[$box isVia]} {
+        continue
+      }
       if {[[$box getTechLayer] getName] eq "M9"} {
         lappend straps($name) [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
           [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
