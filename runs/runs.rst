@@ -123,14 +123,14 @@ list the command's own figures.
      - not run
      - 25,450 cells placed, 29,185 after the tree
    * - ``t5``
-     - top, ``t4``'s tree routed with the layers' resistance in the router's cost
-     - 2e7ff7e, flow 08e2cc5
-     - global route without overflow; detailed route running at this commit
-     - -52.6 after global route, not repaired
-     - -2,847.9 after global route
-     - +21.7 ps at SS, -12.9 ps at FF after global route, not repaired
+     - top, ``t4``'s tree routed with the layers' resistance in the router's cost, then ECO and whole sign-off
+     - 2e7ff7e, flow 9e5e2c3
+     - GDS; whole ``signoff run signoff/zfe.toml`` not signed off (DRC had not ended at this commit)
+     - -52.6 after global route; -34.0 in the flow after the ECO; sign-off func -470 (scan_in to SI), output -920 (to scan_out)
+     - -583.1 in the flow after the ECO
+     - -25.3 ps at FF in func (64 endpoints), -7.9 ps at SS in shift
      - 0
-     - 251 markers after 17 detailed-route iterations
+     - 0 router violations after 35 detailed-route iterations
      - 29,185 cells, 86.9% of the top's free area
    * - ``s5``
      - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop

@@ -188,11 +188,11 @@ Detailed route and ECO
 
 The detailed route of ``t4``'s database (the stock route cost) came down to
 8 violations by its 23rd iteration and was stopped there, since ``t5``
-replaced it. The detailed route of ``t5`` converges more slowly, with its
-markers in the middle of the central channel (y = 124 to 130 um): 18,562
-after the first iteration, 328 after the sixth, 90 after the sixteenth and
-251 after the seventeenth, about 2 h 40 min at eight threads. It was still
-running at this commit, so the top has no GDS yet.
+replaced it. The detailed route of ``t5`` converges more slowly, with its markers in the
+middle of the central channel (y = 124 to 130 um): 18,562 after the first
+iteration, 328 after the sixth, 90 after the sixteenth, 251 after the
+seventeenth, 6 after the thirty-first and none after the thirty-fifth, in
+11,820 s at eight threads.
 
 The ECO stage after it is scripted in two steps: SLVT swaps on the paths
 that miss setup, as at the partition, then ``flow/zfe/eco_hold.tcl``, which
@@ -204,3 +204,44 @@ endpoints lay within the 10 ps margin (the worst at +4.4 ps at FF) and no
 cell on them could be swapped: the worst ten listed are ``det_tdata`` output
 registers driving their ports with no cell between, which only buffers can
 delay.
+
+In ``t5`` the setup swaps took the top from -106.1 ps to -69.7 ps at SS (230
+cells to SLVT; -34.0 ps when the database is timed afresh), and the hold
+swaps changed 14 cells without moving the worst hold slack (-25.3 ps at FF,
+63 endpoints short). Inside that session the worst setup slack read
+-640.7 ps after the hold swaps while report_checks listed -34.0 ps; the final
+stage, in a session of its own, read -34.0 ps and +110.7 ps at FF. The
+stage's figures after swaps are therefore taken from the next session.
+
+Whole sign-off of ``t5``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/zfe.toml -j 8`` on the routed top, with the bump feed
+points of ``make bumps``: lock, size, design, bench, coverage, corners,
+exceptions, constrained, sdc and lvs pass, and so do the checks whose
+pending rows had said that the top had no layout (rebuilt, antenna,
+placement, grid, structure, macros, parasitics, routing, power), whose rows
+are removed. Crossings failed on the unlisted reset synchronizer; with its
+``[[crossing]]`` entry a run of that check alone passes. Open:
+
+* slack: func setup -470 ps at SS from ``scan_in[69]`` to a scan input, and
+  func output setup -920 ps to ``scan_out[71]``: the scan ports' wires run
+  the width of the die to chains that are ordered by clock gate; func hold
+  -25.3 ps at FF on 64 endpoints; shift setup -32.7 ps and hold -7.9 ps.
+* clocks: port skew 89 ps at SS against 42 ps on 17 of 275 port registers,
+  and 197 ps of clock slew at TT on 50 pins of the free-clock registers.
+* electrical: 349 pins over the slew limit at SS, the worst 1.571 ns,
+  because nothing repaired slew after global route.
+* ir at the cue workload: VDD 2.84%, VSS 24.45% against 2%. The VSS drop
+  peaks at a clock buffer in the middle of the central channel, which points
+  at a missing ground path there; it is not traced yet.
+* equiv: the 48 partition scan inputs differ from the synthesised netlist,
+  as the flow stitches them.
+* gatesim: the shift workload fails on the final netlist, because the bench
+  checks that ``scan_out`` is 0 before scan insertion. The shift drop run
+  (``--only power,ir -D workload=test=shift``) fails on the same check.
+
+The project's own scripts on ``t5``: ``make chain-maps`` and
+``make scan-shift-top`` pass (78 chains, 896 frames, 21,663 shifted and
+32,202 captured bits); ``make flat-timing`` fails at SS in func (-862.4 ps
+setup) and in shift (-32.7 ps setup).

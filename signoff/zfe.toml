@@ -48,3 +48,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Asynchronous reset into its two-flop synchronizer (interface, section Reset)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["sync_rst_n_reg", "u_reset.u_sync.meta_rst_n_reg"]
+reason = "rst_n asserts asynchronously and is released on clk by the two-flop reset synchronizer"

@@ -15,16 +15,26 @@ The routed partition (run p4): four facing SRAM pairs against the north edge,
 the lanes and bank select between them and the port edge, and 207 pins on the
 south edge.
 
+![Routed top, run t5](doc/images/zfe_final.png)
+
+The routed top (run t5): six partitions, the south row mirrored, with the
+top's logic in the central channel and the two column channels, the cue and
+cube ports on the west edge and the detection port on the east edge.
+
 ## Status
 
 The partition is **signed off**: `signoff run signoff/zfe_partition.toml`
 gives SIGNOFF PASS (run s3, commit 7eb945c), and a clean clone's
 `make signoff` rebuilt it to the same views and passed again (run s5, flow
-commit 5b2d6ed). The top is **not signed off**. In run t5 (flow commit 08e2cc5) it routes
-globally with no overflow after its clock tree, with the layers' resistance
-in the router's cost, at -52.6 ps setup and -12.9 ps hold before any repair;
-its detailed route was still running when this landed, so there is no top
-GDS and no whole top sign-off run yet. RTL freeze is declared at the RTL of
+commit 5b2d6ed). The top is **not signed off**. Run t5 (RTL of commit 2e7ff7e, flow commit
+9e5e2c3) took it to GDS for the first time: global route with the layers'
+resistance in the router's cost and no overflow, detailed route to zero
+violations in 3 h 17 min, SLVT swaps for setup and LVT swaps for hold, fill
+and extraction. The whole `signoff run signoff/zfe.toml` on it passes lock,
+size, design, bench, coverage, corners, exceptions, constrained, sdc, lvs,
+and, once the reset's crossing was listed, crossings; slack, clocks,
+electrical, drop, equivalence and the shift gate-level run stay open, and its
+DRC had not ended when this landed. RTL freeze is declared at the RTL of
 commit 2e7ff7e (see the specification's known limits). Every miss is listed
 in `signoff/pending`.
 
@@ -36,38 +46,38 @@ in `signoff/pending`.
 | Mutants and coverage | closed at the bars at both levels, in CI |
 | Partition to GDS and sign-off | closed, SIGNOFF PASS (runs s3, s5) |
 | Scan chains within 10% of each other | closed: 205 to 211 flops (chain maps in `doc/`) |
-| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; run on the partition; the top's scan shift passes on the global-route databases (run t5) |
+| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; chain maps and scan shift pass at both levels on the routed databases (run t5); flat timing of the whole block fails at SS (-862.4 ps func, -32.7 ps shift); targets not run on the routed top |
 | Top placed near the period | partly: -48.4 ps placed with ideal clocks, on the scan enable (5.8% of the period), -8.5 ps after the tree (run t4) |
 | Top central channel without overflow | closed: no overflow after the tree (runs t4, t5) |
-| Top clock tree to 595 ps and 100 ps | **open**: the top's sinks 271 to 465 ps at the slow corner after global route (run t5), partition registers later by their own 142 to 198 ps |
-| Top detailed route, GDS, whole sign-off | **open**: detailed route of run t5 was running at this commit (251 markers after 17 iterations); no top GDS or whole top sign-off run yet |
-| IR runs of both workloads, flat timing of the whole block | **open**, need the routed top |
+| Top clock tree to 595 ps and 100 ps | **open**: the top's sinks 271 to 465 ps at SS after global route; sign-off: port skew 89 ps against 42 ps, clock slew 197 ps against 60 ps (run t5) |
+| Top detailed route, GDS, whole sign-off | partly: routed to GDS with no router violations and run whole (run t5); not signed off, misses in `signoff/pending` |
+| IR runs of both workloads, flat timing of the whole block | **open**: cue workload VDD 2.84%, VSS 24.45% (run t5); the shift workload's gate-level run fails on the bench's scan-out check; flat timing fails, see above |
 
 ## Targets
 
 Partition figures come from sign-off run s3 (commit 7eb945c) unless a run is
 named; run s5 repeated them from a clean clone at flow commit 5b2d6ed. Top
 figures come from runs t4 (flow commit 37d33f4) and t5 (flow commit
-08e2cc5), both from the RTL of commit 2e7ff7e, with wires estimated from the
-placement or the global route. The bench figures come from commit 0dc185e.
-The runs are described in `runs/`.
+9e5e2c3), both from the RTL of commit 2e7ff7e; t5's are from its routed and
+extracted database and its whole sign-off run unless named as estimated. The
+bench figures come from commit 0dc185e. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 ps | partition setup +9.1 ps at SS; top -8.5 ps after its tree (t4), -52.6 ps after global route, not repaired (t5) | s3, t4, t5 |
-| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top +8.4 ps after its tree (t4), -12.9 ps at FF after global route, not repaired (t5) | s3, t4, t5 |
-| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; the top's sinks 271 to 465 ps at SS after global route, partition registers later by 142 to 198 ps | `make targets`, t5 |
+| Core clock | 833 ps | partition setup +9.1 ps at SS; top -34.0 ps at SS in the flow after its ECO; sign-off func setup -470 ps (scan_in to SI) and output setup -920 ps (to scan_out); flat -862.4 ps | s3, t5 |
+| Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top -25.3 ps at FF (func, 64 endpoints), -7.9 ps at SS in shift | s3, t5 |
+| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; the top's sinks 271 to 465 ps at SS after global route, partition registers later by 142 to 198 ps; not measured on the routed top | `make targets`, t5 |
 | SLVT share of cells | at most 35% | 16.8% partition | `make targets` |
 | Hold buffers | at most 8% of cell area | 2.7% partition | `make targets` |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets` |
 | Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets` |
-| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.29% at 1.25 times the cue workload (0.23%, 20.3 mW) and 0.07% for continuous shift (0.055%, 6.5 mW); top not run | s3, s4 |
+| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.29% at 1.25 times the cue workload (0.23%, 20.3 mW) and 0.07% for continuous shift (0.055%, 6.5 mW); top at 1.0 times the cue workload VDD 2.84%, VSS 24.45% (sign-off's bar 2%); top shift not measured | s3, s4, t5 |
 | Shift edge share | at most 40% of flops | 33.4% (group C, 5,388 flops) | chain maps |
 | Chain length | at most 250 flops | 211 | chain maps |
 | Chain spread | within 10% | 2.9% (205 to 211) | chain maps |
 | Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
 | Partition cells | about 24,000 | 24,930 at synthesis, 26,493 placed | s3 |
-| Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 24,906 at synthesis (size check passes), 29,185 after the tree | `make synth-top`, t4 |
+| Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 24,906 at synthesis (size check passes), 29,185 after the tree and routed, without fill | `make synth-top`, t4, t5 |
 | Bench | every run passes | 12 of 12 | s3 |
 | Mutants | 26 of 30, 14 of 20 | partition 29 of 30, 14 of 20; top 28 of 30, 17 of 20 | s3, function checks |
 | Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | s3 |
