@@ -227,8 +227,8 @@ are removed. Crossings failed on the unlisted reset synchronizer; with its
 * slack: func setup -470 ps at SS from ``scan_in[69]`` to a scan input, and
   func output setup -920 ps to ``scan_out[71]``, whose chain ends on a cube
   port register far from the port (one repeater stage of the wire drives
-  96 fF and takes 546 ps at FF); chains ordered by clock gate end far from
-  their ports; func hold
+  96 fF and takes 546 ps at FF); the other chains ordered by clock gate may
+  end as far from their ports (not checked); func hold
   -25.3 ps at FF on 64 endpoints; shift setup -32.7 ps and hold -7.9 ps.
 * clocks: port skew 89 ps at SS against 42 ps on 17 of 275 port registers,
   and 197 ps of clock slew at TT on 50 pins of the free-clock registers.
