@@ -46,7 +46,7 @@ in `signoff/pending`.
 | Mutants and coverage | closed at the bars at both levels, in CI |
 | Partition to GDS and sign-off | closed, SIGNOFF PASS (runs s3, s5) |
 | Scan chains within 10% of each other | closed: 205 to 211 flops (chain maps in `doc/`) |
-| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; chain maps and scan shift pass at both levels on the routed databases (run t5); flat timing of the whole block fails at SS (-862.4 ps func, -32.7 ps shift); targets not run on the routed top |
+| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; chain maps and scan shift pass at both levels on the routed databases (run t5); flat timing of the whole block fails in 6 of 12 sessions; targets: the top's clock insertion and skew fail |
 | Top placed near the period | partly: -48.4 ps placed with ideal clocks, on the scan enable (5.8% of the period), -8.5 ps after the tree (run t4) |
 | Top central channel without overflow | closed: no overflow after the tree (runs t4, t5) |
 | Top clock tree to 595 ps and 100 ps | **open**: the top's sinks 271 to 465 ps at SS after global route; sign-off: port skew 89 ps against 42 ps, clock slew 197 ps against 60 ps (run t5) |
@@ -66,9 +66,9 @@ bench figures come from commit 0dc185e. The runs are described in `runs/`.
 |---|---|---|---|
 | Core clock | 833 ps | partition setup +9.1 ps at SS; top -34.0 ps at SS in the flow after its ECO; sign-off func setup -470 ps (scan_in to SI) and output setup -920 ps (to scan_out); flat -862.4 ps | s3, t5 |
 | Hold at SS and FF, three modes | met | partition +5.3 ps at FF; top -25.3 ps at FF (func, 64 endpoints), -7.9 ps at SS in shift | s3, t5 |
-| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; the top's sinks 271 to 465 ps at SS after global route, partition registers later by 142 to 198 ps; not measured on the routed top | `make targets`, t5 |
-| SLVT share of cells | at most 35% | 16.8% partition | `make targets` |
-| Hold buffers | at most 8% of cell area | 2.7% partition | `make targets` |
+| Core clock insertion and skew | 595 ps, 100 ps | partition 198 ps and 56 ps at SS; the top's sinks 271 to 465 ps at SS after global route, whole block 603.4 ps and 305.5 ps at SS, 411.9 ps and 210.0 ps at FF (routed) | `make targets`, t5 |
+| SLVT share of cells | at most 35% | 16.8% partition, 9.8% top | `make targets`, t5 |
+| Hold buffers | at most 8% of cell area | 2.7% partition, 4.3% top | `make targets`, t5 |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets` |
 | Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets` |
 | Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.29% at 1.25 times the cue workload (0.23%, 20.3 mW) and 0.07% for continuous shift (0.055%, 6.5 mW); top at 1.0 times the cue workload VDD 2.84%, VSS 24.45% (sign-off's bar 2%); top shift not measured | s3, s4, t5 |
