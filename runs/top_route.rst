@@ -245,5 +245,9 @@ are removed. Crossings failed on the unlisted reset synchronizer; with its
 
 The project's own scripts on ``t5``: ``make chain-maps`` and
 ``make scan-shift-top`` pass (78 chains, 896 frames, 21,663 shifted and
-32,202 captured bits); ``make flat-timing`` fails at SS in func (-862.4 ps
-setup) and in shift (-32.7 ps setup).
+32,202 captured bits); ``make flat-timing`` fails in 6 of 12 sessions, every
+one at the block (func -862.4 ps setup at SS and -25.3 ps hold at FF, shift
+-32.7 ps and -18.6 ps, capture -7.4 ps and -25.3 ps); ``make targets`` gives
+the whole block 603.4 ps of insertion and 305.5 ps of skew at SS (411.9 ps
+and 210.0 ps at FF), against 595 ps and 100 ps, and passes the SLVT share
+(9.8%) and hold buffer area (4.3%) at the top.
