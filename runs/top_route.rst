@@ -239,6 +239,11 @@ are removed. Crossings failed on the unlisted reset synchronizer; with its
   at a missing ground path there; it is not traced yet.
 * equiv: the 48 partition scan inputs differ from the synthesised netlist,
   as the flow stitches them.
+* rtl: 3 of 69 outputs, 2,652 of 6,235 registers' next states and 211
+  partition inputs differ from the RTL, and 207 RTL registers have no partner
+  in the netlist (the detection FIFO's among them). Not traced yet; the
+  equivalence of the final netlist with the synthesised one fails only on
+  the partition scan inputs.
 * gatesim: the shift workload fails on the final netlist, because the bench
   checks that ``scan_out`` is 0 before scan insertion. The shift drop run
   (``--only power,ir -D workload=test=shift``) fails on the same check.
