@@ -125,7 +125,7 @@ list the command's own figures.
    * - ``t5``
      - top, ``t4``'s tree routed with the layers' resistance in the router's cost, then ECO and whole sign-off
      - 2e7ff7e, flow 9e5e2c3
-     - GDS; whole ``signoff run signoff/zfe.toml`` not signed off (DRC had not ended at this commit)
+     - GDS; whole ``signoff run signoff/zfe.toml``: SIGNOFF FAIL, 12 passed, the failures all stale pending rows; open slack, clocks, electrical, ir, equiv, rtl, gatesim, record
      - -52.6 after global route; -34.0 in the flow after the ECO; sign-off func -470 (scan_in to SI), output -920 (to scan_out)
      - -583.1 in the flow after the ECO
      - -25.3 ps at FF in func (64 endpoints), -7.9 ps at SS in shift

@@ -217,11 +217,13 @@ Whole sign-off of ``t5``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/zfe.toml -j 8`` on the routed top, with the bump feed
-points of ``make bumps``: lock, size, design, bench, coverage, corners,
-exceptions, constrained, sdc and lvs pass, and so do the checks whose
+points of ``make bumps``, 4,026 s: lock, size, design, bench, coverage,
+mutants, corners, exceptions, constrained, sdc, lvs, levels, goals and drc
+(on 260 of the die's 1,296 windows) pass, and so do the checks whose
 pending rows had said that the top had no layout (rebuilt, antenna,
-placement, grid, structure, macros, parasitics, routing, power), whose rows
-are removed. Crossings failed on the unlisted reset synchronizer; with its
+placement, grid, structure, macros, parasitics, routing, power, drc), whose
+rows are removed. The verdict read SIGNOFF FAIL through those rows alone.
+The command gives the top 131.96 mW at the cue workload. Crossings failed on the unlisted reset synchronizer; with its
 ``[[crossing]]`` entry a run of that check alone passes. Open:
 
 * slack: func setup -470 ps at SS from ``scan_in[69]`` to a scan input, and

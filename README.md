@@ -32,9 +32,12 @@ resistance in the router's cost and no overflow, detailed route to zero
 violations in 3 h 17 min, SLVT swaps for setup and LVT swaps for hold, fill
 and extraction. The whole `signoff run signoff/zfe.toml` on it passes lock,
 size, design, bench, coverage, corners, exceptions, constrained, sdc, lvs,
-and, once the reset's crossing was listed, crossings; slack, clocks,
-electrical, drop, equivalence and the shift gate-level run stay open, and its
-DRC had not ended when this landed. RTL freeze is declared at the RTL of
+drc (on the 260 of 1,296 windows that the command draws), mutants, levels
+and goals, and, once the reset's crossing was listed, crossings. Its verdict
+was SIGNOFF FAIL only through pending rows that had said the top had no
+layout; those rows are removed. Slack, clocks, electrical, drop, equivalence,
+the comparison with the RTL and the shift gate-level run stay open, and the
+run was not recorded in `runs/signoff.csv`. RTL freeze is declared at the RTL of
 commit 2e7ff7e (see the specification's known limits). Every miss is listed
 in `signoff/pending`.
 
