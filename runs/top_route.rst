@@ -223,7 +223,8 @@ mutants, corners, exceptions, constrained, sdc, lvs, levels, goals and drc
 pending rows had said that the top had no layout (rebuilt, antenna,
 placement, grid, structure, macros, parasitics, routing, power, drc), whose
 rows are removed. The verdict read SIGNOFF FAIL through those rows alone.
-The command gives the top 131.96 mW at the cue workload. Crossings failed on the unlisted reset synchronizer; with its
+The command gives the top 131.96 mW at the cue workload. Crossings failed
+on the unlisted reset synchronizer; with its
 ``[[crossing]]`` entry a run of that check alone passes. Open:
 
 * slack: func setup -470 ps at SS from ``scan_in[69]`` to a scan input, and
