@@ -132,10 +132,15 @@ Runs
        shared last round for every accepted ``LANES``. Fails when the cues
        take more than 8192/``LANES`` cycles each.
    * - ``shift``
-     - ``test_mode`` and ``scan_en`` at 1 from the start, then 1,200 cycles of
-       random ``scan_in`` and random stream inputs.
-     - ``scan_frame`` is 1 exactly one cycle in six, ``scan_out`` is 0, and no
-       stream handshake takes place.
+     - ``test_mode`` and ``scan_en`` at 1 from the start, then 3,906 cycles of
+       random stream inputs and random ``scan_in``, which changes once a test
+       frame.
+     - ``scan_frame`` is 1 exactly one cycle in six, and no stream handshake
+       takes place. Each ``scan_out`` bit either stays 0 throughout, or repeats
+       its own ``scan_in`` bit at one delay of up to 1,506 cycles (enough for
+       a chain of 250 flops) and one polarity over the last 2,400 cycles. The
+       delay is found by search, so the check holds on the RTL and on a
+       scan-inserted netlist alike.
    * - ``reset_traffic``
      - Resets while a frame loads and cues are queued and in flight. After the
        first, a cue and a frame start wait at the ports as they open. Across
@@ -257,12 +262,11 @@ What is not tested
 * The latency of ten cycles from a cue handshake to the first SRAM read is not
   visible at the ports. The bench only bounds it through the watchdog and the
   throughput figure.
-* The contents of ``scan_out`` after scan insertion and the shift and capture
-  patterns through the chains are covered by the scan shift simulation, not
-  here. The ``shift`` run's check that ``scan_out`` is 0 holds only until
-  scan is inserted. The state in which each phase group's scan clock pulses
-  is seen only through ``scan_out``, so until then a group that pulses in the
-  wrong state passes every run.
+* The bench cannot tell the RTL from a netlist, so a netlist whose chain bits
+  all read 0 also passes the ``shift`` run. The scan shift simulation is what
+  traces every chain and checks the shift and capture patterns through it.
+  The bench accepts a chain at any phase, so a phase group whose scan clock
+  pulses in the wrong state passes every run.
 * Reads and marks that no output depends on cannot be seen at the ports, so
   no run checks them. Examples are an SRAM read that no lane takes, which
   shows only in the power figures, and the valid mark of an idle lane in the

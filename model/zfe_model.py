@@ -680,7 +680,8 @@ def case_shift(frames):
     s.emit(OP_MODE, a=3, comment="test_mode and scan_en at 1 from the start")
     s.wait_cycles(40)
     s.say("shift")
-    s.emit(OP_SHIFT, a=1200, comment="shift for 1200 cycles")
+    # flush a chain of 250 flops at one shift a frame, then 400 frames to compare
+    s.emit(OP_SHIFT, a=3906, comment="shift for 3906 cycles")
     s.end()
     return s
 

@@ -31,6 +31,9 @@ step early_zfe signoff run signoff/zfe.toml -j 4 --early build/zfe/synth/zfe.syn
 step function_partition signoff run signoff/zfe_partition.toml -j 2 --only lock,design,bench --out build/ci/function_partition
 step fourstate bash scripts/fourstate.sh
 
+# the bench's chain check, seen to pass good chains and fail two broken ones
+step bench_scan bash scripts/bench_scan_check.sh --out build/ci/bench_scan
+
 # collect the function checks of the top
 wait $function_job
 echo "ci: function_zfe started with the flow"

@@ -19,6 +19,13 @@ module zfe_tb;
   localparam longint WAIT_LIMIT = 40 * CUE_CYCLES + 40000;
   localparam int END_IDLE = 400;
 
+  // scan chain check
+  localparam int FRAME_CYCLES = 6;
+  localparam int CHAIN_MAX = 250;
+  localparam int DELAY_MAX = FRAME_CYCLES * (CHAIN_MAX + 1);
+  localparam int COMPARE_FRAMES = 400;
+  localparam int SCAN_SAMPLES = DELAY_MAX + FRAME_CYCLES * COMPARE_FRAMES;
+
   // program operations, as written by the reference model
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_CUBE = 8'h01;
@@ -124,6 +131,10 @@ module zfe_tb;
   longint frame_seen_cycle = -1;
   logic scan_checking = 1'b0;
   longint shift_start_cycle = 0;
+  int scan_sample = 0;
+  logic [SCAN_PORTS-1:0] scan_in_record [SCAN_SAMPLES];
+  logic [SCAN_PORTS-1:0] scan_out_record [SCAN_SAMPLES];
+  logic [SCAN_PORTS-1:0] scan_out_raised = '0;
   realtime edge_time = 0.0;
   logic finished = 1'b0;
   logic failed = 1'b0;
@@ -168,6 +179,7 @@ module zfe_tb;
   logic resetting = 1'b0;
   longint random_left = 0;
   longint shift_left = 0;
+  int scan_hold = 0;
   longint wait_until = 0;
   logic waiting = 1'b0;
   longint cue_mark = 0;
@@ -358,7 +370,14 @@ module zfe_tb;
 
     // shift checks
     if (scan_checking) begin
-      if (scan_out != '0) fail("scan_out is not 0 before scan insertion");
+      if ($isunknown(scan_out)) fail($sformatf("scan_out is unknown (%b)", scan_out));
+      if (scan_sample < SCAN_SAMPLES) begin
+        scan_in_record[scan_sample] = scan_in;
+        scan_out_record[scan_sample] = scan_out;
+        scan_out_raised = scan_out_raised | scan_out;
+        scan_sample = scan_sample + 1;
+        if (scan_sample == SCAN_SAMPLES) check_chains();
+      end
       if (scan_frame) begin
         if (frame_seen_cycle >= 0 && cycle - frame_seen_cycle != 6)
           fail($sformatf("scan_frame came %0d cycles after the previous one", cycle - frame_seen_cycle));
@@ -419,6 +438,81 @@ module zfe_tb;
     endcase
   endfunction
 
+  function automatic logic [SCAN_PORTS-1:0] random_scan_word();
+    logic [SCAN_PORTS-1:0] word;
+    logic [31:0] r;
+    r = '0;
+    for (int i = 0; i < SCAN_PORTS; i++) begin
+      if (i % 32 == 0) r = next_random();
+      word[i] = r[i % 32];
+    end
+    return word;
+  endfunction
+
+  // match every scan_out bit to its chain
+  // A bit passes when it stays 0 through the whole shift, or when it repeats its
+  // own scan_in bit at one fixed delay and polarity over the whole window after
+  // the flush. The delay is searched, so no phase group is assumed.
+  task automatic check_chains();
+    logic [SCAN_PORTS-1:0] differs;
+    logic [SCAN_PORTS-1:0] agrees;
+    logic [SCAN_PORTS-1:0] matched;
+    logic [SCAN_PORTS-1:0] difference;
+    int chain_delay [SCAN_PORTS];
+    logic chain_inverted [SCAN_PORTS];
+    int held;
+    int chains;
+    int broken;
+    int first_broken;
+    string polarity;
+    matched = '0;
+    held = 0;
+    chains = 0;
+    broken = 0;
+    first_broken = -1;
+    $display("cycle %0d: matching scan_out to scan_in over cycles %0d to %0d of the shift, delays 1 to %0d",
+             cycle, DELAY_MAX, SCAN_SAMPLES - 1, DELAY_MAX);
+
+    // search the delays
+    for (int delay = 1; delay <= DELAY_MAX; delay++) begin
+      differs = '0;
+      agrees = '0;
+      for (int t = DELAY_MAX; t < SCAN_SAMPLES && (differs & agrees) != '1; t++) begin
+        difference = scan_out_record[t] ^ scan_in_record[t - delay];
+        differs = differs | difference;
+        agrees = agrees | ~difference;
+      end
+      for (int i = 0; i < SCAN_PORTS; i++) begin
+        if (!matched[i] && (!differs[i] || !agrees[i])) begin
+          matched[i] = 1'b1;
+          chain_delay[i] = delay;
+          chain_inverted[i] = !agrees[i];
+        end
+      end
+    end
+
+    // judge each bit
+    for (int i = 0; i < SCAN_PORTS; i++) begin
+      if (!scan_out_raised[i]) begin
+        held = held + 1;
+      end else if (matched[i]) begin
+        chains = chains + 1;
+        polarity = chain_inverted[i] ? "inverted" : "not inverted";
+        $display("scan_out[%0d] repeats scan_in[%0d] after %0d cycles, %s, chain length about %0d", i, i,
+                 chain_delay[i], polarity, (chain_delay[i] + FRAME_CYCLES - 1) / FRAME_CYCLES);
+      end else begin
+        broken = broken + 1;
+        if (first_broken < 0) first_broken = i;
+        $display("scan_out[%0d] toggles but follows no chain", i);
+      end
+    end
+    $display("cycle %0d: %0d scan_out bits follow a chain, %0d held at 0, %0d follow neither", cycle, chains, held,
+             broken);
+    if (broken > 0)
+      fail($sformatf("scan_out[%0d] toggles but repeats scan_in[%0d] at no delay up to %0d cycles (%0d of %0d bits)",
+                     first_broken, first_broken, DELAY_MAX, broken, SCAN_PORTS));
+  endtask
+
   // finish the run with its figures
   task automatic finish_run();
     longint span;
@@ -433,6 +527,9 @@ module zfe_tb;
       $display("FIGURE lanes %0d", LANES);
       if (span * LANES > 8192 * count) fail($sformatf("%0d cues take %0d cycles, above 8192/LANES each", count, span));
     end
+    if (scan_checking && scan_sample < SCAN_SAMPLES)
+      fail($sformatf("the shift ended after %0d of the %0d cycles that the chain check needs", scan_sample,
+                     SCAN_SAMPLES));
     $display("%0d beats, %0d cue beats, %0d detections in %0d cycles", cube_taken, cue_taken, det_taken, cycle);
     if (failed) return;
     $display("BENCH PASS");
@@ -584,6 +681,7 @@ module zfe_tb;
           if (!waiting) begin
             waiting = 1'b1;
             shift_left = a;
+            $display("cycle %0d: shift for %0d cycles", cycle, shift_left);
           end
           if (shift_left == 0) begin
             waiting = 1'b0;
@@ -776,8 +874,11 @@ module zfe_tb;
     else if (det_ready_mode == 0) det_tready = 1'b1;
     else if (det_ready_mode == 1) det_tready = offer(2);
     else det_tready = 1'b0;
+    // A tester changes scan_in once a test frame, so every chain takes every
+    // word once, whatever its phase group.
     if (shift_left > 0) begin
-      scan_in = {2{random_word()}};
+      if (scan_hold == 0) scan_in = random_scan_word();
+      scan_hold = (scan_hold + 1) % FRAME_CYCLES;
       if (!scan_checking) begin
         scan_checking = 1'b1;
         shift_start_cycle = cycle;
