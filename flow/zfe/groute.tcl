@@ -43,16 +43,38 @@ if {$overflow > 0} {
   utl::error FLW 70 "global route left $overflow overflow, $central in the central channel"
 }
 
-# Nothing is repaired here. After a route with the resistance in the cost,
-# repair_design stopped on the router's heap underflow (GRT-0183) at its
-# first step, with or without the router's incremental mode. The route met
-# the period within 53 ps and hold within 13 ps (run t5), so the cells are
-# repaired by ECO on the routed database, where detailed route has made up
-# some of the setup.
 estimate_parasitics -global_routing
 check_placement -verbose
-report_stage groute
-report_clock_tree groute
-
+report_stage groute routed
+report_clock_tree groute routed
 save_stage groute
+
+# Repair slew, load and timing on the routed wires. The placement estimate
+# takes a net straight over the partitions, where global route takes it round
+# them through the channels: in run t5, with no repair here, 349 pins broke
+# the slew limit and the scan port nets missed setup by up to 920 ps. That
+# run's repair had stopped on the router's heap underflow (GRT-0183), whose
+# cause was not found; run t6 repaired here without it. The unrepaired
+# database is saved first, and stays if the repair stops.
+proc repair_routed {} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
+  if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10} message]} {
+    puts "groute: hold repair stopped: $message"
+  }
+  detailed_placement -max_displacement {500 100}
+  global_route -end_incremental -congestion_report_file [stage_dir groute]/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+if {[info exists ::env(GROUTE_REPAIR)] && $::env(GROUTE_REPAIR) eq "0"} {
+  puts "groute: repair after global route is off (GROUTE_REPAIR)"
+} elseif {[catch {repair_routed} message]} {
+  puts "groute: repair after global route stopped, the unrepaired database stays: $message"
+} else {
+  check_placement -verbose
+  report_stage groute
+  report_clock_tree groute
+  save_stage groute
+}
 save_layout_images $dir 1
