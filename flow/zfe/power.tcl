@@ -17,7 +17,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Offset the M6 pairs so that two whole pairs fit in the central channel
+# between the partitions' halos. At 0.513 um the lower pair's VSS strap fell
+# into the halo, and the channel's VSS had half the straps of its VDD.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.813
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $bump_pitch_half -offset $strap_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $bump_pitch_half -offset $strap_offset
