@@ -205,6 +205,33 @@ foreach register $free {
   }
   dict lappend groups $best $register
 }
+
+# Split each group into clusters at most free_clock_span wide, each on a chain
+# of its own. In run t5 one chain's last buffer drove registers far apart,
+# and their clock pins saw 197 ps of slew at the typical corner.
+set clusters {}
+dict for {net_name registers} $groups {
+  set open {}
+  foreach register $registers {
+    lassign [[lindex $register 0] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $open]} {incr index} {
+      lassign [lindex $open $index] anchor_x anchor_y members
+      if {abs($x - $anchor_x) + abs($y - $anchor_y) <= $free_clock_span * $dbu} {
+        lappend members $register
+        lset open $index [list $anchor_x $anchor_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend open [list $x $y [list $register]]
+    }
+  }
+  foreach cluster $open {
+    lappend clusters [list $net_name [lindex $cluster 2]]
+  }
+}
 estimate_parasitics -placement
 set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -213,7 +240,8 @@ set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {
 set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $free_clock_lead}]
 puts "clock: median register arrival [format %.1f [lindex $arrivals [expr {[llength $arrivals] / 2}]]] ps at the slow corner, free registers aimed at [format %.1f $target] ps"
 set chain 0
-dict for {net_name registers} $groups {
+foreach cluster $clusters {
+  lassign $cluster net_name registers
   set sum_x 0
   set sum_y 0
   foreach register $registers {

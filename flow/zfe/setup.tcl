@@ -47,6 +47,8 @@ set advance_bank_gates 1
 # buffers
 set free_clock_lead 50
 set free_clock_stages 16
+# Largest span of the registers on one chain, in um
+set free_clock_span 20
 
 # Repair margins in ps
 set setup_margin 5
