@@ -61,6 +61,10 @@ set clock_layers M4-M7
 # top already overflowed on M6 in the central channel, whose horizontal
 # tracks it fills to about three quarters.
 set routing_adjustment 0.10
+# Stop detailed route after 36 iterations. In run t6 it reached 3 markers at
+# its 35th and kept them, while its stubborn-tile passes took up to 19 min
+# each; the ECO routes the markers' nets again.
+set droute_iterations 36
 
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
