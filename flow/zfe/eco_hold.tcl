@@ -1,14 +1,11 @@
-# Top hold ECO on the routed database, after the SLVT swaps of the ECO stage.
+# Hold ECO on the routed database, after the SLVT swaps of the ECO stage.
 # Each SLVT data cell on a path that misses hold is swapped to LVT, where its
 # setup slack allows. The flavours share footprint and pins, so the routing
-# stays as it is. Hold buffers follow only where misses are left and only on
-# request, because the router's incremental mode, which they need, stopped on
-# a heap underflow (GRT-0183) after global route at this level. RVT is not
-# used: the platform's fast and slow RVT views differ in their arcs
-# (STA-1111), and in a trial on the global-route database swaps to RVT
-# turned the worst slack to -781.7 ps on paths that report_checks did not
-# list.
-source flow/zfe/setup.tcl
+# stays as it is. RVT is not used: the platform's fast and slow RVT views
+# differ in their arcs (STA-1111), and in a trial on the global-route database
+# swaps to RVT turned the worst slack to -781.7 ps on paths that report_checks
+# did not list.
+source flow/$::env(DESIGN)/setup.tcl
 open_stage_corners eco
 set ::clock_tree_built 1
 read_flow_constraints
@@ -26,8 +23,6 @@ report_clock_tree eco swapped
 # Setup slack, in ps at the slow corner, that a cell's output keeps before it
 # is swapped.
 set setup_guard 40
-# New hold buffers, as a percentage of the cells
-set eco_hold_buffer_percent 10
 set block [ord::get_db_block]
 set swapped 0
 for {set round 0} {$round < 20} {incr round} {
@@ -86,78 +81,3 @@ for {set round 0} {$round < 20} {incr round} {
 report_stage eco
 report_clock_tree eco
 save_stage eco
-
-# Paths that no swap mends, such as the scan paths from one flop's output to
-# the next one's scan input, get hold buffers, and the nets that these touch
-# are routed again. The database with the swaps alone is saved first, and
-# stays if the router stops.
-proc route_hold_buffers {} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::eco_hold_buffer_percent
-  # Cells that were there keep their place: only the new buffers are legalised
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  # Take the wires off every net with a new, resized or moved cell on it
-  set touched [dict create]
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    if {![dict exists $before $name]} {
-      incr added
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: $added hold buffers added, [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file [stage_dir eco]/reports/congestion_eco.rpt
-  detailed_route -output_drc [stage_dir eco]/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  check_placement -verbose
-}
-
-# The step is off unless ECO_HOLD_BUFFERS is 1: its incremental detailed
-# route of the whole top has not been run to its end yet, and run t5 went to
-# GDS without it.
-set misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
-puts "eco: $misses endpoints miss hold after the swaps"
-set buffers [expr {[info exists ::env(ECO_HOLD_BUFFERS)] && $::env(ECO_HOLD_BUFFERS) eq "1"}]
-if {$misses > 0 && !$buffers} {
-  puts "eco: hold buffers are off (ECO_HOLD_BUFFERS), $misses endpoints stay short"
-} elseif {$misses > 0} {
-  set_flow_dont_use
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  if {[catch {route_hold_buffers} message]} {
-    puts "eco: hold buffers not routed, the swapped database stays: $message"
-  } else {
-    report_stage eco
-    report_clock_tree eco
-    save_stage eco
-  }
-}

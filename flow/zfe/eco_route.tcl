@@ -1,0 +1,169 @@
+# Routed repairs on the ECO database
+# Runs in a session of its own, because after swapMaster the session that
+# swapped reads worst slacks of -640 to -880 ps that a fresh session does not,
+# and repairs there added thousands of buffers in a trial on the partition.
+source flow/$::env(DESIGN)/setup.tcl
+open_stage_corners eco
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set dir [stage_dir eco]
+file mkdir $dir/reports
+
+# The swaps kept every wire, so the routed database's parasitics still hold
+foreach corner {slow fast} {
+  read_spef -corner $corner $dir/droute.spef
+}
+report_stage eco held
+report_clock_tree eco held
+
+# New hold buffers, as a percentage of the cells
+set eco_hold_buffer_percent 10
+# Clock pin slew, in ps at the slow corner, above which a clock driver is
+# repaired. The sign-off holds clock pins to 60 ps at the typical corner.
+set eco_clock_slew 80
+
+# Repairs that need new or larger cells, and the nets that they touch are
+# routed again. The database with the swaps alone stays if the router stops.
+
+# Size up a clock gate, or buffer a clock net near its sinks, where a clock
+# pin sees more slew than eco_clock_slew at the slow corner. In run t6 a gate
+# that the tree builder had cloned drove its 20 registers alone from an
+# ICGx1, and a resizer's buffer drove three clock pins over 120 um.
+proc repair_clock_slew {} {
+  set nets [dict create]
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::eco_clock_slew} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set dbu [[ord::get_db] getDbuPerMicron]
+  set sized 0
+  set buffered 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^ICGx[123]_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+      replace_cell $cell [lindex [get_lib_cells */ICGx4_ASAP7_75t_$flavour] 0]
+      incr sized
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [sta::sta_to_db_pin $load] iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {double($sum_x) / [llength $loads] / $dbu}]
+    set y [expr {double($sum_y) / [llength $loads] / $dbu}]
+    insert_buffer -buffer_cell [lindex $::clock_buffers end] -net $net -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_clock_buffer_$buffered -net_name eco_clock_net_$buffered
+    incr buffered
+  }
+  puts "eco: clock slew over $::eco_clock_slew ps on [dict size $nets] nets, $sized gates sized up, $buffered buffers added"
+}
+
+proc route_repairs {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_clock_slew
+  repair_design
+  if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::eco_hold_buffer_percent} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+
+  # Cells that were there keep their place: only new and resized cells are legalised
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net with a new, resized or moved cell on it
+  set touched [dict create]
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    if {![dict exists $before $name]} {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # Route the nets of detailed route's last markers again too. In run t6
+  # three shorts at a partition corner stayed through its last 20 iterations.
+  set marked 0
+  set handle [open [stage_dir droute]/reports/route_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr marked
+        }
+      }
+    }
+  }
+  close $handle
+  puts "eco: $marked nets of the detailed route's markers to route again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $added cells added, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file [stage_dir eco]/reports/congestion_eco.rpt
+  detailed_route -output_drc [stage_dir eco]/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_placement -verbose
+}
+
+# The routed repairs run unless ECO_ROUTE is 0
+set misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+puts "eco: $misses endpoints miss hold before the routed repairs"
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
+  puts "eco: routed repairs are off (ECO_ROUTE), $misses endpoints stay short of hold"
+} else {
+  set_flow_dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {[catch {route_repairs} message]} {
+    puts "eco: routed repairs stopped, the swapped database stays: $message"
+  } else {
+    report_stage eco
+    report_clock_tree eco
+    save_stage eco
+  }
+}
