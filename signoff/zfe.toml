@@ -44,10 +44,10 @@ built = "build/zfe/final/zfe.power.toml"
 
 # Scan chains
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_partition_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and the partitions' scan inputs, tied low in the RTL, are joined to the scan_in ports then"
 
 # Asynchronous reset into its two-flop synchronizer (interface, section Reset)
 [[crossing]]
