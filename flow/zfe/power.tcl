@@ -34,9 +34,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the partitions' M6 supply pins to the M7 straps above them
+# Join the partitions' M6 supply pins to the M7 straps above them. The core
+# grid keeps half the placement halo from a partition, so that its M5 straps
+# reach the rails on the channels' edge rows. With the whole halo they stopped
+# on those rails' centre lines, the rails got no vias, and in run t6 their
+# cells' ground ran some 75 um along M1 and M2 to a column channel (VSS drop
+# 23.4% at a clock buffer in the central channel's first row).
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE \
-  -halo [lrepeat 4 $partition_halo]
+  -halo [lrepeat 4 [expr {$partition_halo / 2}]]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
