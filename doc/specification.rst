@@ -566,6 +566,16 @@ on a 50 um grid, about seven over each partition, so its current travels a
 short distance sideways before it reaches the top's straps. Both shares are
 checked by the IR runs of each level.
 
+The top's core grid runs M5 and M6 straps in pairs on a 5.4 um pitch, which
+stop at the partitions' halos. The M6 pairs are offset so that two whole
+pairs fit in the central channel. With the pairs 0.3 um lower, the halo cut
+one VSS strap, and the channel's ground had half the M6 straps and V6 cuts
+of its supply. The core grid stops half a halo (0.54 um) from each
+partition, so that its M5 straps reach the rails of the channel's edge rows.
+Those rails carry VSS, and with the grid a whole halo away they got no via
+stacks, so their cells' ground ran along M1 and M2 to the nearest column
+channel (run ``t6``: VSS drop 23.4% in the central channel's first row).
+
 Each SRAM is charged at least 2 mW at one access a cycle, scaled by its access
 rate. The macro's Liberty view charges 1.345 pJ on each clock edge, rising and
 falling, which is 2.69 pJ a cycle and 3.23 mW at 1.2 GHz, and OpenSTA reports
@@ -623,7 +633,9 @@ builder below them:
   synchronizers) hang on the nearest trunk buffer through a chain of buffers
   that brings them 50 ps ahead of the gated registers' median arrival. On the
   trunk itself they ran 250 ps ahead, and the scan enable and resets that
-  they drive missed hold at 4,944 endpoints.
+  they drive missed hold at 4,944 endpoints. Registers more than 20 um apart
+  get chains of their own, because one chain's last buffer driving them all
+  gave their clock pins 197 ps of slew at TT (run ``t5``).
 * Scan chains take the flops of one clock gate before those of the next, so
   that few shift paths cross between gated branches.
 
@@ -645,6 +657,17 @@ resistance in the cost they spread from 271 to 465 ps, and hold misses by
 13 ps before any repair. The tree builder also moves a phase gate to the
 centroid of its registers (gate A went to a column channel in runs ``t4``
 and ``t5``); this is left as it is.
+
+The placement's wire estimate runs a net straight over a partition, while
+global route takes it round through the channels. Slew, load, setup and hold
+are therefore repaired again on the global route's wires, in the router's
+incremental mode (run ``t6``: setup at SS from -55.2 ps to -7.9 ps, hold at
+FF from -11.0 ps to +10.0 ps, 295 cells added). After detailed route the
+ECO swaps data cells between flavours for setup and hold, which keeps every
+wire, and then, in a session of its own, sizes up a clock gate or buffers a
+clock net where a clock pin sees more than 80 ps of slew at SS, adds hold
+buffers, and routes the touched nets and the nets of any router marker
+again.
 
 SRAM read path
 ~~~~~~~~~~~~~~

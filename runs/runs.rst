@@ -132,6 +132,16 @@ list the command's own figures.
      - 0
      - 0 router violations after 35 detailed-route iterations
      - 29,185 cells, 86.9% of the top's free area
+   * - ``t6``
+     - both levels rebuilt on a new machine; top with repair after global route, free-clock clusters, M6 pairs offset, routed ECO (stopped on DRT-1231), whole sign-off
+     - 2e7ff7e, flow 1d2e039 to f211b4c
+     - GDS; whole ``signoff run signoff/zfe.toml --record``: equiv and gatesim pass; open slack, clocks, electrical, ir, routing, lvs, rtl
+     - -55.2 after global route, -7.9 after its repair; -41.4 in the flow after the ECO; sign-off func -242 (scan_in to SI), output -553 (to scan_out)
+     - -26.3 after global route and repair; -817.6 after the ECO
+     - -24.9 ps at FF in func (50 endpoints), -26.2 ps at SS in shift
+     - 0
+     - 3 shorts after 36 detailed-route iterations
+     - 29,501 cells, 87.0% of the top's free area
    * - ``s5``
      - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop
      - 2e7ff7e, flow 5b2d6ed
@@ -152,3 +162,5 @@ The records below explain the runs that decided something.
   clock tree and global route (``p4``, ``s3``, ``t3``).
 * ``top_route.rst``: the top's global route at placement, its hand-built
   clock trunk and its route to GDS (``t4``, ``t5``).
+* ``top_repair.rst``: the rebuild with repair after global route, and the
+  causes of the top's sign-off misses (``t6``).

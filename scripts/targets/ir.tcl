@@ -31,7 +31,7 @@ proc level_drop {workload level path} {
   if {![dict exists $report top] || [dict get $report top] ne $level} {
     cannot_run $target $limit $path "$path is not a report of $level"
   }
-  if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail}} {
+  if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail open}} {
     cannot_run $target $limit $path "$path has no ir check that ran"
   }
   if {![dict exists $report checks ir figures ir_drop_pct value]} {
