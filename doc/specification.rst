@@ -667,7 +667,8 @@ ECO swaps data cells between flavours for setup and hold, which keeps every
 wire, and then, in a session of its own, sizes up a clock gate or buffers a
 clock net where a clock pin sees more than 80 ps of slew at SS, adds hold
 buffers, and routes the touched nets and the nets of any router marker
-again.
+again. That route is kept only when it leaves no more markers than detailed
+route did.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -89,12 +89,14 @@ not touched), so the database with the swaps alone went to GDS, as the script
 provides. The flow's last figures there: -41.4 ps setup at SS, -24.9 ps hold
 at FF, 29,501 cells (94,776 with fill).
 
-The ECO's route now takes the wires off the net of any pin that the router
-reports without an access point and routes again, up to five times.
-A trial of that route on a copy of the ECO database (five threads, while
-sign-off ran) hit the same pin, took the wires off its net and started
-again; its second attempt had not ended after 50 minutes, when this record
-was written, so whether the retry closes is not known.
+A retry was tried on a copy of the ECO database (five threads, while
+sign-off ran): on DRT-1231 it took the wires off the pin's net and ran
+detailed route again in the same session. That second route kept all 6,176
+markers of the first pass through every iteration, and the script saved the
+result. The retry is therefore not used. The ECO's route now keeps its
+result only when it ends with no more markers than detailed route left, and
+otherwise the database with the swaps alone stays, as in ``t6``. A retry in
+a fresh session, from the saved swaps, is not written yet.
 
 Whole sign-off of ``t6``
 ------------------------

@@ -152,43 +152,33 @@ proc route_repairs {} {
 }
 
 # Detailed route of the touched nets. The router can stop on a pin that it
-# finds no access point for (DRT-1231), on a net that the ECO did not touch
-# (run t6: a scan enable pin beside new hold buffers). That net's wires are
-# then taken off too, and the route starts again.
+# finds no access point for (DRT-1231, run t6: a scan enable pin beside new
+# hold buffers), and a second detailed_route in the same session then kept
+# all 6,176 markers of its first pass through every iteration (a trial on a
+# copy of run t6's ECO database). The result is therefore kept only when the
+# route ends with no more markers than detailed route had left.
 proc route_detailed {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {
-      detailed_route -output_drc [stage_dir eco]/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set text [utl::redirectStringEnd]
-    puts -nonewline $text
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error $message
-    }
-    foreach {-> pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "no instance for the pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: $pin has no access point, attempt $attempt; the wires of [$net getName] are taken off"
-    }
+  set handle [open [stage_dir droute]/reports/route_drc.rpt]
+  set before [regexp -all {violation type:} [read $handle]]
+  close $handle
+  utl::redirectStringBegin
+  set failed [catch {
+    detailed_route -output_drc [stage_dir eco]/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
   }
-  error "pins without access points after five attempts"
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {[llength $counts] == 0} {
+    error "no marker count in the detailed route's output"
+  }
+  set after [lindex $counts end]
+  if {$after > $before} {
+    error "the ECO's route left $after markers, detailed route $before"
+  }
+  puts "eco: the ECO's route left $after markers, detailed route $before"
 }
 
 # The routed repairs run unless ECO_ROUTE is 0

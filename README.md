@@ -38,9 +38,10 @@ was traced to the grid and is fixed in the flow (commit 1c50d4b) but not
 yet taken through the layout. RTL freeze is declared at the RTL of commit
 2e7ff7e (see the specification's known limits). Every miss is listed in
 `signoff/pending`. Three fixes found by run t6 are not yet in its layout:
-the grid's VSS vias (committed), the ECO route's retry on a pin without
-access (committed, its trial unfinished) and the scan ports' buffers (not
-made).
+the grid's VSS vias (committed), a way past the ECO route's stop on a pin
+without access point (an in-session retry was tried and failed, so the
+ECO now keeps its route only when it leaves no more markers than detailed
+route) and the scan ports' buffers (not made).
 
 | Item | State |
 |---|---|
