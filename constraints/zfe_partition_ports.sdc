@@ -26,3 +26,10 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan ports meet the chip's test pins on the top's south edge, so the top's
+# own port budget of half the period and its wire across a partition row
+# come ahead of an input and after an output.
+set scan_budget [expr {0.7 * [get_property [get_clocks clk] period]}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

@@ -19,11 +19,11 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_stage place global_place
 
-# Stitch the chains by location
+# Stitch the chains by location, each from and to the flops nearest its pins
 set scan_flops [lmap inst [[ord::get_db_block] getInsts] {
   expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
-stitch_chains $scan_flops [port_names scan_in*] [port_names scan_out*]
+stitch_chains $scan_flops [port_names scan_in*] [port_names scan_out*] 0 1
 estimate_parasitics -placement
 
 # Repair slew, load and setup, then legalize
