@@ -16,6 +16,8 @@ PARTITION_JSON ?= designs/zfe_partition.json
 TOP_JSON ?= designs/zfe.json
 PARTITION_SDC ?= constraints/zfe_partition_flow.sdc
 TOP_SDC ?= constraints/zfe_flow.sdc
+# Port budgets that the flow's constraints source
+PORT_SDC := constraints/zfe_partition_ports.sdc constraints/zfe_ports.sdc
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 RTL := $(sort $(wildcard rtl/*.sv))
 # The partition's own units. Its design description lists the top's too,
@@ -104,7 +106,7 @@ $(P)/synth/inputs.sha: flow/synth.tcl $(PARTITION_JSON) $(PARTITION_RTL) FORCE
 $(P)/synth/zfe_partition.synth.v: $(P)/synth/inputs.sha
 	@$(call run,$(@D),synth,env DESIGN=zfe_partition OUT=$(@D) DESIGN_JSON=$(PARTITION_JSON) $(YOSYS) -c flow/synth.tcl)
 
-$(P)/floorplan/inputs.sha: $(P)/synth/zfe_partition.synth.v $(PARTITION_SDC) $(LIBRARY) \
+$(P)/floorplan/inputs.sha: $(P)/synth/zfe_partition.synth.v $(PARTITION_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/zfe_partition/floorplan.tcl FORCE
 	$(call stamp)
 $(P)/floorplan/zfe_partition.odb: $(P)/floorplan/inputs.sha
@@ -116,19 +118,19 @@ $(P)/power/inputs.sha: $(P)/floorplan/zfe_partition.odb $(LIBRARY) \
 $(P)/power/zfe_partition.odb: $(P)/power/inputs.sha
 	@$(call run,$(@D),power,env FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe_partition/power.tcl)
 
-$(P)/place/inputs.sha: $(P)/power/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/place/inputs.sha: $(P)/power/zfe_partition.odb $(PARTITION_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/zfe_partition/place.tcl FORCE
 	$(call stamp)
 $(P)/place/zfe_partition.odb: $(P)/place/inputs.sha
 	@$(call run,$(@D),place,env FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe_partition/place.tcl)
 
-$(P)/cts/inputs.sha: $(P)/place/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/cts/inputs.sha: $(P)/place/zfe_partition.odb $(PARTITION_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/stages/cts.tcl FORCE
 	$(call stamp)
 $(P)/cts/zfe_partition.odb: $(P)/cts/inputs.sha
 	@$(call run,$(@D),cts,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/cts.tcl)
 
-$(P)/groute/inputs.sha: $(P)/cts/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/groute/inputs.sha: $(P)/cts/zfe_partition.odb $(PARTITION_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/stages/groute.tcl FORCE
 	$(call stamp)
 $(P)/groute/zfe_partition.odb: $(P)/groute/inputs.sha
@@ -140,7 +142,7 @@ $(P)/droute/inputs.sha: $(P)/groute/zfe_partition.odb $(LIBRARY) \
 $(P)/droute/zfe_partition.odb: $(P)/droute/inputs.sha
 	@$(call run,$(@D),droute,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/droute.tcl)
 
-$(P)/eco/inputs.sha: $(P)/droute/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/eco/inputs.sha: $(P)/droute/zfe_partition.odb $(PARTITION_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/stages/eco.tcl FORCE
 	$(call stamp)
 $(P)/eco/droute.spef: $(P)/droute/zfe_partition.odb flow/stages/extract.tcl
@@ -148,7 +150,7 @@ $(P)/eco/droute.spef: $(P)/droute/zfe_partition.odb flow/stages/extract.tcl
 $(P)/eco/zfe_partition.odb: $(P)/eco/inputs.sha $(P)/eco/droute.spef
 	@$(call run,$(@D),eco,env DESIGN=zfe_partition FLOW_SDC=$(PARTITION_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/eco.tcl)
 
-$(P)/final/inputs.sha: $(P)/eco/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/final/inputs.sha: $(P)/eco/zfe_partition.odb $(PARTITION_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE
 	$(call stamp)
 $(P)/final/zfe_partition.odb: $(P)/final/inputs.sha
@@ -156,7 +158,7 @@ $(P)/final/zfe_partition.odb: $(P)/final/inputs.sha
 	@$(call run,$(@D),gds,scripts/gds.sh zfe_partition $(@D))
 
 # Abstract and timing views, one session a corner
-$(P)/abstract/inputs.sha: $(P)/final/zfe_partition.odb $(PARTITION_SDC) $(LIBRARY) \
+$(P)/abstract/inputs.sha: $(P)/final/zfe_partition.odb $(PARTITION_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe_partition/setup.tcl flow/zfe_partition/abstract.tcl FORCE
 	$(call stamp)
 $(P)/abstract/zfe_partition.lef: $(P)/abstract/inputs.sha
@@ -170,7 +172,7 @@ $(T)/synth/inputs.sha: flow/synth.tcl $(TOP_JSON) $(RTL) FORCE
 $(T)/synth/zfe.synth.v: $(T)/synth/inputs.sha
 	@$(call run,$(@D),synth,env DESIGN=zfe OUT=$(@D) DESIGN_JSON=$(TOP_JSON) $(YOSYS) -c flow/synth.tcl)
 
-$(T)/floorplan/inputs.sha: $(T)/synth/zfe.synth.v $(P)/abstract/zfe_partition.lef $(TOP_SDC) $(LIBRARY) \
+$(T)/floorplan/inputs.sha: $(T)/synth/zfe.synth.v $(P)/abstract/zfe_partition.lef $(TOP_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe/setup.tcl flow/zfe/floorplan.tcl FORCE
 	$(call stamp)
 $(T)/floorplan/zfe.odb: $(T)/floorplan/inputs.sha
@@ -181,18 +183,18 @@ $(T)/power/inputs.sha: $(T)/floorplan/zfe.odb $(LIBRARY) flow/zfe/setup.tcl flow
 $(T)/power/zfe.odb: $(T)/power/inputs.sha
 	@$(call run,$(@D),power,env FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/power.tcl)
 
-$(T)/place/inputs.sha: $(T)/power/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/place.tcl FORCE
+$(T)/place/inputs.sha: $(T)/power/zfe.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/place.tcl FORCE
 	$(call stamp)
 $(T)/place/zfe.odb: $(T)/place/inputs.sha
 	@$(call run,$(@D),place,env FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/place.tcl)
 
-$(T)/cts/inputs.sha: $(T)/place/zfe.odb $(P)/abstract/zfe_partition.lef $(TOP_SDC) $(LIBRARY) \
+$(T)/cts/inputs.sha: $(T)/place/zfe.odb $(P)/abstract/zfe_partition.lef $(TOP_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe/setup.tcl flow/zfe/cts.tcl FORCE
 	$(call stamp)
 $(T)/cts/zfe.odb: $(T)/cts/inputs.sha
 	@$(call run,$(@D),cts,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/cts.tcl)
 
-$(T)/groute/inputs.sha: $(T)/cts/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/groute.tcl FORCE
+$(T)/groute/inputs.sha: $(T)/cts/zfe.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/groute.tcl FORCE
 	$(call stamp)
 $(T)/groute/zfe.odb: $(T)/groute/inputs.sha
 	@$(call run,$(@D),groute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/groute.tcl)
@@ -202,8 +204,8 @@ $(T)/droute/inputs.sha: $(T)/groute/zfe.odb $(LIBRARY) flow/zfe/setup.tcl flow/s
 $(T)/droute/zfe.odb: $(T)/droute/inputs.sha
 	@$(call run,$(@D),droute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/droute.tcl)
 
-$(T)/eco/inputs.sha: $(T)/droute/zfe.odb $(TOP_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/eco.tcl \
-		flow/zfe/eco_hold.tcl flow/zfe/eco_route.tcl FORCE
+$(T)/eco/inputs.sha: $(T)/droute/zfe.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/eco.tcl \
+		flow/zfe/eco_hold.tcl flow/zfe/eco_route.tcl flow/zfe/eco_retry.tcl FORCE
 	$(call stamp)
 $(T)/eco/droute.spef: $(T)/droute/zfe.odb flow/stages/extract.tcl
 	@$(call run,$(@D),extract,env DESIGN=zfe OUT=$@ THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/extract.tcl)
@@ -211,8 +213,9 @@ $(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/eco.tcl)
 	@$(call run,$(@D),eco_hold,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_hold.tcl)
 	@$(call run,$(@D),eco_route,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_route.tcl)
+	@$(call run,$(@D),eco_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 
-$(T)/final/inputs.sha: $(T)/eco/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(LIBRARY) \
+$(T)/final/inputs.sha: $(T)/eco/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE
 	$(call stamp)
 $(T)/final/zfe.odb: $(T)/final/inputs.sha
