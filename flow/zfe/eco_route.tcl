@@ -147,41 +147,46 @@ proc route_repairs {} {
   }
   puts "eco: $added cells added, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file [stage_dir eco]/reports/congestion_eco.rpt
-  route_detailed
+
+  # Keep the repaired database for a second route in a fresh session, in
+  # case the router stops
+  set failed [catch {route_detailed [stage_dir eco]/reports/eco_route_drc.rpt} message]
+  if {$failed} {
+    set names [concat [dict keys $touched] [pins_without_access $message]]
+    write_db [stage_dir eco]/retry.odb
+    set handle [open [stage_dir eco]/retry_nets.txt w]
+    puts $handle [join [lsort -unique $names] \n]
+    close $handle
+    puts "eco: repaired database kept for a second route of [llength [lsort -unique $names]] nets"
+    error $message
+  }
   check_placement -verbose
 }
 
-# Detailed route of the touched nets. The router can stop on a pin that it
-# finds no access point for (DRT-1231, run t6: a scan enable pin beside new
-# hold buffers), and a second detailed_route in the same session then kept
-# all 6,176 markers of its first pass through every iteration (a trial on a
-# copy of run t6's ECO database). The result is therefore kept only when the
-# route ends with no more markers than detailed route had left.
-proc route_detailed {} {
-  set handle [open [stage_dir droute]/reports/route_drc.rpt]
-  set before [regexp -all {violation type:} [read $handle]]
-  close $handle
-  utl::redirectStringBegin
-  set failed [catch {
-    detailed_route -output_drc [stage_dir eco]/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  set text [utl::redirectStringEnd]
-  puts -nonewline $text
-  if {$failed} {
-    error $message
+# Nets of the pins that the router found no access point for
+proc pins_without_access {text} {
+  set names {}
+  foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "eco: no instance $name"
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
   }
-  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
-  if {[llength $counts] == 0} {
-    error "no marker count in the detailed route's output"
-  }
-  set after [lindex $counts end]
-  if {$after > $before} {
-    error "the ECO's route left $after markers, detailed route $before"
-  }
-  puts "eco: the ECO's route left $after markers, detailed route $before"
+  return $names
 }
 
 # The routed repairs run unless ECO_ROUTE is 0
+file delete [stage_dir eco]/retry.odb [stage_dir eco]/retry_nets.txt
 set misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
 puts "eco: $misses endpoints miss hold before the routed repairs"
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
@@ -190,7 +195,7 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
   set_flow_dont_use
   set_routing_layers -signal $signal_layers -clock $clock_layers
   if {[catch {route_repairs} message]} {
-    puts "eco: routed repairs stopped, the swapped database stays: $message"
+    puts "eco: routed repairs stopped, the swapped database stays: [lindex [split $message \n] 0]"
   } else {
     report_stage eco
     report_clock_tree eco
