@@ -118,7 +118,9 @@ foreach name $partitions {
 # Stitch the top's flops by location, each phase group on its own third of
 # the top chains. A chain takes the flops of one clock gate before those of
 # the next, so that few shift paths cross between gated branches of the tree,
-# whose skew would need hold buffers.
+# whose skew would need hold buffers. Each chain starts and ends on the
+# group's flops nearest its pins: in a trial, chain ends up the west edge
+# channel took 330 ps of wire to the south edge.
 set groups {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -133,9 +135,17 @@ foreach gate [lsort [dict keys $groups]] {
   set last [expr {$first + $chains_per_group - 1}]
   puts "scan: group $group_index clocked by $gate"
   stitch_chains [order_by_clock_gate [dict get $groups $gate]] \
-    [lrange $scan_in_ports $first $last] [lrange $scan_out_ports $first $last] 1
+    [lrange $scan_in_ports $first $last] [lrange $scan_out_ports $first $last] 1 1
   incr group_index
 }
+
+# Bring the scan pins under the ends of their chains and buffer them at both
+# ends. In run t6 the stitch came after port buffering, so 59 scan ports
+# drove or were driven with no buffer, over nets of up to 87 fF.
+set scan_ports [concat $scan_in_ports $scan_out_ports]
+remove_idle_port_buffers $scan_ports
+move_scan_pins $scan_ports M5 0.576 $edge_channel
+buffer_scan_ports $scan_ports 20
 estimate_parasitics -placement
 
 # Repair slew, load and setup, then legalize
