@@ -66,6 +66,35 @@ proc advance_gate {inst} {
   return 0
 }
 
+# Registers that a net reaches through buffers and logic, forward to their
+# inputs or backward to their outputs, at most depth cells away
+proc registers_behind {net direction depth} {
+  set found {}
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0} {
+      foreach next [$inst getITerms] {
+        if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend found {*}[registers_behind [$next getNet] $direction [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 open_stage_corners place
 read_flow_constraints
 set_flow_dont_use
@@ -160,6 +189,12 @@ foreach inst [$block getInsts] {
     set original [$block findInst $original_name]
     $iterm connect [[$original findITerm CLK] getNet]
     puts "clock: cloned gate [$inst getName] clocked beside $original_name"
+
+    # Size the clone up, since it gets no tree below it. In run t6 one ICGx1
+    # drove its 20 registers alone, at 97 ps of clock slew.
+    if {[regexp {^ICGx[123]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+    }
   }
 }
 
@@ -263,6 +298,62 @@ foreach cluster $clusters {
   }
   puts "clock: [llength $registers] free registers on $net_name through $stage buffers, [format %.1f [get_property $probe arrival_max_rise]] ps"
   incr chain
+}
+
+# Delay the clocks of port registers that run ahead of the mean arrival,
+# which port budgets count from, through buffers beside them. In run t6 the
+# detection FIFO's registers took their clock 155 ps before the mean, and the
+# port registers spread 88.7 ps from it.
+estimate_parasitics -placement
+set arrivals [lmap pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {$arrival eq "" || abs($arrival) > 1e9 ? [continue] : $arrival}
+}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set port_target [expr {$mean - $port_clock_window}]
+set free_names [lmap register $free {[lindex $register 0] getName}]
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(cube_|cue_|det_|scan_in|scan_out|scan_frame)} [$bterm getName]]} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+  foreach inst [registers_behind [$bterm getNet] $direction 6] {
+    if {[$inst getName] ni $free_names} {
+      dict set port_registers [$inst getName] [get_pins [$inst getName]/CLK]
+    }
+  }
+}
+set early [dict create]
+dict for {name pin} $port_registers {
+  if {[get_property $pin arrival_max_rise] < $port_target} {
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+puts "clock: mean register arrival [format %.1f $mean] ps, [dict size $port_registers] port registers, [llength [concat {*}[dict values $early]]] of them earlier than [format %.1f $port_target] ps on [dict size $early] nets"
+set group 0
+dict for {net_name pins} $early {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
+  set net [get_nets $net_name]
+  for {set stage 0} {$stage < $port_clock_stages} {incr stage} {
+    set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {$first >= $port_target} {
+      break
+    }
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $net -load_pins $pins -location $location \
+      -buffer_name port_clock_${group}_$stage -net_name port_clock_${group}_$stage
+    set net [get_nets -of_objects [lindex $pins 0]]
+    estimate_parasitics -placement
+  }
+  puts "clock: [llength $pins] port registers on $net_name through $stage buffers, first at [format %.1f [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]] ps"
+  incr group
 }
 
 estimate_parasitics -placement

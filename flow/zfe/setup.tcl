@@ -49,6 +49,10 @@ set free_clock_lead 50
 set free_clock_stages 16
 # Largest span of the registers on one chain, in um
 set free_clock_span 20
+# Port registers whose clock comes more than this many ps ahead of the mean
+# arrival get a later one, through at most this many buffers
+set port_clock_window 15
+set port_clock_stages 8
 
 # Repair margins in ps
 set setup_margin 5
