@@ -70,28 +70,6 @@ if {$top eq "zfe_partition"} {
   setattr -set keep 1 @first_marks
 }
 
-# Keep the copies of registers that synthesis would merge: the reset stages
-# of each unit and partition, the three port gates, each column's copy of the
-# cue broadcast, the issue window's first stages and the sign bit of the angle
-# zoom's factor. The copies place each register beside its loads, and merged
-# they left 207 registers without a partner in the comparison with the RTL.
-# Split them into bits first, because wreduce merges equal bits of a vector
-# even when it is marked keep.
-if {$top eq "zfe"} {
-  set names {
-    u_reset.unit_stage_rst_n u_reset.partition_stage_rst_n u_reset.*_open
-    u_cue_issue.column_* u_cue_issue.travel u_cue_issue.first_valid u_cue_issue.middle_valid
-    u_angle_zoom.factor_value
-  }
-  select -set copies t:\$dff {*}[lmap name $names {string cat n:*$name}] %u %u %u %u %u %u %u %i
-  setattr -set keep 1 @copies
-  simplemap @copies
-  set kept [llength [tee -q -s result.string select -list t:\$_DFF_* a:keep %i]]
-  if {$kept != 162} {
-    error "synth: $kept bits of merged registers found, 162 expected"
-  }
-}
-
 # Run generic synthesis without the stock adder map
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
