@@ -249,32 +249,41 @@ proc remove_idle_port_buffers {ports} {
 # Buffer each scan port at its pin, and again beside the far end of its net
 # when that lies more than far_um away. The nets between the south edge and
 # the partitions cross a partition row, where no repeater can stand, so a
-# strong driver takes the long span.
+# strong driver takes the long span, and the span is kept from repair: in a
+# trial, hold repair put a BUFx2 at its head, which cost 98 ps of setup.
 proc buffer_scan_ports {ports far_um} {
   set block [ord::get_db_block]
   set far [expr {$far_um * [[ord::get_db] getDbuPerMicron]}]
   set strong BUFx12f_ASAP7_75t_R
   set plain BUFx4_ASAP7_75t_R
   set added 0
+  set kept 0
   foreach port $ports {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     lassign [port_centre $port] px py
     set index [regsub -all {\D} $port {}]
     set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    set spans 0
     foreach iterm [$net getITerms] {
       lassign [iterm_position $iterm] x y
       if {abs($x - $px) + abs($y - $py) > $far} {
         set master [expr {$direction eq "in" ? $plain : $strong}]
         split_net $net [list $iterm] $master scan_${direction}_far_$index $x $y
         incr added
+        incr spans
       }
     }
     set master [expr {$direction eq "in" ? $strong : $plain}]
-    split_net $net [$net getITerms] $master scan_${direction}_port_$index $px $py
+    set buffer [split_net $net [$net getITerms] $master scan_${direction}_port_$index $px $py]
     incr added
+    if {$spans > 0} {
+      set span [[$buffer findITerm [expr {$direction eq "in" ? "Y" : "A"}]] getNet]
+      $span setDoNotTouch 1
+      incr kept
+    }
   }
-  puts "scan: $added buffers on [llength $ports] scan ports"
+  puts "scan: $added buffers on [llength $ports] scan ports, $kept long spans kept from repair"
 }
 
 # Move scan ports along the south edge to the x of the cells on their nets,
