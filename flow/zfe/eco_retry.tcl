@@ -4,6 +4,7 @@
 # whose pins had no access point are taken off, and the router runs again.
 source flow/$::env(DESIGN)/setup.tcl
 set dir [stage_dir eco]
+file mkdir $dir/reports
 if {![file exists $dir/retry.odb]} {
   puts "eco: no second route needed"
   exit
