@@ -636,6 +636,12 @@ builder below them:
   they drive missed hold at 4,944 endpoints. Registers more than 20 um apart
   get chains of their own, because one chain's last buffer driving them all
   gave their clock pins 197 ps of slew at TT (run ``t5``).
+* Port registers whose clock comes more than 15 ps ahead of the mean
+  arrival, from which the port budgets count, get up to eight buffers on a
+  leaf net of their own. In run ``t6`` the detection FIFO's registers took
+  their clock 155 ps before the mean.
+* A clock gate that the tree builder clones gets no tree below it, so the
+  clone is sized up to ICGx4.
 * Scan chains take the flops of one clock gate before those of the next, so
   that few shift paths cross between gated branches.
 
@@ -668,7 +674,10 @@ wire, and then, in a session of its own, sizes up a clock gate or buffers a
 clock net where a clock pin sees more than 80 ps of slew at SS, adds hold
 buffers, and routes the touched nets and the nets of any router marker
 again. That route is kept only when it leaves no more markers than detailed
-route did.
+route did. When the router stops on a pin that it finds no access point for,
+the repaired database is kept, and a third session takes the wires off the
+touched nets and off the nets of those pins and routes again, under the same
+rule.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -742,6 +751,13 @@ of their phase group. Because those clocks are divided inside the block, you
 locate them with ``scan_frame``, which is registered on ``clk`` and is 1 in
 counter state 0. Take the rising ``clk`` edge at which ``scan_frame`` rises as
 time 0. ``scan_frame`` itself has the default budget of half a ``clk`` period.
+
+In ``func`` the scan ports keep that default budget on ``clk`` too, because
+the last flop of a chain drives ``scan_out`` in every mode. The flow therefore
+times them at half a ``clk`` period, the tighter of the two. Inside a
+partition the scan ports get 70% of the period outside, since the top's own
+budget and its wire across a partition row lie between the partition pin and
+the chip's pin on the south edge.
 
 .. list-table:: Scan timing in ``shift``
    :header-rows: 1
@@ -824,6 +840,14 @@ The package therefore sets ``PART_CHAINS`` = 8, ``TOP_CHAINS`` = 30 and
 ``SCAN_PORTS`` = 78. A full load takes 211 shift frames, 1.06 us at 200 MHz.
 The counts must be checked again whenever the flop counts move by more than
 about 5%.
+
+Every chain starts and ends on the free flops nearest its two pins, and the
+rest follow in placement order, so no long wire lies between a pin and its
+chain. At the top the scan pins then move along the south edge under the
+ends of their chains, and every scan port gets a buffer at its pin and a
+second one beside the far end of its net. A net between the south edge and a
+partition crosses a partition row, where no repeater can stand, so the
+buffer at the driving end is a strong one (BUFx12f).
 
 Every chain stays inside one phase group, so no chain needs a lockup latch.
 The chain map lists each chain with its ports, phase group and length, and the
