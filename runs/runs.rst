@@ -142,6 +142,26 @@ list the command's own figures.
      - 0
      - 3 shorts after 36 detailed-route iterations
      - 29,501 cells, 87.0% of the top's free area
+   * - ``p5``
+     - partition rebuilt with chains that start and end beside their pins and 70% of the period outside its scan ports
+     - 2e7ff7e, flow 182de53
+     - GDS; ``signoff run signoff/zfe_partition.toml``: SIGNOFF PASS, 28 passed
+     - +8.8 in the flow after the ECO; +8.84 (sign-off)
+     - 0
+     - +9.4 ps at FF
+     - 0
+     - 0 markers
+     - 26,575 cells placed; 20.33 mW, drop 0.221% (cue), 4.56 mW, 0.051% (shift)
+   * - ``t7``
+     - top on ``p5``: scan pins under their chains, scan ports buffered at both ends, flow SDC at the functional scan budget, early port registers delayed, half-halo core grid
+     - 2e7ff7e, flow 182de53 to 2ac5f39
+     - detailed route, stopped after 16 iterations (not converging)
+     - -12.7 placed; +5.5 after the tree; -103.4 after global route, -133.8 after its repair
+     - -800.0 after global route and repair
+     - +9.9 ps at FF after the tree; -3.3 ps at FF after global route and repair
+     - 0
+     - 103 markers after 16 iterations
+     - 30,136 cells, 87.0% of the top's free area
    * - ``s5``
      - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop
      - 2e7ff7e, flow 5b2d6ed
@@ -164,3 +184,6 @@ The records below explain the runs that decided something.
   clock trunk and its route to GDS (``t4``, ``t5``).
 * ``top_repair.rst``: the rebuild with repair after global route, and the
   causes of the top's sign-off misses (``t6``).
+* ``top_scan_ports.rst``: the scan ports, port registers and second ECO
+  route, the partition rebuilt with them, and the top's stalled detailed
+  route (``p5``, ``t7``).
