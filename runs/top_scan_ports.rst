@@ -130,6 +130,17 @@ south row's pins, and the core grid that now ends half a halo from the
 partitions (commit 1c50d4b), which puts more VSS via stacks on the
 channel's edge rows.
 
+A trial then placed the top without the far buffers beside partition pins
+(60 of the 156 spans kept far buffers) and routed it from its unrepaired
+global route, since the repair after global route stopped there on another
+router fault (``GRT-0229``, a vertical edge usage of 65534 against 3400).
+It converged no better: 20,652, 7,212, 6,608, 2,507, 1,545, 1,264, 983 and
+908 markers in iterations 0 to 7, against 488 for ``t7`` at iteration 7, and
+was stopped. The two runs differ in more than the buffers (the trial's
+setup was -161.1 ps after the tree, because hold repair buffered the spans
+that were no longer kept, and it had no repair after global route), so the
+trial clears neither candidate, and the cause of the stall stays open.
+
 The congestion map of ``t7``'s global route
 (``doc/images/zfe_t7_groute_congestion.png``) shows the central channel
 near full along its whole length, as in ``t6``, with no overflow.
@@ -137,8 +148,8 @@ near full along its whole length, as in ``t6``, with no overflow.
 Repair after global route
 -------------------------
 
-The repair after global route stopped on a router fault in two of the four
-top runs of this session, each time leaving the unrepaired database:
+The repair after global route stopped on a router fault in three of the
+five top runs of this session, each time leaving the unrepaired database:
 
 .. code-block:: text
 
@@ -147,7 +158,8 @@ top runs of this session, each time leaving the unrepaired database:
 
 The first came with the register copies kept, the second in a trial with
 only the three port gates kept (placed WNS -28.3 ps, -50.8 ps after the
-tree). Neither net has a non-default rule. Where the repair ran, it left
+tree), and a third, ``GRT-0229``, in the trial without far buffers described
+above. Neither net of the first two has a non-default rule. Where the repair ran, it left
 setup worse than it found it: in ``t7`` -103.4 ps before and -133.8 ps
 after, the worst at ``scan_out[25]``, whose span reads 50.3 fF and 239 ps
 once the port buffer was sized up, and in a first trial with the old
