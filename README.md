@@ -55,7 +55,7 @@ in `signoff/pending`.
 | Scan chains within 10% of each other | closed: 205 to 211 flops (chain maps in `doc/`) |
 | Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; chain maps and scan shift pass at both levels on the routed databases (runs t5, t6); flat timing of the whole block fails in 6 of 12 sessions; targets: the top's clock insertion and skew fail (run t6) |
 | Top placed near the period | closed: -12.7 ps placed with ideal clocks, +5.5 ps after the tree (run t7) |
-| Top central channel without overflow | closed: no overflow after the tree (runs t4, t5, t6) |
+| Top central channel without overflow | closed: no overflow after the tree (runs t4, t5, t6, t7) |
 | Top clock tree to 595 ps and 100 ps | **open**: the top's sinks 271 to 465 ps at SS after global route (run t5); sign-off: port skew 88.7 ps against 42 ps, clock slew 97.1 ps against 60 ps on a cloned gate's registers (run t6) |
 | Top detailed route, GDS, whole sign-off | partly: routed to GDS and run whole (runs t5, t6); t6 keeps three router shorts; t7's detailed route stalled at 103 markers and was stopped; not signed off, misses in `signoff/pending` |
 | IR runs of both workloads, flat timing of the whole block | **open**: cue workload VDD 2.84%, VSS 24.27%; shift VDD 2.85%, VSS 16.14% (run t6); the VSS cause found and fixed in the flow, not yet rerun; flat timing fails (func -494.0 ps at SS, run t6) |
