@@ -194,10 +194,12 @@ $(T)/cts/inputs.sha: $(T)/place/zfe.odb $(P)/abstract/zfe_partition.lef $(TOP_SD
 $(T)/cts/zfe.odb: $(T)/cts/inputs.sha
 	@$(call run,$(@D),cts,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/cts.tcl)
 
-$(T)/groute/inputs.sha: $(T)/cts/zfe.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/groute.tcl FORCE
+$(T)/groute/inputs.sha: $(T)/cts/zfe.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/zfe/groute.tcl \
+		flow/zfe/guides.tcl FORCE
 	$(call stamp)
 $(T)/groute/zfe.odb: $(T)/groute/inputs.sha
 	@$(call run,$(@D),groute,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/groute.tcl)
+	@$(call run,$(@D),guides,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/guides.tcl)
 
 $(T)/droute/inputs.sha: $(T)/groute/zfe.odb $(LIBRARY) flow/zfe/setup.tcl flow/stages/droute.tcl FORCE
 	$(call stamp)

@@ -847,7 +847,13 @@ chain. At the top the scan pins then move along the south edge under the
 ends of their chains, and every scan port gets a buffer at its pin and a
 second one beside the far end of its net. A net between the south edge and a
 partition crosses a partition row, where no repeater can stand, so the
-buffer at the driving end is a strong one (BUFx12f).
+buffer at the driving end is a strong one (BUFx12f). Such a net must run
+straight over the partitions on M7, which the partitions leave free. The
+global router counts no M7 tracks over a hardened partition and would send
+it along the central channel to a column channel instead, so the flow draws
+these nets' routing guides itself after global route: a via stack at each
+end, one M7 run in the far end's column and a jog on M6 along the south
+channel to the port buffer.
 
 Every chain stays inside one phase group, so no chain needs a lockup latch.
 The chain map lists each chain with its ports, phase group and length, and the
