@@ -41,6 +41,30 @@ foreach name $names {
 }
 puts "eco: wires of $cleared of [llength $names] nets taken off for the second route"
 
+# The database keeps the guides of the last whole global route, not those of
+# the ECO's incremental one, and the router keeps to a net's guides. On run
+# t8 the second route thus joined the repaired nets along their old guides
+# (net7891: guides from x 12 to 154 um for pins between 94 and 129 um, 114 fF
+# and 1,738 ps at SS). The listed nets are therefore routed globally again
+# first: each is marked changed by taking one pin off and putting it back.
+global_route -start_incremental
+set marked 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $net
+  incr marked
+}
+global_route -end_incremental -congestion_report_file $dir/reports/congestion_retry.rpt
+puts "eco: $marked nets routed globally again for the second route"
+
 # Keep the swapped database where the router stops again
 if {[catch {route_detailed $dir/reports/eco_retry_drc.rpt} message]} {
   puts "eco: second route stopped, the swapped database stays: [lindex [split $message \n] 0]"
