@@ -65,6 +65,47 @@ foreach name $names {
 global_route -end_incremental -congestion_report_file $dir/reports/congestion_retry.rpt
 puts "eco: $marked nets routed globally again for the second route"
 
+# The incremental global route keeps to free capacity, and the central
+# channel has none left, so a new net that crosses it can be sent around
+# through the outer channels (run t8: 31 nets, up to 239 um beyond their
+# pins' box, from the ECO's repair_design, which eco_route.tcl therefore no
+# longer runs). Such nets are listed: a net whose guides' box exceeds its
+# pins' box by more than detour_limit (um of half perimeter).
+set detour_limit 20.0
+proc points_box {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set detoured 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]] == 0} {
+    continue
+  }
+  set pins {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set corners {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend corners [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]
+  }
+  set excess [expr {([points_box $corners] - [points_box $pins]) / double($dbu)}]
+  if {$excess > $detour_limit} {
+    puts [format "eco: %s guides %.1f um beyond its pins' box" $name $excess]
+    incr detoured
+  }
+}
+puts "eco: $detoured nets with guides more than $detour_limit um beyond their pins' box"
+
 # Keep the swapped database where the router stops again
 if {[catch {route_detailed $dir/reports/eco_retry_drc.rpt} message]} {
   puts "eco: second route stopped, the swapped database stays: [lindex [split $message \n] 0]"

@@ -80,7 +80,13 @@ proc route_repairs {} {
   }
   global_route -start_incremental
   repair_clock_slew
-  repair_design
+  # No repair_design here: on run t8 its 56 buffers split long nets in the
+  # central channel, whose tracks the global route counts as full, and the
+  # incremental global route sent 31 of the new nets out through the outer
+  # channels (up to 239 um beyond their pins' box; net7891 then read 114 fF
+  # and 1,738 ps at SS). Guides drawn over their pins instead kept the second
+  # route going for over 95 minutes without an end. The 66 slew misses that
+  # it found stay for sign-off's electrical check.
   if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::eco_hold_buffer_percent} message]} {
     puts "eco: hold repair stopped: $message"
   }
