@@ -677,7 +677,11 @@ again. That route is kept only when it leaves no more markers than detailed
 route did. When the router stops on a pin that it finds no access point for,
 the repaired database is kept, and a third session takes the wires off the
 touched nets and off the nets of those pins and routes again, under the same
-rule.
+rule. The ECO repairs no slew or load on the routed top: on run ``t8`` its
+buffers split long nets in the central channel, which global route counts
+as full, and the incremental global route sent 31 of the new nets round
+through the outer channels (1,738 ps on one path). The slew misses stay in
+the sign-off's electrical check.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -162,6 +162,16 @@ list the command's own figures.
      - 0
      - 103 markers after 16 iterations
      - 30,136 cells, 87.0% of the top's free area
+   * - ``t8``
+     - top on ``p5``: ``t7`` to global route, scan port spans' guides drawn straight on M7, ECO without ``repair_design`` and with delay buffers for hold
+     - 2e7ff7e, flow 182de53 to d100a14
+     - GDS and whole sign-off: SIGNOFF OPEN, 25 passed
+     - -133.8 after global route and repair (as ``t7``); -99.0 final (extracted); sign-off -160.3 (``det_tready`` to ``det_tdata[17]_reg``)
+     - -2,230.3 final
+     - +5.0 ps at FF final; sign-off passes
+     - 0
+     - 0 markers at the 29th iteration (56 minutes at 7 threads); ECO routes 0; sign-off routing, DRC and LVS pass
+     - 30,950 cells, 87.1% of the top's free area
    * - ``s5``
      - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop
      - 2e7ff7e, flow 5b2d6ed
@@ -187,3 +197,6 @@ The records below explain the runs that decided something.
 * ``top_scan_ports.rst``: the scan ports, port registers and second ECO
   route, the partition rebuilt with them, and the top's stalled detailed
   route (``p5``, ``t7``).
+* ``top_span_guides.rst``: the scan port spans' straight guides, the top's
+  first converged detailed route, the ECO without ``repair_design`` and with
+  delay buffers for hold, and the top's whole sign-off (``t8``).
