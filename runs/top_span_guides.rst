@@ -168,6 +168,40 @@ pending rows, which were then removed. The misses, each listed in
   VSS was 24.27% in ``t6``, before the grid fix of commit 1c50d4b;
 * the comparison with the RTL, unchanged from ``t6``.
 
+Worst path
+----------
+
+The worst setup path of the flat timing in ``func`` at SS (``make
+flat-timing``, shortened; shift and capture miss by -149.0 ps on the same
+port):
+
+.. code-block:: text
+
+                 0.0    0.0   clock clk (rise edge)
+               508.7  508.7   clock network delay (propagated)
+               450.0  958.7 v input external delay
+   1.6   17.1    3.5  962.2 v det_tready (in)
+   1.3   13.9   32.9  995.1 v hold7830/Y (BUFx2_ASAP7_75t_R)
+  11.2   25.1   24.0 1019.1 v input288/Y (BUFx6f_ASAP7_75t_L)
+   0.6   12.8   42.4 1061.4 v _36944_/Y (AO21x2_ASAP7_75t_SL)
+   2.2   18.9   34.5 1095.9 v hold7988/Y (BUFx2_ASAP7_75t_R)
+  33.7   33.2   30.1 1125.9 v place3793/Y (BUFx10_ASAP7_75t_SL)
+   0.6   11.2   42.9 1168.9 v hold8165/Y (BUFx2_ASAP7_75t_R)
+   0.7   11.2   28.8 1197.7 v hold8116/Y (BUFx2_ASAP7_75t_R)
+  12.9   76.1   61.4 1259.0 v hold8115/Y (BUFx2_ASAP7_75t_R)
+   6.4   45.7   84.7 1343.7 v _37222_/Y (OA211x2_ASAP7_75t_L)
+   3.5   61.0   43.2 1386.9 ^ _37223_/Y (AOI21x1_ASAP7_75t_L)
+         61.1    1.6 1388.5 ^ det_tdata[17]_reg/D (SDFHx1_ASAP7_75t_L)
+               393.3 1226.3   clock network delay (propagated)
+                     -218.3   slack (VIOLATED)
+
+The input's budget counts from the clock's arrival at 508.7 ps, while the
+capturing register's clock arrives at 393.3 ps, and five hold buffers (199
+ps) sit on the path. Seen, not yet acted on: the detection port's registers
+are clocked 115 ps before the arrival that its budget counts from, which
+is a likely cause of both the hold buffers and the setup miss; this was
+reasoned from the report, not traced further.
+
 Figures
 -------
 
