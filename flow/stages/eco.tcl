@@ -2,17 +2,26 @@
 source flow/$::env(DESIGN)/setup.tcl
 open_stage_corners droute
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set_flow_dont_use
 set dir [stage_dir eco]
 file mkdir $dir/reports
 
 # Time the routed wires at both corners, from the parasitics extracted in a
-# session of their own
+# session of their own. The top reads its constraints after them, since its
+# port budgets count from the mean clock arrival that the constraints
+# measure when they are read, as sign-off does (see eco_unbuffer.tcl); the
+# partition, signed off with the old order, keeps it until it is rebuilt.
+set after [expr {$::design eq "zfe"}]
+if {!$after} {
+  read_flow_constraints
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $dir/droute.spef
 }
+if {$after} {
+  read_flow_constraints
+}
+set_propagated_clock [all_clocks]
 report_stage eco routed
 report_clock_tree eco routed
 

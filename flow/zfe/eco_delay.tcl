@@ -14,8 +14,6 @@ file mkdir $dir/reports
 set corner [expr {$step eq "setup" ? "slow" : "fast"}]
 open_stage eco $corner
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 
 # The buffer of the chains, the slowest flavour of the hold repair's cell
 set delay_cell BUFx2_ASAP7_75t_R
@@ -28,6 +26,11 @@ set chain_limit 4
 if {$step eq "setup"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $dir/eco_delay.spef
+  # The extraction does not annotate the timer; the written parasitics do
+  read_spef $dir/eco_delay.spef
+  # The constraints after the parasitics, as in eco_unbuffer.tcl
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
   set handle [open $dir/eco_delay_setup.txt w]
   set pins 0
   foreach pin [all_registers -data_pins] {
@@ -44,6 +47,8 @@ if {$step eq "setup"} {
 
 # STEP=hold, at FF
 read_spef $dir/eco_delay.spef
+read_flow_constraints
+set_propagated_clock [all_clocks]
 set setup [dict create]
 set handle [open $dir/eco_delay_setup.txt]
 foreach line [split [string trim [read $handle]] \n] {

@@ -5,8 +5,6 @@
 source flow/$::env(DESIGN)/setup.tcl
 open_stage_corners eco
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set dir [stage_dir eco]
 file mkdir $dir/reports
 
@@ -14,6 +12,12 @@ file mkdir $dir/reports
 foreach corner {slow fast} {
   read_spef -corner $corner $dir/droute.spef
 }
+# The constraints are read after the parasitics: the port budgets count from
+# the registers' mean clock arrival, which they measure when they are read,
+# as sign-off does. Read before, they took a later register as the mean on
+# run t8 (det_tready read -25.9 ps here against -160.3 ps in sign-off).
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_stage eco held
 report_clock_tree eco held
 
