@@ -683,6 +683,16 @@ as full, and the incremental global route sent 31 of the new nets round
 through the outer channels (1,738 ps on one path). The slew misses stay in
 the sign-off's electrical check.
 
+The port budgets count from the mean clock arrival of the level's
+registers, which the constraints measure when they are read. The top's ECO
+sessions therefore read the extracted parasitics first, as sign-off does;
+read before them, the mean fell on another register, and on run ``t8`` the
+ECO read -25.9 ps on ``det_tready`` where sign-off read -160.3 ps. Two last
+steps of the top's ECO follow, each in sessions of one corner: hold buffers
+come off paths within the setup margin where the hold slack through them,
+less their delay, keeps 20 ps at FF, and delay buffers go ahead of the data
+pins that still miss hold, where setup slack at SS leaves room.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 

@@ -172,6 +172,16 @@ list the command's own figures.
      - 0
      - 0 markers at the 29th iteration (56 minutes at 7 threads); ECO routes 0; sign-off routing, DRC and LVS pass
      - 30,950 cells, 87.1% of the top's free area
+   * - ``t9``
+     - top on ``p5``: ``t8`` to detailed route, ECO again with the constraints read after the parasitics, the extraction read back and the hold buffers' removal step
+     - 2e7ff7e, flow 182de53 to 20a2827
+     - GDS and whole sign-off: SIGNOFF OPEN, 25 passed
+     - -76.5 routed, -56.6 after the SLVT swaps (ECO sessions, constraints after the parasitics); sign-off -57.3 (``g_column[2]`` ``magnitude[1]_reg`` to ``own_line[16]_reg``, 6 endpoints); shift and capture pass
+     - -183.1 in sign-off (func, SS)
+     - sign-off passes, worst +1.2 ps
+     - 0
+     - ECO routes 0 markers; sign-off routing, DRC and LVS pass
+     - 30,447 cells, 87.0% of the top's free area
    * - ``s5``
      - ``make signoff`` on a clean clone, partition steps: layout, ``signoff run signoff/zfe_partition.toml``, shift workload drop
      - 2e7ff7e, flow 5b2d6ed
@@ -200,3 +210,6 @@ The records below explain the runs that decided something.
 * ``top_span_guides.rst``: the scan port spans' straight guides, the top's
   first converged detailed route, the ECO without ``repair_design`` and with
   delay buffers for hold, and the top's whole sign-off (``t8``).
+* ``top_eco_constraints.rst``: the top's ECO read against the sign-off's
+  port budgets, the hold buffers' removal step, a failed trial of stronger
+  drivers for slew, and the top's whole sign-off (``t9``).

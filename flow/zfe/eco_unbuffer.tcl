@@ -8,11 +8,12 @@
 # routes the merged nets again.
 #
 # On run t8 the worst path, det_tready to det_tdata[17]_reg, ran through five
-# hold buffers (about 190 ps at SS) and missed setup by 160.3 ps, while the
-# worst hold slack through each of those buffers' outputs read 79 to 118 ps at
-# FF: the global route's hold repair had put them in where the clock arrivals
-# were still estimated. 274 endpoints missed setup in the flow's constraints,
-# through 1,784 hold buffers.
+# hold buffers (200 ps at SS) and missed setup by 160.3 ps, while the worst
+# hold slack through each of those buffers' outputs read 79 to 118 ps at FF.
+# Four of them came from the ECO's own hold repair, which then read the
+# constraints before the parasitics and so took a later register as the mean
+# clock arrival. On run t9, with the order mended, the step listed 3 buffers
+# and took none off.
 source flow/$::env(DESIGN)/setup.tcl
 set step $::env(STEP)
 set dir [stage_dir eco]
