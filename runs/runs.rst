@@ -192,6 +192,16 @@ list the command's own figures.
      - 0
      - 0 markers
      - same LEF and views as ``p4``, byte for byte; 6.5 mW at shift
+   * - ``s6``
+     - ``make signoff`` on a clean clone, both levels: layouts, ``signoff run`` at both levels, both shift workload drops and the project's scripts, with an empty HOME, 8 threads
+     - 2e7ff7e, flow dcf37f0
+     - partition SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 25 passed (as ``t8``); 10 steps passed, 2 failed (flat timing, targets), in 3 hours 54 minutes beside other runs
+     - partition +8.84 (sign-off); top -160.3 (sign-off), -99.0 final, as ``t8``
+     - -2,230.3 final, as ``t8``
+     - top +5.0 ps at FF final; sign-off passes
+     - 0
+     - top: 0 markers (detailed route in 3,718 s), ECO 0
+     - 30,950 top cells; the top's final figures equal those of ``t8`` to the tenth
 
 The records below explain the runs that decided something.
 
