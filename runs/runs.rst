@@ -202,6 +202,16 @@ list the command's own figures.
      - 0
      - top: 0 markers (detailed route in 3,718 s), ECO 0
      - 30,950 top cells; the top's final figures equal those of ``t8`` to the tenth
+   * - ``s7``
+     - ``make signoff`` on a clone of 20016da with run ``s6``'s build folder, 8 threads, empty HOME: the stamps rerun the partition's ECO (its script changed, its database came out equal, so its final was kept) and the top's ECO onward, then every sign-off and script step
+     - 2e7ff7e, flow 20016da
+     - partition SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 25 passed (as ``t9``); 10 steps passed, 2 failed (flat timing, targets), 22:06 to 00:13
+     - top -57.3 (sign-off), as ``t9``
+     - -183.1 in sign-off, as ``t9``
+     - sign-off passes, worst +1.2 ps
+     - 0
+     - ECO 0 markers
+     - the top's final DEF equals ``t9``'s byte for byte
 
 The records below explain the runs that decided something.
 

@@ -197,3 +197,20 @@ Left as they were
   the tree as it was.
 * The drop (VDD 2.85%, VSS 3.28% at 132.53 mW): unchanged, same grid.
 * The comparison with the RTL: unchanged.
+
+Repeated by ``make signoff``
+----------------------------
+
+Run ``s6`` ran ``make signoff`` on a clean clone of dcf37f0 with an empty
+HOME at 8 threads: both levels from the sources to GDS, the command at both
+levels, both shift workload drops and the project's scripts, in 3 hours 54
+minutes beside other runs. The partition gave SIGNOFF PASS; the top gave
+SIGNOFF OPEN with 25 passed and the final figures of ``t8`` to the tenth
+(WNS -99.0 ps, TNS -2,230.3 ps, 95,735 cells with fill), although its
+detailed route ran at 8 threads where ``t8``'s ran at 7. Run ``s7`` then ran
+``make signoff`` on a clone of 20016da with ``s6``'s build folder: the
+stamps reran the partition's ECO (its script had changed; its database came
+out equal, so nothing after it reran) and the top's ECO onward, and the
+top's final DEF equals that of ``t9``, which ran the ECO at 6 threads. Both
+runs ended with 10 steps passed and 2 failed (flat timing and targets, as
+listed in ``signoff/pending``).

@@ -59,7 +59,7 @@ specification's known limits). Every miss is listed in `signoff/pending`.
 | Top central channel without overflow | closed: no overflow after the tree (runs t4, t5, t6, t7; t8 and t9 share t7's global route) |
 | Top clock tree to 595 ps and 100 ps | **open**: the whole block's insertion 591.8 ps at SS, skew 262.0 ps at SS and 190.0 ps at FF (run t9); sign-off: port skew 44.0 ps against 41.65 ps, clock slew 63.9 ps against 60 ps on 4 pins (run t9) |
 | Top detailed route, GDS, whole sign-off | partly: routed to GDS with 0 markers and run whole (runs t8, t9): SIGNOFF OPEN, routing, DRC, LVS and hold pass; not signed off, misses in `signoff/pending` |
-| `make signoff` from a clean checkout | run: both levels from the sources to GDS, the command at both levels and the project's scripts, on a clean clone of dcf37f0 with an empty HOME (run s6, 3 hours 54 minutes): partition SIGNOFF PASS, top SIGNOFF OPEN with 25 passed, figures equal to t8's; flat timing and targets fail as listed |
+| `make signoff` from a clean checkout | run: both levels from the sources to GDS, the command at both levels and the project's scripts, on a clean clone of dcf37f0 with an empty HOME (run s6, 3 hours 54 minutes): partition SIGNOFF PASS, top SIGNOFF OPEN with 25 passed, figures equal to t8's; and on a clone of 20016da with that build folder, where the stamps reran the ECOs and every later step (run s7): the same verdicts, the top's final DEF equal to t9's; flat timing and targets fail as listed |
 | IR runs of both workloads, flat timing of the whole block | **open**: cue workload VDD 2.85%, VSS 3.28%; shift VDD 2.85%, VSS 3.28% (run t9, against 2%); flat timing fails at SS in 1 of 12 sessions (func setup -57.4 ps, `det_tready` to `det_tdata[0]_reg`), hold passes (run t9) |
 
 ## Targets
