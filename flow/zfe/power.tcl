@@ -10,8 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails and channel straps as in the partition, then M7, M8 and M9
 # straps over the whole die with the supply pins on M9. A VDD and VSS pair
-# of M8 and M9 straps is centred on every bump row and column.
-set bump_pitch_half [expr {$bump_pitch / 2.0}]
+# of M8 and M9 straps is centred on every bump row and column, and on every
+# eighth of the bump pitch between them. No signal routes above M7, and
+# M8 and M9 read 0.401 ohm a square in sign-off: with a pair every half
+# pitch, run t9 dropped VDD 2.85% and VSS 3.28% over the partitions, and the
+# same routed top with a pair every eighth read 1.49% and 1.39% in the same
+# analysis.
+set strap_pitch [expr {$bump_pitch / 8.0}]
 set strap_offset [expr {$bump_origin - 1.2 - 0.8 - $core_margin}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +27,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # into the halo, and the channel's VSS had half the straps of its VDD.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.813
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $bump_pitch_half -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $bump_pitch_half -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
