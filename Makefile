@@ -208,7 +208,7 @@ $(T)/droute/zfe.odb: $(T)/droute/inputs.sha
 
 $(T)/eco/inputs.sha: $(T)/droute/zfe.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/eco.tcl \
 		flow/zfe/eco_hold.tcl flow/zfe/eco_route.tcl flow/zfe/eco_retry.tcl flow/zfe/eco_unbuffer.tcl \
-		flow/zfe/eco_delay.tcl FORCE
+		flow/zfe/eco_slew.tcl flow/zfe/eco_lib.tcl flow/zfe/eco_delay.tcl FORCE
 	$(call stamp)
 $(T)/eco/droute.spef: $(T)/droute/zfe.odb flow/stages/extract.tcl
 	@$(call run,$(@D),extract,env DESIGN=zfe OUT=$@ THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/extract.tcl)
@@ -219,6 +219,9 @@ $(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_unbuffer_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_unbuffer.tcl)
 	@$(call run,$(@D),eco_unbuffer_remove,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=remove THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_unbuffer.tcl)
+	@$(call run,$(@D),eco_slew_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
+	@$(call run,$(@D),eco_slew_apply,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=apply THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
+	@$(call run,$(@D),eco_slew_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_delay_setup,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=setup THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
 	@$(call run,$(@D),eco_delay_hold,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=hold THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
 

@@ -1,11 +1,14 @@
 # Second route of the ECO's repairs
-# Runs in a session of its own on the repaired database that eco_route.tcl
-# kept when the router stopped. The wires of the touched nets and of the nets
-# whose pins had no access point are taken off, and the router runs again.
+# Runs in a session of its own on the repaired database that eco_route.tcl,
+# or with RETRY=slew eco_slew.tcl, kept when the router stopped. The wires of
+# the touched nets and of the nets whose pins had no access point are taken
+# off, and the router runs again.
 source flow/$::env(DESIGN)/setup.tcl
 set dir [stage_dir eco]
 file mkdir $dir/reports
-if {![file exists $dir/retry.odb]} {
+set retry [expr {[info exists ::env(RETRY)] ? $::env(RETRY) : ""}]
+set suffix [expr {$retry eq "" ? "" : "_$retry"}]
+if {![file exists $dir/retry$suffix.odb]} {
   puts "eco: no second route needed"
   exit
 }
@@ -16,7 +19,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $dir/retry.odb
+read_db $dir/retry$suffix.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -24,7 +27,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Take the wires off the listed nets
 set block [ord::get_db_block]
-set handle [open $dir/retry_nets.txt]
+set handle [open $dir/retry${suffix}_nets.txt]
 set names [split [string trim [read $handle]] \n]
 close $handle
 set cleared 0
@@ -40,6 +43,20 @@ foreach name $names {
   }
 }
 puts "eco: wires of $cleared of [llength $names] nets taken off for the second route"
+
+# The slew repairs keep their nets' guides, with guides added at the moved
+# pins (eco_slew.tcl), and are routed within them
+if {$retry eq "slew"} {
+  if {[catch {route_detailed $dir/reports/eco_retry${suffix}_drc.rpt} message]} {
+    puts "eco: second route stopped, the database without the slew repairs stays: [lindex [split $message \n] 0]"
+    exit
+  }
+  report_stage eco
+  report_clock_tree eco
+  save_stage eco
+  file delete $dir/retry$suffix.odb
+  exit
+}
 
 # The database keeps the guides of the last whole global route, not those of
 # the ECO's incremental one, and the router keeps to a net's guides. On run
@@ -114,4 +131,4 @@ if {[catch {route_detailed $dir/reports/eco_retry_drc.rpt} message]} {
 report_stage eco
 report_clock_tree eco
 save_stage eco
-file delete $dir/retry.odb
+file delete $dir/retry$suffix.odb

@@ -3,6 +3,7 @@
 # swapped reads worst slacks of -640 to -880 ps that a fresh session does not,
 # and repairs there added thousands of buffers in a trial on the partition.
 source flow/$::env(DESIGN)/setup.tcl
+source flow/zfe/eco_lib.tcl
 open_stage_corners eco
 set ::clock_tree_built 1
 set dir [stage_dir eco]
@@ -24,23 +25,31 @@ report_clock_tree eco held
 # New hold buffers, as a percentage of the cells
 set eco_hold_buffer_percent 10
 # Clock pin slew, in ps at the slow corner, above which a clock driver is
-# repaired. The sign-off holds clock pins to 60 ps at the typical corner.
-set eco_clock_slew 80
+# repaired. The sign-off holds clock pins to 60 ps at the typical corner,
+# where run t9 read 0.92 to 0.95 times the slow corner's slew: 63.9 ps at TT
+# against 69.5 ps at SS on four registers that a BUFx12f drove 94 um away
+# from its other four, under the 80 ps that this step then used.
+set eco_clock_slew 62
 
 # Repairs that need new or larger cells, and the nets that they touch are
 # routed again. The database with the swaps alone stays if the router stops.
 
-# Size up a clock gate, or buffer a clock net near its sinks, where a clock
-# pin sees more slew than eco_clock_slew at the slow corner. In run t6 a gate
-# that the tree builder had cloned drove its 20 registers alone from an
-# ICGx1, and a resizer's buffer drove three clock pins over 120 um.
+# Size up a clock gate, or buffer the clock pins over the limit near their
+# centroid, where a clock pin sees more slew than eco_clock_slew at the slow
+# corner. In run t6 a gate that the tree builder had cloned drove its 20
+# registers alone from an ICGx1, and a resizer's buffer drove three clock
+# pins over 120 um. In run t9 a tree buffer drove four registers beside it
+# and four 94 um away; only the far four are buffered, so that the near ones
+# keep their arrival.
 proc repair_clock_slew {} {
   set nets [dict create]
+  set over [dict create]
   foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk]] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $::eco_clock_slew} {
       set net [get_nets -of_objects $pin]
       dict set nets [get_full_name $net] $net
+      dict lappend over [get_full_name $net] $pin
     }
   }
   set dbu [[ord::get_db] getDbuPerMicron]
@@ -58,7 +67,7 @@ proc repair_clock_slew {} {
       incr sized
       continue
     }
-    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set loads [dict get $over $name]
     set sum_x 0
     set sum_y 0
     foreach load $loads {
@@ -171,28 +180,6 @@ proc route_repairs {} {
     error $message
   }
   check_placement -verbose
-}
-
-# Nets of the pins that the router found no access point for
-proc pins_without_access {text} {
-  set names {}
-  foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set name [string range $pin 0 [expr {$split - 1}]]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      puts "eco: no instance $name"
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend names [[$iterm getNet] getName]
-    }
-  }
-  return $names
 }
 
 # The routed repairs run unless ECO_ROUTE is 0
