@@ -576,6 +576,16 @@ Those rails carry VSS, and with the grid a whole halo away they got no via
 stacks, so their cells' ground ran along M1 and M2 to the nearest column
 channel (run ``t6``: VSS drop 23.4% in the central channel's first row).
 
+Above M7 the top runs a VDD and VSS pair of M8 and M9 straps, each 1.6 um
+wide and 0.8 um apart, on every bump row and column and on every eighth of
+the bump pitch (6.25 um) between them, and each bump feeds every strap of
+its rail under its 16 um pad. No signal routes above M7, so the straps take
+no routing. M8 and M9 read 0.401 ohm a square in sign-off, and with a pair
+only every half pitch (25 um) the straps carried most of the top's drop
+(run ``t9``: VDD 2.85% and VSS 3.28%, the worst over the partitions); on the
+same routed top the denser straps read 1.49% and 1.39% in the same analysis,
+and sign-off of the rebuilt top (run ``t10``) reads 1.48% and 1.38%.
+
 Each SRAM is charged at least 2 mW at one access a cycle, scaled by its access
 rate. The macro's Liberty view charges 1.345 pJ on each clock edge, rising and
 falling, which is 2.69 pJ a cycle and 3.23 mW at 1.2 GHz, and OpenSTA reports
@@ -670,18 +680,19 @@ are therefore repaired again on the global route's wires, in the router's
 incremental mode (run ``t6``: setup at SS from -55.2 ps to -7.9 ps, hold at
 FF from -11.0 ps to +10.0 ps, 295 cells added). After detailed route the
 ECO swaps data cells between flavours for setup and hold, which keeps every
-wire, and then, in a session of its own, sizes up a clock gate or buffers a
-clock net where a clock pin sees more than 80 ps of slew at SS, adds hold
+wire, and then, in a session of its own, sizes up a clock gate, or buffers
+the clock pins near their centroid, where a clock pin sees more than 62 ps
+of slew at SS (sign-off's 60 ps at TT read 0.92 to 0.95 times SS on run
+``t9``), adds hold
 buffers, and routes the touched nets and the nets of any router marker
 again. That route is kept only when it leaves no more markers than detailed
 route did. When the router stops on a pin that it finds no access point for,
 the repaired database is kept, and a third session takes the wires off the
 touched nets and off the nets of those pins and routes again, under the same
-rule. The ECO repairs no slew or load on the routed top: on run ``t8`` its
+rule. The ECO runs no repair_design on the routed top: on run ``t8`` its
 buffers split long nets in the central channel, which global route counts
 as full, and the incremental global route sent 31 of the new nets round
-through the outer channels (1,738 ps on one path). The slew misses stay in
-the sign-off's electrical check.
+through the outer channels (1,738 ps on one path).
 
 The port budgets count from the mean clock arrival of the level's
 registers, which the constraints measure when they are read. The top's ECO
@@ -690,8 +701,19 @@ read before them, the mean fell on another register, and on run ``t8`` the
 ECO read -25.9 ps on ``det_tready`` where sign-off read -160.3 ps. Two last
 steps of the top's ECO follow, each in sessions of one corner: hold buffers
 come off paths within the setup margin where the hold slack through them,
-less their delay, keeps 20 ps at FF, and delay buffers go ahead of the data
-pins that still miss hold, where setup slack at SS leaves room.
+less their delay, keeps 20 ps at FF; then the slew misses are mended
+without new nets; and delay buffers go ahead of the data pins that still
+miss hold, where setup slack at SS leaves room. For the slew misses a
+session that extracts lists each net with a pin over 94% of the 320 ps limit
+at SS, and plans a stronger cell of its driver's family and flavour, or a
+tie cell beside each load of a tie net; a fresh session carries the plan
+out, legalises only the changed cells, and routes their nets within their
+old guides, with guides added from each moved pin's gcell to where it was.
+Swaps made in the session that had extracted broke the route on untouched
+nets, and a global route of the changed nets sent nets of partition pins
+round the central channel (on run ``t9``'s ECO database, one net went from
+379 ps to 2,579 ps). When the router stops on a pin without access point,
+a further session routes the kept database again within the same guides.
 
 SRAM read path
 ~~~~~~~~~~~~~~

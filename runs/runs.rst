@@ -212,6 +212,16 @@ list the command's own figures.
      - 0
      - ECO 0 markers
      - the top's final DEF equals ``t9``'s byte for byte
+   * - ``t10``
+     - top on ``p5``: rebuilt from its power grid with M8 and M9 strap pairs every 6.25 um, and the ECO with the slew step and clock slew repaired above 62 ps
+     - 2e7ff7e, flow 182de53 to f1cc596
+     - GDS and whole sign-off: SIGNOFF OPEN, 26 passed; open rtl, slack, clocks, electrical (drop and clock slew now pass)
+     - -78.2 routed, -48.5 after the SLVT swaps (ECO sessions); sign-off -77.5 (``u_angle_zoom.best_bin[0]_reg`` to ``angle_offset[15]_reg``, 11 endpoints, behind the ECO's clock slew buffer); shift and capture pass
+     - -423.2 in sign-off (func, SS)
+     - sign-off -0.47 ps at FF on 2 endpoints (``best_bin[1]_reg/SI``), behind the same buffer
+     - 0
+     - detailed route and the ECO's routes 0 markers; sign-off routing, DRC and LVS pass
+     - 30,514 cells without fill and taps, 87.0% of the top's free area
 
 The records below explain the runs that decided something.
 
@@ -233,3 +243,6 @@ The records below explain the runs that decided something.
 * ``top_eco_constraints.rst``: the top's ECO read against the sign-off's
   port budgets, the hold buffers' removal step, a failed trial of stronger
   drivers for slew, and the top's whole sign-off (``t9``).
+* ``top_grid_slew.rst``: the top's denser M8 and M9 straps, the ECO's slew
+  step and why the earlier trial broke the route, and the top's whole
+  sign-off (``t10``).
