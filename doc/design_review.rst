@@ -48,7 +48,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        SRAM is charged at least 2 mW at one access a cycle, scaled by its
        access rate.
      - ``+test=workload`` for the activity. Partition sign-off run ``s3``
-       (drop 0.23%). The top's IR runs wait for a routed top.
+       (drop 0.23%). Top sign-off run ``t10`` (drop VDD 1.48%, VSS 1.38%)
+       and ``make targets`` on it (the whole block 2.124% at 1.25 times the
+       cue workload's power, within 3%).
    * - R4
      - At six lanes a window at group 15 reads banks 3 and 7 in every cycle,
        so a cube beat for those banks stalls the shared cube stream for as
