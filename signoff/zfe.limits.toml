@@ -81,3 +81,9 @@ load_ff = 10
 figure = "cue_lane_cycles"
 value = "bench_cue_cycles * bench_lanes"
 max = 8192
+
+# Outline fixed at RTL freeze: six partitions at 53% starting utilization
+# with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 125000

@@ -31,3 +31,8 @@ uncertainty_ns = [0.010, 0.025]
 name = "*"
 period_ns = 0.833
 uncertainty_ns = [0.010, 0.025]
+
+# Outline fixed at RTL freeze: the core sized for the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17100
