@@ -45,11 +45,19 @@ proc drive_from_buffer {name master_name x y net pins} {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  # Keep the buffer in the fence of its loads, if they all have the same one
+  set groups [lsort -unique [lmap pin $pins {[lindex $pin 0] getGroup}]]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    [lindex $groups 0] addInst $buffer
+  }
   return $out
 }
 
 # Connect a gate's clock pin to the input net of the buffer that drives it,
-# one level nearer the root, to make up for the gate's own delay
+# one level nearer the root, but never above the root of its tree. Above it,
+# the gates and their delay buffers loaded the branch that also drives the
+# partition pins, and moved those by up to 200 ps on run t11.
 proc advance_gate {inst} {
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
@@ -57,7 +65,8 @@ proc advance_gate {inst} {
     utl::error FLW 71 "clock gate [$inst getName] has no clock net"
   }
   foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![regexp {^clock_(trunk|branch|partition|top)_} [[$driver getInst] getName]]} {
       $iterm disconnect
       $iterm connect [[[$driver getInst] findITerm A] getNet]
       return 1
@@ -118,12 +127,12 @@ size_clock_gates $root_gates $clock_gate_master
 set clk_net [[$block findBTerm clk] getNet]
 set free [take_free_registers_off $clk_net]
 
-# Build the trunk by hand: from the clock port on the south edge along the
-# south channel, which holds no cells, to a buffer at the foot of the nearest
-# column channel, up that channel to the central channel and back to the
-# middle, where the last buffer drives the three phase gates placed beside
-# it. Global route takes no wire over a partition, so the trunk keeps to the
-# channels.
+# Build the trunk by hand: a buffer beside the clock port in the south edge
+# channel drives a straight M7 wire over the partition above it to a buffer
+# in the central channel, which drives the three phase gates placed beside
+# it. The partitions block M1 to M6 only. The buffer and the gates stand at
+# the mean x of the six partition clock pins, so that the outer columns'
+# pins lie equally far from them.
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set partitions [lmap inst [$block getInsts] {
@@ -131,19 +140,15 @@ set partitions [lmap inst [$block getInsts] {
 }]
 set rows [lsort -unique -integer [lmap inst $partitions {[$inst getBBox] yMin}]]
 set channel_y [expr {([lindex $rows 1] + [lindex $rows 0] + [[[ord::get_db] findMaster $partition_master] getHeight]) / 2}]
-set column_x ""
-foreach inst $partitions {
-  set box [$inst getBBox]
-  if {[$box xMin] <= $port_x && $port_x <= [$box xMax] && [$box yMin] == [lindex $rows 0]} {
-    set column_x [expr {[$box xMax] + round($column_channel * $dbu / 2)}]
-  }
+set foot_y [expr {(round($core_margin * $dbu) + [lindex $rows 0] - round($partition_halo * $dbu)) / 2}]
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-if {$column_x eq ""} {
-  utl::error FLW 74 "no partition above the clock port"
-}
+set partition_pins [lmap inst $partitions {$inst findITerm clk}]
+set centre_x [expr {[tcl::mathop::+ {*}[lmap iterm $partition_pins {pin_x $iterm}]] / [llength $partition_pins]}]
 set gate_pins [lmap gate $root_gates {list [lindex $gate 0] CLK}]
-set foot_y [expr {[lindex $rows 0] + round($partition_halo * $dbu)}]
-set trunk_points [list [list $column_x $foot_y] [list $column_x $channel_y] [list $port_x $channel_y]]
+set trunk_points [list [list $port_x $foot_y] [list $centre_x $channel_y]]
 set trunk_nets {}
 set net $clk_net
 set index 0
@@ -154,16 +159,130 @@ foreach point $trunk_points {
 }
 set offset [expr {-2 * $dbu}]
 foreach gate $root_gates {
-  [lindex $gate 0] setLocation [expr {$port_x + $offset}] $channel_y
+  [lindex $gate 0] setLocation [expr {$centre_x + $offset}] $channel_y
   [lindex $gate 0] setPlacementStatus PLACED
   incr offset [expr {2 * $dbu}]
 }
-puts "clock: trunk of [llength $trunk_points] buffers from the port at [format %.1f [expr {double($port_x) / $dbu}]] um by the column channel at [format %.1f [expr {double($column_x) / $dbu}]] um to the central channel at [format %.1f [expr {double($channel_y) / $dbu}]] um"
+puts "clock: trunk of [llength $trunk_points] buffers from the port at [format %.1f [expr {double($port_x) / $dbu}]] um to the central channel at [format %.1f [expr {double($centre_x) / $dbu}]] um, [format %.1f [expr {double($channel_y) / $dbu}]] um"
+
+# Give each phase three branches of three buffers along the central channel,
+# to the x of each column's pair of partition clock pins, which face each
+# other across it. The first buffer of each stands beside the gate, which
+# then drives no long wire: on run t11 a phase gate that drove its three
+# branches' wires itself gave them 145 ps of slew. Every branch runs the same length of wire, that of the
+# outer columns: a branch to a nearer column turns back on itself. At each
+# branch's end a buffer roots a tree of the top's registers and bank gates
+# nearest that column, and at the phase's own column another buffer drives
+# the two partition pins, so that both start one stage after the branch.
+set columns {}
+foreach inst $partitions {
+  set x [pin_x [$inst findITerm clk]]
+  if {[lsearch -exact -integer $columns $x] < 0} {
+    lappend columns $x
+  }
+}
+set columns [lsort -integer $columns]
+set branch_length 0
+foreach gate $root_gates {
+  set gate_x [lindex [[lindex $gate 0] getLocation] 0]
+  foreach x $columns {
+    set branch_length [expr {max($branch_length, abs($x - $gate_x))}]
+  }
+}
+set top_roots {}
+set partition_drivers {}
+foreach gate $root_gates {
+  set gate_inst [lindex $gate 0]
+  set phase_net [[$gate_inst findITerm GCLK] getNet]
+  set phase [$phase_net getName]
+  lassign [$gate_inst getLocation] gate_x gate_y
+  set pins {}
+  set loads {}
+  foreach iterm [$phase_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [list $inst [[$iterm getMTerm] getName]]
+      continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    set nearest 0
+    for {set column 1} {$column < [llength $columns]} {incr column} {
+      if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
+        set nearest $column
+      }
+    }
+    dict lappend loads $nearest [list $inst [[$iterm getMTerm] getName]]
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 76 "phase net $phase reaches no partition"
+  }
+  set pins_x [pin_x [[lindex $pins 0 0] findITerm clk]]
+  for {set column 0} {$column < [llength $columns]} {incr column} {
+    set column_x [lindex $columns $column]
+    set distance [expr {abs($column_x - $gate_x)}]
+    set direction [expr {$column_x >= $gate_x ? 1 : -1}]
+    if {2 * $distance >= $branch_length} {
+      set turn_x [expr {$gate_x + $direction * $distance / 2}]
+    } else {
+      set turn_x [expr {$gate_x - $direction * ($branch_length - $distance) / 2}]
+    }
+    set column_loads [expr {[dict exists $loads $column] ? [dict get $loads $column] : {}}]
+    if {$column_x == $pins_x} {
+      set column_loads [concat $column_loads $pins]
+    }
+    if {[llength $column_loads] == 0} {
+      continue
+    }
+    set name ${phase}_$column
+    set net [drive_from_buffer clock_branch_${name}_0 $clock_root_buffer $gate_x $channel_y $phase_net $column_loads]
+    set net [drive_from_buffer clock_branch_${name}_1 $clock_root_buffer $turn_x $channel_y $net $column_loads]
+    set net [drive_from_buffer clock_branch_${name}_2 $clock_root_buffer $column_x $channel_y $net $column_loads]
+    if {$column_x == $pins_x} {
+      drive_from_buffer clock_partition_$phase $clock_root_buffer $column_x $channel_y $net $pins
+      dict set partition_drivers $phase [list [$block findInst clock_partition_$phase] $column_x [lindex $pins 0]]
+    }
+    if {[dict exists $loads $column]} {
+      set root_net [drive_from_buffer clock_top_$name $clock_root_buffer $column_x $channel_y $net [dict get $loads $column]]
+      dict set top_roots $name [list [$block findInst clock_top_$name] $root_net]
+      puts "clock: [llength [dict get $loads $column]] top loads of $phase near [format %.1f [expr {double($column_x) / $dbu}]] um on [$root_net getName], branch turning at [format %.1f [expr {double($turn_x) / $dbu}]] um"
+    }
+  }
+}
+
+# Legalise the hand-built cells and hold them in place from here on, since
+# the tree builder moves the driver of a net that it builds toward its loads
+detailed_placement
+set held {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|branch|partition|top)_} [$inst getName]] || [string match $clock_root_gates [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "clock: [llength $held] cells of the trunk, the branches, the gates and the roots held in place"
+
+# Arrival at the slow corner of each phase's partition pins
+proc partition_pin_arrivals {partition_drivers} {
+  set arrivals {}
+  dict for {phase driver} $partition_drivers {
+    lassign [lindex $driver 2] inst pin
+    dict set arrivals $phase [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  }
+  return $arrivals
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+dict for {phase arrival} [partition_pin_arrivals $partition_drivers] {
+  puts "clock: partition pins of $phase at [format %.1f $arrival] ps at the slow corner"
+}
 
 # Build a tree under every clock gate, and none above them
-set gated_nets {}
+set gated_nets [lmap {name root} $top_roots {lindex $root 1}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match $clock_root_gates [$inst getName]]} {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
@@ -209,17 +328,160 @@ if {[llength $delay_buffers] > 0} {
   puts "clock: [llength $delay_buffers] balancing buffers removed"
 }
 
-# Hang each bank gate one buffer nearer its phase gate, so that its own
-# delay takes that buffer's place
-if {$advance_bank_gates} {
-  set advanced 0
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![string match $clock_root_gates [$inst getName]]} {
-      incr advanced [advance_gate $inst]
+# Balance the top's registers to the partitions' registers. The partition's
+# timing view gives its own insertion, and the top's registers are aimed at
+# the partitions' pin arrival plus the mean of that insertion, or later where
+# the bank gates' registers cannot come earlier. Every delay goes ahead of a
+# bank gate or of the first buffer of a tree's register branch, so that no
+# leaf is padded.
+set handle [open [lindex [block_libs slow] 0]]
+set view [read $handle]
+close $handle
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $view -> partition_first]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $view -> partition_last]} {
+  utl::error FLW 77 "no clock tree path of the partition's clock pin in its slow timing view"
+}
+set partition_insertion [expr {($partition_first + $partition_last) / 2.0}]
+
+# Group the registers by the bank gate nearest above their clock pins, and
+# the others by the first buffer below their tree's root
+proc clock_group_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set below ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match clock_top_* [$driver getName]]} {
+      return $below
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    } elseif {[string match BUF* $master]} {
+      set below [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
     }
   }
-  puts "clock: $advanced bank gates advanced by one buffer"
+  return ""
 }
+proc middle_arrival {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+}
+set groups [dict create]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [clock_group_of $inst]
+  if {$group eq "" || [string match $clock_root_gates $group]} {
+    continue
+  }
+  dict lappend groups $group [get_pins [$inst getName]/CLK]
+  if {[string match ICG* [[[$block findInst $group] getMaster] getName]]} {
+    lappend banks $group
+  }
+}
+set banks [lsort -unique $banks]
+
+# Balance without the derates, as the partitions' own figures are taken
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+estimate_parasitics -placement
+set pin_arrivals [dict values [partition_pin_arrivals $partition_drivers]]
+set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+set earliest_aim [expr {$pin_mean + $partition_insertion + $partition_driver_delay}]
+
+# Bring each bank gate one buffer nearer the root while the middle of its
+# registers' arrivals is more than half a buffer past the earliest aim
+for {set round 0} {$round < $top_root_stages} {incr round} {
+  set changed 0
+  foreach group $banks {
+    if {[middle_arrival [dict get $groups $group]] > $earliest_aim + $top_root_step / 2.0} {
+      incr changed [advance_gate [$block findInst $group]]
+    }
+  }
+  estimate_parasitics -placement
+  if {$changed == 0} {
+    break
+  }
+}
+set latest_group $earliest_aim
+dict for {group pins} $groups {
+  set latest_group [expr {max($latest_group, [middle_arrival $pins])}]
+}
+set top_target [expr {min(max($earliest_aim, $latest_group - $top_root_step / 2.0), $earliest_aim + $top_aim_range)}]
+puts "clock: partition insertion [format %.1f $partition_first] to [format %.1f $partition_last] ps, pins at [format %.1f $pin_mean] ps, bank gates advanced in $round rounds, latest group at [format %.1f $latest_group] ps, top registers aimed at [format %.1f $top_target] ps"
+
+# Delay the register branches and the bank gates that come early, and pad
+# the partition pins, one buffer a round
+proc pad_early_groups {} {
+  global groups partition_drivers partition_insertion partition_driver_delay partition_pin_window
+  global top_target top_root_step clock_buffers channel_y delays
+  set block [ord::get_db_block]
+  set added 0
+  dict for {group pins} $groups {
+    if {[middle_arrival $pins] < $top_target - $top_root_step / 2.0} {
+      set inst [$block findInst $group]
+      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      lassign [$inst getLocation] x y
+      drive_from_buffer clock_delay_$delays [lindex $clock_buffers 0] $x $y [[$inst findITerm $pin] getNet] [list [list $inst $pin]]
+      incr delays
+      incr added
+    }
+  }
+  dict for {phase driver} $partition_drivers {
+    lassign $driver last column_x
+    if {[dict get [partition_pin_arrivals $partition_drivers] $phase] + $partition_insertion + $partition_driver_delay < $top_target - $partition_pin_window / 2.0} {
+      drive_from_buffer clock_delay_$delays [lindex $clock_buffers 0] $column_x $channel_y [[$last findITerm A] getNet] [list [list $last A]]
+      incr delays
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  return $added
+}
+set delays 0
+for {set round 0} {$round < $top_root_stages && [pad_early_groups] > 0} {incr round} {}
+
+# Legalise, which moves the stacked buffers by up to 40 ps of arrival, and
+# pad again the groups that it left early
+for {set pass 0} {$pass < 3} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  if {[pad_early_groups] == 0} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {phase arrival} [partition_pin_arrivals $partition_drivers] {
+  puts "clock: partition pins of $phase at [format %.1f $arrival] ps"
+}
+set off {}
+dict for {group pins} $groups {
+  set median [middle_arrival $pins]
+  if {abs($median - $top_target) > $top_root_step} {
+    lappend off "$group [llength $pins] registers about [format %.1f $median] ps"
+  }
+}
+set arrivals [lsort -real [lmap pin [concat {*}[dict values $groups]] {get_property $pin arrival_max_rise}]]
+puts "clock: [dict size $groups] groups balanced in $round rounds with $delays buffers, top registers below the roots from [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps, median [format %.1f [lindex $arrivals [expr {[llength $arrivals] / 2}]]] ps; [llength $off] groups more than a buffer off the aim"
+foreach item $off {
+  puts "clock: off the aim: $item"
+}
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
 
 # Hang each free register on the nearest buffer of the trunk, through a
 # chain of buffers beside it that brings its clock to about the median
@@ -356,6 +618,9 @@ dict for {net_name pins} $early {
   incr group
 }
 
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 detailed_placement
 report_clock_tree cts tree

@@ -40,13 +40,21 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_gates u_test_clock.u_gate_?.u_icg
 set clock_gate_master ICGx4_ASAP7_75t_SL
-# Hang each bank gate one buffer nearer the root, to make up for its delay
-set advance_bank_gates 1
+# Largest spread of the six partition pins' arrival at the slow corner, in ps
+set partition_pin_window 8
+# The top's registers are aimed at most top_aim_range ps past the
+# partitions' pin arrival plus their mean insertion and the delay of the
+# driver that the partition's own clock figures include, at the slow corner. Balancing takes
+# at most this many rounds, with delay buffers of about this many ps.
+set partition_driver_delay 22
+set top_aim_range 80
+set top_root_stages 16
+set top_root_step 20
 # The free-clock registers get their clock this much ahead of the gated
 # registers' median, in ps at the slow corner, through at most this many
 # buffers
-set free_clock_lead 50
-set free_clock_stages 16
+set free_clock_lead 20
+set free_clock_stages 24
 # Largest span of the registers on one chain, in um
 set free_clock_span 20
 # Port registers whose clock comes more than this many ps ahead of the mean
