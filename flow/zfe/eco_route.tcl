@@ -34,13 +34,17 @@ set eco_clock_slew 62
 # Repairs that need new or larger cells, and the nets that they touch are
 # routed again. The database with the swaps alone stays if the router stops.
 
-# Size up a clock gate, or buffer the clock pins over the limit near their
-# centroid, where a clock pin sees more slew than eco_clock_slew at the slow
-# corner. In run t6 a gate that the tree builder had cloned drove its 20
-# registers alone from an ICGx1, and a resizer's buffer drove three clock
-# pins over 120 um. In run t9 a tree buffer drove four registers beside it
-# and four 94 um away; only the far four are buffered, so that the near ones
-# keep their arrival.
+# Size up the driver of a clock net where a clock pin sees more slew than
+# eco_clock_slew at the slow corner, and where the driver is already the
+# strongest of its kind, put a repeater halfway along the wire to the pins
+# over the limit. In run t6 a gate that the tree builder had cloned drove its
+# 20 registers alone from an ICGx1. In run t10 a buffer beside four far
+# registers clocked them 94 ps later than the tree had, and setup and hold
+# missed on them.
+set eco_clock_sizes {
+  ICGx1 ICGx4 ICGx2 ICGx4 ICGx3 ICGx4
+  BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f
+}
 proc repair_clock_slew {} {
   set nets [dict create]
   set over [dict create]
@@ -62,8 +66,13 @@ proc repair_clock_slew {} {
     }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {[regexp {^ICGx[123]_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
-      replace_cell $cell [lindex [get_lib_cells */ICGx4_ASAP7_75t_$flavour] 0]
+    set stronger {}
+    if {[regexp {^([A-Z]+x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]
+        && [dict exists $::eco_clock_sizes $kind]} {
+      set stronger [get_lib_cells -quiet */[dict get $::eco_clock_sizes $kind]_ASAP7_75t_$flavour]
+    }
+    if {[llength $stronger] > 0} {
+      replace_cell $cell [lindex $stronger 0]
       incr sized
       continue
     }
@@ -76,13 +85,14 @@ proc repair_clock_slew {} {
       incr sum_x $x
       incr sum_y $y
     }
-    set x [expr {double($sum_x) / [llength $loads] / $dbu}]
-    set y [expr {double($sum_y) / [llength $loads] / $dbu}]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+    set x [expr {(double($sum_x) / [llength $loads] + $driver_x) / 2 / $dbu}]
+    set y [expr {(double($sum_y) / [llength $loads] + $driver_y) / 2 / $dbu}]
     insert_buffer -buffer_cell [lindex $::clock_buffers end] -net $net -load_pins $loads \
       -location [list $x $y] -buffer_name eco_clock_buffer_$buffered -net_name eco_clock_net_$buffered
     incr buffered
   }
-  puts "eco: clock slew over $::eco_clock_slew ps on [dict size $nets] nets, $sized gates sized up, $buffered buffers added"
+  puts "eco: clock slew over $::eco_clock_slew ps on [dict size $nets] nets, $sized drivers sized up, $buffered repeaters added"
 }
 
 proc route_repairs {} {
