@@ -70,6 +70,21 @@ if {$top eq "zfe_partition"} {
   setattr -set keep 1 @first_marks
 }
 
+# Keep the issue window's first three stages apart from the broadcast
+# stages that hold the same bits. Merged into them, they left the sign-off's
+# comparison with the RTL unable to pair the top's register copies, while
+# every other merged copy pairs. Split them into bits first, because wreduce
+# merges the equal bits of a vector even when it is marked keep.
+if {$top eq "zfe"} {
+  select -set window t:\$dff n:*u_cue_issue.travel n:*u_cue_issue.first_valid n:*u_cue_issue.middle_valid %u %u %i
+  setattr -set keep 1 @window
+  simplemap @window
+  set kept [llength [tee -q -s result.string select -list t:\$_DFF_* a:keep %i]]
+  if {$kept != 8} {
+    error "synth: $kept bits of the issue window found, 8 expected"
+  }
+}
+
 # Run generic synthesis without the stock adder map
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
