@@ -239,6 +239,23 @@ frame comes out wrong and the fence, reset and rate runs fail.
 All twelve runs take about 14 seconds of Verilator run time together on the
 RTL with ``LANES`` at 5.
 
+Test clock controller bench
+---------------------------
+
+The top's ``func`` constraints cut the setup paths from ``scan_in`` because
+the controller's ``scan_enable`` is 0 whenever ``test_mode`` is 0, which no
+port of ``zfe`` shows. ``zfe_test_clock_tb`` therefore drives the controller
+alone for 200,000 cycles with random ``test_mode``, ``scan_en`` and resets,
+and asserts at both clock edges that ``scan_enable`` is 0 while ``test_mode``
+is 0, from the first cycle and through every reset. It also checks that
+``scan_enable`` follows ``scan_en`` within two frames in test mode, and fails
+unless test mode was left with ``scan_enable`` at 1. The sign-off command
+runs only the top's bench, so ``make ci`` runs this one in Verilator with
+three seeds (``scripts/test_clock_bench.sh``).
+
+A copy of the controller whose ``scan_enable`` omits ``test_mode`` fails the
+assertion at cycle 15 with seed 1.
+
 Points the model settles
 ------------------------
 

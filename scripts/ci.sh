@@ -27,9 +27,10 @@ step scan_selftest make scan-selftest SCAN_STAGE=place
 step early_partition signoff run signoff/zfe_partition.toml -j 4 --early build/zfe_partition/place/zfe_partition.odb --out build/ci/early_partition
 step early_zfe signoff run signoff/zfe.toml -j 4 --early build/zfe/synth/zfe.synth.v --out build/ci/early_zfe
 
-# the partition tested where it stands, and the four-state reset simulation
+# the partition tested where it stands, the four-state reset simulation and the test clock controller's bench
 step function_partition signoff run signoff/zfe_partition.toml -j 2 --only lock,design,bench --out build/ci/function_partition
 step fourstate bash scripts/fourstate.sh
+step test_clock bash scripts/test_clock_bench.sh
 
 # the bench's chain check, seen to pass good chains and fail two broken ones
 step bench_scan bash scripts/bench_scan_check.sh --out build/ci/bench_scan

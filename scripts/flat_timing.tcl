@@ -285,6 +285,25 @@ if {$clocks eq "propagated"} {
 }
 note "constraints $sdc read, [llength [all_clocks]] clocks"
 
+# Check that scan is held off in func mode
+# The func constraints cut setup from scan_in because every scan enable pin
+# is held at 0 there, so confirm that on this netlist.
+if {$mode eq "func"} {
+  set enables [get_pins -quiet -hierarchical */SE]
+  set free {}
+  foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      lappend free [get_full_name $pin]
+    }
+  }
+  note "[llength $enables] scan enable pins, [llength $free] of them not held at 0"
+  if {[llength $enables] == 0} {
+    fail "no scan enable pins found"
+  } elseif {[llength $free]} {
+    fail "[llength $free] scan enable pins not held at 0 in func, the first: [lindex $free 0]"
+  }
+}
+
 # Time the design
 set setup [worst_slack -max]
 set hold [worst_slack -min]
