@@ -28,7 +28,7 @@ PARTITION_RTL := $(addprefix rtl/zfe_,$(addsuffix .sv,pkg partition cube_writer 
 .PHONY: ci fourstate pictures synth-partition floorplan-partition power-partition place-partition cts-partition \
 	groute-partition droute-partition eco-partition final-partition abstract-partition \
 	synth-top floorplan-top power-top place-top cts-top groute-top droute-top eco-top final-top place groute \
-	check-floorplan ci-flow bumps check-bumps signoff clean-partition clean-top FORCE
+	check-floorplan ci-flow bumps check-bumps signoff handoff clean-partition clean-top FORCE
 
 synth-partition: $(P)/synth/zfe_partition.synth.v
 floorplan-partition: $(P)/floorplan/zfe_partition.odb
@@ -64,6 +64,7 @@ pictures:
 	$(call PICTURE,$(P)/final/zfe_partition.odb,zfe_partition_final,480)
 	$(call PICTURE,$(T)/final/zfe.odb,zfe_final,640)
 	$(call PICTURE,$(T)/groute/zfe.odb,zfe_groute_congestion,640,HEAT_MAP="Routing Congestion")
+	env DATABASE=$(firstword $(wildcard $(T)/final/zfe.odb) $(T)/cts/zfe.odb) PICTURE=doc/images/zfe_clock_tree.png PIXELS=960 $(OPENROAD) -exit -no_init scripts/clock_picture.tcl
 
 # Four-state reset simulation of the RTL
 fourstate:
@@ -219,11 +220,11 @@ $(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_unbuffer_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_unbuffer.tcl)
 	@$(call run,$(@D),eco_unbuffer_remove,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=remove THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_unbuffer.tcl)
+	@$(call run,$(@D),eco_delay_setup,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=setup THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
+	@$(call run,$(@D),eco_delay_hold,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=hold THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
 	@$(call run,$(@D),eco_slew_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
 	@$(call run,$(@D),eco_slew_apply,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=apply THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
 	@$(call run,$(@D),eco_slew_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
-	@$(call run,$(@D),eco_delay_setup,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=setup THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
-	@$(call run,$(@D),eco_delay_hold,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=hold THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
 
 $(T)/final/inputs.sha: $(T)/eco/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE
@@ -242,11 +243,13 @@ check-bumps: $(T)/final/zfe.power.toml
 
 # Both levels to GDS, sign-off at both and the project's own checks
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh; status=$$?; make handoff && exit $$status
 
 include flow/scan.mk
 include flow/flat.mk
 include flow/targets.mk
+include flow/handoff.mk
+include flow/reports.mk
 
 clean-partition:
 	rm -rf $(P)/synth $(P)/floorplan $(P)/power $(P)/place $(P)/cts $(P)/groute $(P)/droute $(P)/eco $(P)/final $(P)/abstract $(P)/check

@@ -371,5 +371,15 @@ puts $handle [join {chain scan_in scan_out group length inversions first_flop la
 foreach chain [lsort -integer -index 0 $chains] {
   puts $handle [join [string map {\\ {}} $chain] \t]
 }
+
+# Add the flops on each shift edge, which readers of the map skip as comments
+set scanned [tcl::mathop::+ {*}[dict values $group_flops]]
+foreach group [lsort [dict keys $group_flops]] {
+  set count [dict get $group_flops $group]
+  set group_chains [llength [lmap chain $chains {expr {[lindex $chain 3] eq $group ? 1 : [continue]}}]]
+  puts $handle [format "# shift edge %s: %d flops on %d chains, %.1f%% of %d scanned flops" \
+    $group $count $group_chains [expr {100.0 * $count / $scanned}] $scanned]
+}
+puts $handle "# chains across phase groups: none (a chain that mixes groups fails the trace)"
 close $handle
 puts "chain_map: PASS, [llength $chains] chains written to $map_file"
