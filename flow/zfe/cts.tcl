@@ -297,8 +297,28 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 
 # The tree builder clones a gate whose registers lie far apart, but with a
-# list of nets it leaves the clone's clock pin unconnected: connect it where
-# the original gate's is.
+# list of nets it leaves the clone's clock pin unconnected: connect it to the
+# root of its phase nearest to it. On the original gate's net, one clone on
+# run t11 hung 220 um from its root and read 1,200 ps after global route.
+proc phase_of_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clock_top_(.+)_\d+$} [$driver getName] -> phase]} {
+      return $phase
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm CLK]
   if {[string match ICG* [[$inst getMaster] getName]] && [$iterm getNet] eq "NULL"} {
@@ -306,8 +326,23 @@ foreach inst [$block getInsts] {
       utl::error FLW 72 "clock gate [$inst getName] has no clock net"
     }
     set original [$block findInst $original_name]
-    $iterm connect [[$original findITerm CLK] getNet]
-    puts "clock: cloned gate [$inst getName] clocked beside $original_name"
+    set phase [phase_of_root [[$original findITerm CLK] getNet]]
+    set x [lindex [$inst getLocation] 0]
+    set nearest ""
+    dict for {name root} $top_roots {
+      if {[string match ${phase}_* $name]} {
+        set distance [expr {abs([lindex [[lindex $root 0] getLocation] 0] - $x)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $name
+          set nearest_distance $distance
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 78 "no tree root of the phase of $original_name"
+    }
+    $iterm connect [lindex [dict get $top_roots $nearest] 1]
+    puts "clock: cloned gate [$inst getName] on the root of $nearest"
 
     # Size the clone up, since it gets no tree below it. In run t6 one ICGx1
     # drove its 20 registers alone, at 97 ps of clock slew.
