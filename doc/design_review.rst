@@ -36,9 +36,10 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        gate pattern and every scan enable between the C pulse and the next A
        pulse. The multicycle paths carry a reason and an assertion.
      - Capture-mode timing at both corners (sign-off timing of the partition,
-       run ``s3``). ``make scan-shift-partition`` switches shift, capture,
-       shift on the routed partition and checks every chain. The top's
-       simulation waits for a routed top.
+       run ``p5``). ``make scan-shift-partition`` switches shift, capture,
+       shift on the routed partition and checks every chain, and
+       ``make scan-shift-top`` does the same on the routed top (run ``t10``,
+       78 chains, no errors).
    * - R3
      - The SRAM Liberty view charges 1.345 pJ on every clock edge, so 48
        macros clocked in every cycle draw about 155 mW and the top's IR share
@@ -47,8 +48,8 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - The SRAM wrapper gates each macro's clock with its chip enable. Each
        SRAM is charged at least 2 mW at one access a cycle, scaled by its
        access rate.
-     - ``+test=workload`` for the activity. Partition sign-off run ``s3``
-       (drop 0.23%). Top sign-off run ``t10`` (drop VDD 1.48%, VSS 1.38%)
+     - ``+test=workload`` for the activity. Partition sign-off run ``p5``
+       (drop 0.22%). Top sign-off run ``t10`` (drop VDD 1.48%, VSS 1.38%)
        and ``make targets`` on it (the whole block 2.124% at 1.25 times the
        cue workload's power, within 3%).
    * - R4
@@ -75,13 +76,15 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - Each column keeps its own channels' values and passes only the partial
        sum and tags east. The twelve values go serially to the angle zoom.
-     - Global route of the top, runs ``t2`` to ``t4``. Run ``t4`` routes the
-       top globally after its clock tree with no overflow, once global route
-       keeps a tenth of each layer free and the tree has no wider spacing
-       rule (``runs/top_route.rst``, congestion map
+     - Global route of the top, runs ``t2`` to ``t4`` and ``t10``. Run ``t4``
+       first routed the top globally after its clock tree with no overflow,
+       once global route keeps a tenth of each layer free and the tree has no
+       wider spacing rule (``runs/top_route.rst``), and run ``t10`` routes it
+       the same way with no overflow (congestion map
        ``doc/images/zfe_groute_congestion.png``). The central channel still
-       carries the top's own logic, about 25,000 cells against the plan's
-       15,000, and short nets detour around its middle.
+       holds 16,629 of the top's 30,508 placed cells (run ``t10``), more than
+       the plan's 15,000 for the whole top, and in run ``t4`` short nets
+       detoured around its middle.
    * - R7
      - A reset of the engine after the header of a configuration packet leaves
        the payload upstream, and the decoder takes it as a header, making a
@@ -97,15 +100,22 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - The flow times one SDC with ``test_mode`` and ``scan_en`` free. The
        sign-off modes hold them by case analysis.
-     - Placed runs ``p3`` and ``t2``. The top's report times registers of
-       group C behind their gate (``u_dup_filter.read_hit`` from
-       ``clk``).
+     - Placed runs ``p3`` and ``t2``, and the routed databases of runs ``p5``
+       and ``t10`` under the flow's constraints: each SRAM is timed through
+       its wrapper's clock gate, and the top times ``u_dup_filter.read_hit``
+       from ``clk`` through the gate of group C.
    * - R9
      - A 140 x 117 um partition leaves 0.080 um² for each logic cell at 53%,
        below every usable gate, so it would place near 57%.
      - medium
-     - Partitions are 146 x 121 um and the die 486 x 266 um.
-     - Placed runs of the partition, utilization after the first synthesis.
+     - The floorplan sizes the partition for 53% from its synthesized cells
+       and macros, 142.128 x 118.8 um (16,885 um², run ``p5``), and the die
+       from the partition and the channels, 473.04 x 261.36 um (123,634 um²,
+       run ``t10``). The plan's estimates gave 146 x 121 um and
+       486 x 266 um.
+     - Run ``p5`` places the partition at 53.6% (``make targets``). Both
+       outlines lie within the specification's area limits of 17,100 and
+       125,000 um².
    * - R10
      - Binding the top's phase groups to regions gives about 870 flops in the
        east and 660 in the west, so equal chains per phase cannot stay within
@@ -113,9 +123,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - medium
      - The top's registers are shared among the three gates by flop count,
        starting from the nearest column.
-     - The floorplan check on the stitched chains, run ``t3``. The phase
-       groups hold 2,075, 2,070 and 2,104 top flops in chains of 207 to 211,
-       within 3% of the partitions' 205 and 206.
+     - The chain map of run ``t10``. The phase groups hold 2,075, 2,070 and
+       2,104 top flops in chains of 207 to 211, within 3% of the partitions'
+       205 and 206.
    * - R11
      - With 3, 5 or 6 lanes, whole rounds give 2,752, 1,664 or 1,408 cycles a
        cue, above ``8192/LANES``.

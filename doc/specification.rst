@@ -37,7 +37,196 @@ Sizes
      - 78
      - ``6 PART_CHAINS + TOP_CHAINS``.
 
-All of them live in ``zfe_pkg``. No instance overrides them.
+All of them live in ``zfe_pkg``. No instance overrides them. ``LANES`` is 5
+because five lanes bring a partition nearest its estimate of 24,000 cells.
+
+Cells by level
+~~~~~~~~~~~~~~
+
+The requirements estimate 24,000 cells for a partition and 15,000 for the
+top's own logic, about 159,000 for the block. The table gives the block as
+built. Placed counts are standard cells without fill, decap and tap cells,
+as sign-off counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Placed
+   * - Partition
+     - 24,000
+     - 24,930
+     - 26,575 (run ``p5``)
+   * - Top's own logic
+     - 15,000
+     - 24,906
+     - 30,508 (run ``t10``)
+   * - Block, six partitions and the top
+     - about 159,000
+     - 174,486
+     - 189,958, and 48 SRAMs
+
+The block places 30,958 cells, or 19%, more than the estimate, in two nearly
+equal parts. Synthesis gives 15,486 of them. The top's own logic is 9,906
+cells above its estimate (see below), and each partition 930 above, because
+lanes come whole and five is the nearest count. Implementation adds the other
+15,472, which the estimates left out. Placement removes the synthesis buffers
+and ties, and placement, the clock trees, repair and hold fixing then add
+7,132 cells at the top and 3,440 in each partition, so the placed levels hold
+5,602 and 1,645 cells more than their netlists. Of the block's placed cells,
+11,429 are repair buffers and 10,907 hold and delay buffers.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The plan gave the top's own logic 15,000 cells with 2,500 flops. It
+synthesizes to 24,906 cells with 6,258 flops (23,376 cells without buffers
+and ties, the figure that sign-off's size check reads), and run ``t10``
+places 30,508 cells of 4,698 um². The gated register banks listed under
+Clocks, test and reset hold 4,747 flops on their own, nearly twice the
+planned count.
+
+.. list-table:: Cells of the top by unit (netlist of run ``t10``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells at synthesis
+     - Flops
+     - Cells placed (run ``t10``)
+   * - ``u_cube_port``
+     - 740
+     - 329
+     - 736
+   * - ``u_cue_decoder``
+     - 395
+     - 121
+     - 373
+   * - ``u_cue_queue``
+     - 2,618
+     - 854
+     - 2,456
+   * - ``u_cue_issue``
+     - 616
+     - 224
+     - 595
+   * - ``g_column[0].u_column``
+     - 3,767
+     - 877
+     - 3,322
+   * - ``g_column[1].u_column``
+     - 3,357
+     - 831
+     - 3,239
+   * - ``g_column[2].u_column``
+     - 3,409
+     - 850
+     - 3,292
+   * - ``u_peak``
+     - 130
+     - 32
+     - 129
+   * - ``u_angle_zoom``
+     - 6,418
+     - 1,100
+     - 6,081
+   * - ``u_dup_filter``
+     - 2,279
+     - 661
+     - 2,152
+   * - ``u_det_fifo``
+     - 734
+     - 264
+     - 685
+   * - ``u_config``
+     - 276
+     - 104
+     - 261
+   * - ``u_test_clock``
+     - 38
+     - 6
+     - 36
+   * - ``u_reset``
+     - 50
+     - 5
+     - 19
+   * - Tie and buffers of ``scan_out``, tied low before scan insertion
+     - 79
+     -
+     - 0
+   * - Clock tree buffers and the cloned gate
+     -
+     -
+     - 1,090
+   * - ECO clock slew buffers
+     -
+     -
+     - 3
+   * - Repair buffers (placement, after the tree, after global route)
+     -
+     -
+     - 2,063
+   * - Hold buffers (after the tree, after global route, ECO)
+     -
+     -
+     - 3,308
+   * - ECO delay buffers for hold
+     -
+     -
+     - 93
+   * - Port buffers
+     -
+     -
+     - 219
+   * - Scan port buffers
+     -
+     -
+     - 342
+   * - Tie cells
+     -
+     -
+     - 14
+   * - Total
+     - 24,906
+     - 6,258
+     - 30,508
+
+Flops (``DFF`` and ``SDF`` cells) and clock gates are counted by instance
+name, which synthesis takes from the register. A flop that drives a unit's
+output port takes the name of the top-level net (``threshold``,
+``column_data``) and counts with the unit that drives that net. The other
+cells of the flattened netlist have generated names. Each goes to the unit
+whose registers alone drive it, and otherwise to the unit whose registers,
+gates or output ports it drives, the one that also drives it where there are
+several. A placed cell keeps its synthesis name. Placement removes the 1,528
+synthesis buffers and the two ties, and every cell added after that is counted
+by the name prefix that its step gives it (``clkbuf``, ``hold``,
+``eco_delay`` and so on).
+
+The large units are the size of their register banks and datapaths:
+
+* The angle zoom keeps its own copy of the twelve 30-bit peak values (360
+  flops) with the peak's tags, its phase, accumulators and result. Its logic
+  selects one value of twelve, looks up the twiddle, forms a 16 by 9 bit
+  product in four parts, accumulates two 30-bit sums, and takes and compares
+  their magnitude.
+* A column stores four cells of 120 bits (480 flops) and its held copy of the
+  peak's values (120). Its logic is the slot selection, the magnitude unit
+  and the 20-bit adder of the partial sum.
+* The cue queue holds eight entries of 105 bits, a configuration packet's 104
+  bits and the cue mark (840 flops), because cues and configuration packets
+  share it to keep their order. Most of its logic is the 8:1 multiplexer that
+  reads the head entry.
+* Duplicate suppression keeps the hits of the latest eleven cues, 38 bits
+  each (418 flops), and carries each new hit across the die in two stages
+  (92 flops). Its logic reads one hit a cycle, forms the gate, Doppler and
+  angle distances and compares them with the tolerances.
+* The cube port holds the stream register (80 flops) and the three 75-bit
+  stages of the bus in the central channel (225), and the detection FIFO its
+  three gated entries and the output register, 64 bits each. The RTL writes
+  the issue unit's last broadcast stage once for each column (117 flops), and
+  synthesis keeps one copy of it (39), so the unit has 224 flops.
 
 Partition
 ---------
@@ -428,40 +617,51 @@ Floorplan and power
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-A partition is 146 x 121 um, or 17,666 um². Its eight macros take
-8 x 16.72 x 42.0 = 5,618 um². At the starting utilization of 53%, counting
-standard cells and macros, the core holds 9,363 um² of placed area, which
-leaves 3,745 um² for standard cells. The estimated 4,000 flops are scan flops
-of about 0.36 um² (``SDFHx1``), 1,458 um² together, so each of the other
-20,000 cells may take 0.114 um² on average. That lies between ``NAND2x1``
-(0.087 um²) and ``AO22x1`` (0.131 um²), which a mix of simple gates and adder
-cells can meet. A 140 x 117 um outline would leave 0.080 um² a cell, below
-every usable gate, and would place at about 57%. Each 0.01 um² of mean cell
-area moves the utilization by 1.1 points, so you should compare the first
-synthesis's cell area with this estimate before the first placement.
+The floorplan sizes a partition's core for the starting utilization of 53%,
+counting the standard cells, each flop at the area of its scan flop, and the
+eight macros. Synthesis at five lanes gives 3,021.2 um² of cells, and the
+macros take 8 x 16.72 x 42.0 = 5,618 um², so the core needs
+(3,021.2 + 5,618) / 0.53 = 16,300 um². At the plan's aspect ratio of 146:121,
+rounded up to the SRAM track grid (2.16 um vertically, 0.432 um across), the
+core is 139.968 x 116.64 um, and a margin of 1.08 um on each side makes the
+partition 142.128 x 118.8 um, or 16,885 um² (run ``p5``). That is within the
+specification's limit of 17,100 um², and run ``p5`` places at 53.6%.
+
+The plan had sized the partition at 146 x 121 um (17,666 um²) from estimates
+of 4,000 scan flops of about 0.36 um² (``SDFHx1``) and 20,000 other cells of
+0.114 um² on average, between ``NAND2x1`` (0.087 um²) and ``AO22x1``
+(0.131 um²). A 140 x 117 um outline would then have left 0.080 um² a cell,
+below every usable gate. Synthesis gave 1,642 flops and 0.104 um² for each
+other cell, so the outline sized from it is smaller than the plan's.
 
 The macros form four facing pairs. A pair is 2 x 16.72 + 8 = 41.4 um wide with
-its pin channel, and the 2 x 2 block of pairs is 82.9 x 84.0 um. Placed against
-the partition's outer edge, it leaves a strip 37 um deep along the port edge
-and a region 63 um wide beside the block for the bank select, the lanes and the
-twiddle generators.
+its pin channel. With 4 um between the pairs and 5.5 um between the rows, the
+2 x 2 block of pairs is 86.9 x 89.5 um. The floorplan centres it across the
+partition against the north edge, so in run ``p5`` it leaves a strip 25.9 um
+deep along the port edge and 27.6 um on each side for the bank select, the
+lanes and the twiddle generators.
 
 Die
 ~~~
 
-The partitions stand in two rows of three. Across the die, the four channels of
-12 um (west edge, two between columns, east edge) give
-3 x 146 + 4 x 12 = 486 um. Vertically, the central channel of 12 um and the
-6 um channels along the north and south edges give 2 x 121 + 12 + 2 x 6 = 266
-um. The outline is therefore 486 x 266 um (129,276 um²), with an aspect ratio
-of 1.83:1, and no channel is wider than 12 um.
+The partitions stand in two rows of three. The floorplan sizes the die from
+the partition's outline and the channels, which lie on the 0.432 um grid of
+sites and M5 tracks across and on whole rows of 0.27 um vertically. Across
+the die, the four channels of 11.664 um (west edge, two between columns, east
+edge) give 3 x 142.128 + 4 x 11.664 = 473.04 um. Vertically, the central
+channel of 11.88 um and the 5.94 um channels along the north and south edges
+give 2 x 118.8 + 11.88 + 2 x 5.94 = 261.36 um. The outline is therefore
+473.04 x 261.36 um (123,634 um², run ``t10``), with an aspect ratio of
+1.81:1, within the specification's limit of 125,000 um², and no channel is
+wider than 12 um. The plan's 146 x 121 um partition gave 486 x 266 um
+(129,276 um²).
 
-The top's logic lies in the west and east edge channels and the central
-channel, 11,928 um² together. Its estimated 15,000 cells, 2,500 of them flops,
-take about 2,300 um² at the cell sizes above, under 20% of that area, so the
-channels keep most of their tracks for the wires between regions. The first
-synthesis gave 24,906 cells and 6,258 flops instead, which the placer puts at
-about 60% in the central channel.
+The plan placed the top's logic in the west and east edge channels and the
+central channel, and estimated it at 15,000 cells, 2,500 of them flops, or
+about 2,300 um², so that the channels would keep most of their tracks for the
+wires between regions. As built it is 30,508 cells of 4,698 um² (run
+``t10``, see Sizes). The central channel holds 16,629 of them, about 57% of
+its rows between the partitions' halos, and the column channels 9,398.
 
 The north and south edge channels hold pins and wires only. Global route
 gives no capacity over a partition, so a cell in those channels reaches the
@@ -481,24 +681,24 @@ port budget.
    * - West
      - cube and cue streams
      - 149
-     - 1.8 um
+     - 1.75 um
    * - East
      - detection stream
      - 67
-     - 4.0 um
+     - 3.9 um
    * - South
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_frame``, scan chains
      - 5 + 2 ``SCAN_PORTS``
-     - 3.0 um with 78 chains
+     - 2.9 um with 78 chains
 
 Central channel
 ~~~~~~~~~~~~~~~
 
 East-west wires at the top can run only in the central channel, because the
 partitions own M1 to M6 over their outlines, M7 runs north-south and M8 and M9
-carry supply. The horizontal layers M2, M4 and M6 give 333, 250 and 187 tracks
-across 12 um, 770 together. The global router's layer adjustment of 25% leaves
-about 580 of them.
+carry supply. The horizontal layers M2, M4 and M6 give 330, 247 and 185 tracks
+across the 11.88 um channel, 762 together. The global router's layer
+adjustment of 25% leaves about 570 of them.
 
 The table counts the signals that cross the channel's busiest segment, summing
 every group over its whole length, so it is an upper bound. The partial sum
@@ -624,45 +824,104 @@ nearest leaf buffer, so that its own delay takes the leaf's place. The routed
 partition reaches its registers 153 ps after ``clk`` at the slow corner with
 28 ps of skew (sign-off run ``s3``).
 
-At the top the clock is built by hand down to the gates and by the tree
-builder below them:
+At the top the clock follows a latency plan. Every register of the block
+should see ``clk`` within one window of at most 100 ps that ends by 595 ps
+at SS, and the partition's own tree is fixed, so the plan starts from the
+partition's insertion. Its timing view gives 120.5 to 168.9 ps at SS from
+its ``clk`` pin (run ``p5``), and the partition's own target script, which
+drives the pin from a BUFx4, reads 142.3 to 191.4 ps at SS and 92.4 to
+124.0 ps at FF. The top's registers are therefore aimed at the partitions'
+pin arrival plus the mean of the view's insertion and the 22 ps of that
+driver, so that both readings of the partition's window fall inside the
+top's.
 
-* The ``clk`` pin drives a buffer at the foot of the nearest column channel
-  over the south edge channel, which holds no cells. Two more buffers carry
-  the clock up the column channel and back along the central channel to its
-  middle, where the three phase gates of the test clock controller, sized to
-  ICGx4, stand side by side. The trunk keeps to the channels because global
-  route gives no capacity over a partition.
-* The tree builder is given only the nets below the clock gates: the three
-  phase nets, with the partition clock pins and the bank gates on them, and
-  the 64 bank nets. It gets no delay buffers, no dummy loads and no wider
-  spacing rule, and partition pins and gates form clusters at most 40 um
-  wide. Each bank gate is then hung one buffer nearer its phase gate, so that
-  its own delay takes that buffer's place.
+.. list-table:: Clock arrival at the top after the tree of run ``t11`` (wires estimated, ``make targets`` timing)
+   :header-rows: 1
+
+   * - Point
+     - Built by
+     - SS
+     - FF
+   * - Last trunk buffer
+     - trunk from the ``clk`` pin
+     - 88.0 ps
+     - 64.2 ps
+   * - Phase gates' ``GCLK``
+     - ICGx4 beside it
+     - 111.6 to 114.6 ps
+     - 79.0 to 80.7 ps
+   * - Branch ends at the columns
+     - three BUFx12f a branch
+     - 194.4 to 199.5 ps
+     - 138.8 to 142.0 ps
+   * - Six partition ``clk`` pins
+     - a driver a pin pair, then padding
+     - 263.5 to 269.8 ps
+     - 183.1 to 187.2 ps
+   * - Partition registers
+     - the partition's own tree
+     - 405.8 to 461.2 ps
+     - 275.5 to 311.2 ps
+   * - Top registers
+     - tree builder, then balancing at the roots (aim 413.9 ps)
+     - 373.5 to 452.2 ps
+     - 255.3 to 322.7 ps
+
+The window of the whole block is then 87.6 ps at SS and 67.4 ps at FF, with
+the latest register at 461.1 ps and 322.7 ps (``make targets`` on the tree
+of run ``t11``). The distribution is built by construction:
+
+* The ``clk`` pin on the south edge drives a buffer beside it in the south
+  edge channel, and that buffer drives a straight M7 wire over the partition
+  above it to a buffer in the central channel. The partitions block M1 to M6
+  only. The last trunk buffer and the three phase gates of the test clock
+  controller (ICGx4) stand at the mean x of the six partition clock pins,
+  which is the middle column's pin pair, so that the outer columns' pins lie
+  equally far from them.
+* Each phase gate drives three branches along the central channel, one to
+  the x of each column's pair of partition clock pins, which face each other
+  across the channel. A branch is three BUFx12f: one beside the gate, so that
+  the gate drives no long wire, one halfway, and one at the column. Every
+  branch runs the same length of wire, that of the outer columns (154 um),
+  and the branch to the middle column turns back on itself halfway. At its
+  own column a phase's branch ends in a buffer that drives its two partition
+  pins, so that the six pins are matched within 8 ps before any padding.
+* At each branch's end another buffer roots a tree of the top's registers
+  and bank gates nearest that column, which the tree builder builds. It gets
+  only these roots and the bank nets, no delay buffers, no dummy loads and
+  no wider spacing rule. The trunk, the branches, the gates and the roots
+  are held in place while it runs, because it moves a net's driver toward
+  its loads.
+* The top's registers are then balanced in groups: the registers below each
+  bank gate, and those below each first buffer of a tree. A bank gate whose
+  registers' arrival is more than half a buffer late moves one buffer nearer
+  its root, never above it. A group that is early gets a BUFx4 ahead of its
+  gate or first buffer, and the partition pins one ahead of their driver,
+  round by round, until the middle of every group's arrivals lies within half
+  a buffer of the aim. The aim is the partitions' pin arrival plus their
+  insertion, or the latest group's middle where that is later, at most
+  80 ps later. No leaf is padded. Run ``t11`` took 323 buffers and 8 rounds
+  for 73 groups. The buffers are legalised at the end and the groups that
+  this left early are padded again, because legalising every round loaded the
+  branches with moved buffers and put whole phases 100 to 200 ps past the aim.
 * The nine registers on the free clock (test clock controller and reset
   synchronizers) hang on the nearest trunk buffer through a chain of buffers
-  that brings them 50 ps ahead of the gated registers' median arrival. On the
-  trunk itself they ran 250 ps ahead, and the scan enable and resets that
-  they drive missed hold at 4,944 endpoints. Registers more than 20 um apart
-  get chains of their own, because one chain's last buffer driving them all
-  gave their clock pins 197 ps of slew at TT (run ``t5``).
+  that brings them 20 ps ahead of the median arrival. On the trunk itself
+  they ran 250 ps ahead, and the scan enable and resets that they drive
+  missed hold at 4,944 endpoints (run ``t5``). Registers more than 20 um
+  apart get chains of their own, because one chain's last buffer driving
+  them all gave their clock pins 197 ps of slew at TT.
 * Port registers whose clock comes more than 15 ps ahead of the mean
-  arrival, from which the port budgets count, get up to eight buffers on a
-  leaf net of their own. In run ``t6`` the detection FIFO's registers took
-  their clock 155 ps before the mean.
+  arrival, from which the port budgets count, get a buffer on a leaf net of
+  their own. After the balancing of run ``t11`` none of 278 did.
 * A clock gate that the tree builder clones gets no tree below it, so the
   clone is sized up to ICGx4.
 * Scan chains take the flops of one clock gate before those of the next, so
   that few shift paths cross between gated branches.
 
-After the tree of run ``t4`` (slow corner, wires estimated from the
-placement) registers under a phase gate alone see the clock 347 to 542 ps
-after ``clk``, those under a bank gate too 364 to 541 ps, and the partition
-pins 383 to 435 ps. With the partition's own 142 to 198 ps its registers lie
-at about 525 to 633 ps, so the top misses both the insertion limit and the
-skew limit by this estimate. Closing them needs the partition pins about
-100 ps nearer the root than the bank gates, and a phase tree balanced across
-the length of the central channel.
+The three test clocks of ``shift`` and ``capture`` start at the same phase
+gates and run through the same branches and trees, so the same window holds
+for shift hold.
 
 The tree's delays are estimated on M5, so its long branches must be routed
 on the upper layers. Global route therefore weighs each layer's resistance
@@ -670,9 +929,10 @@ on the upper layers. Global route therefore weighs each layer's resistance
 M2 to M4, and clock arrivals at the top's sinks spread from 332 to 830 ps at
 the slow corner, with hold missed by 383 ps at the fast one; with the
 resistance in the cost they spread from 271 to 465 ps, and hold misses by
-13 ps before any repair. The tree builder also moves a phase gate to the
+13 ps before any repair. The tree builder also moved a phase gate to the
 centroid of its registers (gate A went to a column channel in runs ``t4``
-and ``t5``); this is left as it is.
+and ``t5``), which is why the hand-built cells are now held in place while
+it runs.
 
 The placement's wire estimate runs a net straight over a partition, while
 global route takes it round through the channels. Slew, load, setup and hold
@@ -680,11 +940,13 @@ are therefore repaired again on the global route's wires, in the router's
 incremental mode (run ``t6``: setup at SS from -55.2 ps to -7.9 ps, hold at
 FF from -11.0 ps to +10.0 ps, 295 cells added). After detailed route the
 ECO swaps data cells between flavours for setup and hold, which keeps every
-wire, and then, in a session of its own, sizes up a clock gate, or buffers
-the clock pins near their centroid, where a clock pin sees more than 62 ps
-of slew at SS (sign-off's 60 ps at TT read 0.92 to 0.95 times SS on run
-``t9``), adds hold
-buffers, and routes the touched nets and the nets of any router marker
+wire, and then, in a session of its own, sizes up the driver of a clock net,
+or where that is already the strongest of its kind puts a repeater halfway
+along the wire to the pins over the limit, where a clock pin sees more than
+62 ps of slew at SS (sign-off's 60 ps at TT read 0.92 to 0.95 times SS on
+run ``t9``). A buffer beside the far pins, as run ``t10`` placed, clocked
+four registers 94 ps later than the tree and broke setup and hold there.
+The session then adds hold buffers, and routes the touched nets and the nets of any router marker
 again. That route is kept only when it leaves no more markers than detailed
 route did. When the router stops on a pin that it finds no access point for,
 the repaired database is kept, and a third session takes the wires off the
@@ -701,9 +963,11 @@ read before them, the mean fell on another register, and on run ``t8`` the
 ECO read -25.9 ps on ``det_tready`` where sign-off read -160.3 ps. Two last
 steps of the top's ECO follow, each in sessions of one corner: hold buffers
 come off paths within the setup margin where the hold slack through them,
-less their delay, keeps 20 ps at FF; then the slew misses are mended
-without new nets; and delay buffers go ahead of the data pins that still
-miss hold, where setup slack at SS leaves room. For the slew misses a
+less their delay, keeps 20 ps at FF; then delay buffers go ahead of the data
+pins that still miss hold, where setup slack at SS leaves room; and last the
+slew misses are mended without new nets, so that no later step makes one.
+On run ``t10`` the delay buffers came after the slew step, and the worst pin
+over the slew limit was a delay buffer's input (483 ps). For the slew misses a
 session that extracts lists each net with a pin over 94% of the 320 ps limit
 at SS, and plans a stronger cell of its driver's family and flavour, or a
 tie cell beside each load of a tie net; a fresh session carries the plan
@@ -790,10 +1054,15 @@ time 0. ``scan_frame`` itself has the default budget of half a ``clk`` period.
 
 In ``func`` the scan ports keep that default budget on ``clk`` too, because
 the last flop of a chain drives ``scan_out`` in every mode. The flow therefore
-times them at half a ``clk`` period, the tighter of the two. Inside a
-partition the scan ports get 70% of the period outside, since the top's own
-budget and its wire across a partition row lie between the partition pin and
-the chip's pin on the south edge.
+times them at half a ``clk`` period, the tighter of the two. The top's
+``func`` constraints cut the setup paths from ``scan_in`` and keep their hold
+checks. The controller's scan enable is its applied shift flag ANDed with
+``test_mode``, so with ``test_mode`` at 0 every scan flop and bank gate has SE
+at 0 and never takes SI. The ASAP7 scan flop checks SI whatever SE is, so case
+analysis alone would still time these paths. Inside a partition the scan ports
+get 70% of the period outside, since the top's own budget and its wire across
+a partition row lie between the partition pin and the chip's pin on the south
+edge.
 
 .. list-table:: Scan timing in ``shift``
    :header-rows: 1
@@ -861,9 +1130,9 @@ Scan chains
 
 Synthesis at five lanes gives 1,642 flops a partition and 6,258 at the top,
 16,110 together (flow/synth.tcl). With its banks gated, the top synthesizes
-to 24,938 cells. Nine of the top's flops (the reset synchronizer, the
-controller and the port gates) run on the free clock and are not scanned,
-which leaves 6,249. The phase groups hold 2,075, 2,070 and 2,104
+to 24,906 cells (run ``t10``). Nine of the top's flops (the reset
+synchronizer, the controller and the port gates) run on the free clock and
+are not scanned, which leaves 6,249. The phase groups hold 2,075, 2,070 and 2,104
 of them, each within 1% of a third. A phase group clocks two partitions (3,284
 flops) and its share of the top, so group C, the largest, puts 5,388 flops or
 33% of all scanned flops on its shift edge, below the limit of 40%.
@@ -921,15 +1190,15 @@ RTL freeze
 
 The RTL is frozen at commit 2e7ff7e: the files of ``rtl/`` have not changed
 since, and the first full pass at both levels was built from them. The runs
-of that pass called for one more change that is not made, and it stays open
-in ``signoff/pending``:
+of that pass called for one more change that is not made:
 
 * The top's own logic is 24,906 cells and 6,258 flops at synthesis against
   the plan's 15,000 and 2,500. Placed in the central channel it fills about
   three quarters of the channel's horizontal tracks, and global route
   detours short nets around its middle (run ``t4``). A smaller top, for
   example one comparator shared over the duplicate-suppression history,
-  would need the function checks, the mutants and the layout again.
+  would need the function checks, the mutants and the layout again, so the
+  top keeps its built size, which the Sizes section gives.
 
 A change after the freeze is made only for a failing check, with its reason
 from a report, a review or a failing test, and the freeze moves to its
