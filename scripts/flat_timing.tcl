@@ -10,6 +10,7 @@ sta::set_thread_count $::env(FLAT_THREADS)
 set top_module zfe
 set partition_module zfe_partition
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_partition_4 u_partition_5}
+set partition_clock clk
 
 if {$scope eq "block"} {
   set name ${mode}_$corner
@@ -271,10 +272,39 @@ note "[expr {[llength $unannotated] - $loadless}] unannotated nets with a load,\
 if {$clocks eq "propagated"} {
   set clock_tree_built 1
 }
+
+# Stop the clocks at each partition's clock input while the SDC is read
+# Sign-off times the top with the partitions as macros, so the mean arrival
+# that places the port budgets is taken over the top's own registers. With
+# the first clock cell of every partition disabled, the partitions' registers
+# have no clock arrival and the SDC finds the same mean and reference pin.
+set entries {}
+if {$scope eq "block"} {
+  foreach instance $partitions {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/$partition_clock] -filter "direction == input"]
+    if {![llength $loads]} {
+      stop "no clock load inside $instance on $partition_clock"
+    }
+    lappend entries {*}$loads
+  }
+  set_disable_timing $entries
+}
 set text [captured {read_sdc $sdc}]
 puts -nonewline $text
 if {[regexp -line {^Error.*} $text line]} {
   stop "$sdc: $line"
+}
+
+# Note the reference pins and mean arrivals, then let the clocks into the partitions
+if {[llength $entries]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    note "port budgets on $clock count from $pin, mean arrival of the top's registers [format %.1f [mean_clock_arrival $clock]] ps"
+    if {[lsearch -exact $partitions [lindex [split $pin /] 0]] >= 0} {
+      fail "port budgets on $clock count from $pin, inside a partition"
+    }
+  }
+  unset_disable_timing $entries
 }
 set misses [lsearch -all -inline -regexp [split $text \n] {not found|no valid objects|matches nothing|no objects}]
 if {[llength $misses]} {
@@ -402,6 +432,9 @@ foreach instance $partitions {
     set difference [format %+.1f [expr {round(10 * ($slack - $own_hold)) / 10.0}]]
   }
   note "$instance: [slack_text $slack] ps, $difference ps from the partition's own"
+  if {$slack eq ""} {
+    fail "no hold path timed inside $instance"
+  }
   if {$slack ne "" && ($inside_hold eq "" || $slack < $inside_hold)} {
     set inside_hold $slack
     set worst_instance $instance
