@@ -4,7 +4,8 @@ Design review
 Before design work the plan was checked by working concrete cases through it,
 and the corrected plan was checked again where it had changed. The table keeps
 every fault that was shown with a failing case: R1 to R13 from the first
-review and S1 to S4 from the second. Bench runs are named by their plusarg
+review, S1 to S4 from the second, and C1 to C5 from the review of the top's
+clock latency plan. Bench runs are named by their plusarg
 (``+test=NAME``) of the top-level testbench ``tb/zfe_tb.sv``, and flow runs by
 their record in ``runs/``. A run marked as planned does not exist yet.
 
@@ -185,3 +186,47 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        it.
      - ``+test=shift`` (``scan_frame`` period), ``make scan-shift-partition``
        (frames located by ``scan_frame``).
+   * - C1
+     - Paths between phase groups share only the trunk (88.0 ps at SS), so
+       the 5% derate on both unshared clock paths costs a cross-phase
+       boundary path up to 36.9 ps at SS (461.2 + 452.2 ps less twice the
+       trunk), not the 25 ps that the plan budgets, and same-phase paths
+       26.2 ps.
+     - medium
+     - Open. The cost falls on the cue broadcast, the cube bus and
+       ``cue_ready`` between groups, which sign-off times with the derate.
+     - Sign-off timing of each run (``runs/top_clock_plan.rst``).
+   * - C2
+     - Nothing holds the trunk and branches to a route. A trunk sent round
+       the column channel instead of over the partition adds about 65 ps on
+       M6 and M7, and a branch on M2 against one on M6 differs by about
+       54 ps, which does not shrink at FF.
+     - medium
+     - Open. Run ``t11``'s trunk took guides mostly on M6, and its partition
+       pins came 69 ps later routed than estimated (333.0 against 264.0 ps);
+       the window still held (97.9 ps at SS, 89.9 ps at FF). Straight guides
+       for the trunk, as the scan spans have, are the next fix.
+     - ``make targets`` on the routed database of run ``t11``.
+   * - C3
+     - The port register rule delays only registers that come early, while
+       sign-off holds port registers to the mean from both sides.
+     - medium
+     - Open. Late port registers are left to the balancing of their group.
+     - Sign-off's port skew check of each run.
+   * - C4
+     - The aim puts the partitions' registers, as the partition's target
+       script reads them, up to 9 ps after the top's latest register, so the
+       plan's claim that both readings lie inside the top's window fails at
+       SS.
+     - low
+     - The specification states the aim as built. The window of the whole
+       block is judged by ``make targets`` and by flat timing.
+     - ``make targets`` after the tree of run ``t11`` (87.6 ps at SS).
+   * - C5
+     - A gate that the tree builder clones gets no tree below it, and an
+       ICGx4 reaches 62 ps of slew at SS at about 16 to 23 fF, so a clone of
+       half a 120-flop bank would see about 92 ps.
+     - low
+     - Open. Run ``t11`` cloned one gate, of ``u_peak`` (20 registers). The
+       ECO's clock slew step sizes up the driver of a net over the limit.
+     - The ECO's clock slew report and sign-off's clock slew check.

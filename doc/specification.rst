@@ -832,8 +832,9 @@ its ``clk`` pin (run ``p5``), and the partition's own target script, which
 drives the pin from a BUFx4, reads 142.3 to 191.4 ps at SS and 92.4 to
 124.0 ps at FF. The top's registers are therefore aimed at the partitions'
 pin arrival plus the mean of the view's insertion and the 22 ps of that
-driver, so that both readings of the partition's window fall inside the
-top's.
+driver, or at the latest group of the top's registers where that is later
+(at most 80 ps later), and the partition pins are padded to match. The
+window of the whole block is judged by ``make targets`` and flat timing.
 
 .. list-table:: Clock arrival at the top after the tree of run ``t11`` (wires estimated, ``make targets`` timing)
    :header-rows: 1

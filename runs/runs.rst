@@ -222,6 +222,16 @@ list the command's own figures.
      - 0
      - detailed route and the ECO's routes 0 markers; sign-off routing, DRC and LVS pass
      - 30,514 cells without fill and taps, 87.0% of the top's free area
+   * - ``t11``
+     - top on ``p5`` from synthesis: the issue window's stages kept apart, the clock from a latency plan (trunk, matched branches, balanced roots), the ECO's clock repair by stronger drivers and its delay buffers ahead of the slew step
+     - 2e7ff7e, flow b0a3948 to 66af5cb
+     - the ECO after its second route (19 markers kept); the delay and slew steps, GDS and sign-off not reached at this record; whole block clock 533.4 ps and 97.9 ps at SS, 378.4 ps and 89.9 ps at FF routed
+     - placed -25.0; after the tree +5.2; after global route's repair -457.0 (``scan_in`` spans, cut in sign-off's func mode) and -264.5 otherwise; routed -209.9 after the SLVT swaps (``g_column[1].u_column.operand[4]_reg``)
+     - -1,175.9 routed after the SLVT swaps (flow)
+     - after the tree +10.0 ps at FF
+     - 0
+     - detailed route 21 markers after 36 iterations, the ECO's route 19 (M6 and M7 over ``u_partition_5`` at x 392 um)
+     - 28,986 cells after global route, 29,267 after the ECO route, 87.0% of the top's free area
 
 The records below explain the runs that decided something.
 
@@ -246,3 +256,5 @@ The records below explain the runs that decided something.
 * ``top_grid_slew.rst``: the top's denser M8 and M9 straps, the ECO's slew
   step and why the earlier trial broke the route, and the top's whole
   sign-off (``t10``).
+* ``top_clock_plan.rst``: the top's clock built from a latency plan, the
+  trials at the tree, and the rebuild to GDS (``t11``).

@@ -1,0 +1,186 @@
+The top's clock built from a latency plan (run t11)
+===================================================
+
+Run ``t11`` rebuilds the top from synthesis (flow commits b0a3948 to
+d2b34be) with a new clock distribution, the issue window's stages kept apart
+in synthesis, and the ECO's clock repair and step order changed, by ``make
+groute-top`` and ``make final-top`` at 8 threads. The RTL is that of commit
+2e7ff7e and the partition is run ``p5``.
+
+The window of run t10
+---------------------
+
+``make targets`` on run ``t10`` read the whole block's clock at 590.8 ps
+with 258.4 ps of skew at SS and 406.5 ps with 189.7 ps at FF. The partition
+pins arrived at 345.0 to 399.5 ps at SS, and with the partition's own 142.3
+to 191.4 ps their registers lay at 474.3 to 590.8 ps, while the top's own
+registers lay at 332.5 to 527.7 ps. Three causes stood out in a probe of
+run ``t10``'s tree:
+
+* The trunk ran from the pin east along the south channel, up the east
+  column channel and back west to the middle, 280 um of wire and 180 ps at
+  SS before the phase gates.
+* Each phase net fed its two partitions and every bank gate and register of
+  its phase across the whole central channel. The tree builder's trees
+  under it averaged 247 um of wire to a sink and 4 to 6 levels, and their
+  registers spread over 140 ps within one phase.
+* Registers behind a bank gate came 50 to 100 ps later than those on the
+  phase tree itself, and the one buffer that each bank gate was moved up
+  did not make up for it.
+
+The plan
+--------
+
+The specification's section on clock insertion now derives the targets.
+The partition's tree is fixed, so the plan starts from its insertion
+(120.5 to 168.9 ps at SS in its timing view), brings the six partition pins
+to one arrival through matched branches, and starts the top's trees so that
+their registers land where the partitions' do:
+
+* The trunk runs straight north from the pin on M7 over the partition above
+  it, which blocks M1 to M6 only, to the phase gates at the mean x of the
+  partition pins.
+* Each phase gate drives three branches of three BUFx12f of equal wire
+  length (154 um) to the three columns' pin pairs. At its own column a
+  buffer drives the phase's two partition pins, and at every column another
+  buffer roots a tree of the top's registers nearest that column.
+* After the tree builder, the registers are balanced in groups (each bank
+  gate, each first buffer of a tree) by moving late gates nearer their root
+  and putting BUFx4 ahead of early ones and of the partition drivers.
+
+Trials at the tree
+------------------
+
+Trials on run ``t10``'s placement and on run ``t11``'s own placement found
+four faults of the first scripts, each fixed before the run went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen
+     - Cause
+     - Fix
+   * - Phase C's partition pins 130 ps later than A's and B's before any
+       padding
+     - The branch buffers joined the fence of the detection FIFO, whose gate
+       was their first load, and sat in the east edge channel.
+     - A buffer joins a fence only when all its loads are in it.
+   * - Phases A and C 200 ps past the aim
+     - Two reset registers under a tree root that the tree builder had
+       cloned walked up to the phase gate, which the balancing then padded
+       nine times.
+     - The phase gates are never a group.
+   * - Whole groups 40 to 100 ps past the aim
+     - Legalising every round moved stacked delay buffers far, and loaded
+       the branches with their wires.
+     - Pad without legalising, then legalise and pad the groups left early;
+       bank gates move no higher than their root.
+   * - After the repair of global route, 1,199.8 ps at ``peak_sum``
+     - The tree builder's clone of ``u_peak``'s gate stood 220 um from the
+       root of its original in column 0.
+     - A clone hangs on the nearest root of its phase.
+
+After the tree of the run, with wires estimated (``make targets`` timing,
+``STAGE=cts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``t10`` (routed)
+     - Run ``t11`` (after the tree)
+   * - Insertion at SS
+     - 590.8 ps
+     - 461.1 ps
+   * - Skew at SS
+     - 258.4 ps
+     - 87.6 ps
+   * - Insertion at FF
+     - 406.5 ps
+     - 322.7 ps
+   * - Skew at FF
+     - 189.7 ps
+     - 67.4 ps
+   * - Partition pins at SS
+     - 345.0 to 399.5 ps
+     - 263.5 to 269.8 ps
+   * - Top registers at SS
+     - 332.5 to 527.7 ps
+     - 373.5 to 452.2 ps
+
+The balancing took 245 BUFx4 in 7 rounds for 73 groups, and no port
+register was left 15 ps ahead of the mean. The flow's report after the tree
+read +5.2 ps setup at SS and +10.0 ps hold at FF (run ``t10``: +5.5 ps and
++9.9 ps).
+
+Global route, detailed route and the ECO
+----------------------------------------
+
+Global route left no overflow. Before its repair the flow read -250.6 ps
+at SS, and after it -457.0 ps, on the scan port spans into ``u_partition_1``
+and ``u_partition_4`` (``scan_in[15]``: 610.8 ps on one span of 69.4 fF).
+Those paths are timed by the flow's constraints at half a clock period but
+cut in sign-off's func mode since commit 2c37c54; the flow's constraints
+still time them. Apart from them the worst paths read -264.5 ps, at
+``g_column[1].u_column.operand[4]_reg`` and the cue queue's entries, where
+the repair's long-wire buffers drive the column's operand registers across
+the middle of the central channel. Run ``t10`` read -133.8 ps here. The
+middle of the channel, where the column's logic lies, now also holds the
+three phase gates, the last trunk buffer, nine branch starts, three tree
+roots and the partition driver of phase B, which is a likely cause; it is
+not yet shown.
+
+Detailed route stopped after its 36 iterations with 21 markers (4,432 s;
+run ``t10`` reached 0 in 30). After the SLVT swaps the flow read -209.9 ps
+at SS. The ECO's clock slew step sized up the drivers of 6 clock nets and
+added no repeater. Its route stopped on a pin without access point
+(DRT-1231, ``u_cue_queue.entry_payload[371]_reg/SE``), and the second route
+first stopped on a held scan port span (ODB-0372), which commit 66af5cb
+mends; run again, it left 19 markers against detailed route's 21, so its
+database was kept. The markers lie on M6 and M7 over ``u_partition_5`` at
+x 391 to 393 um, along a vertical M7 wire from y 9.9 to 122.7 um.
+
+The clock picture (``doc/images/zfe_clock_tree.png``, from the
+detailed-routed database) shows that the trunk did not take the straight
+M7 wire over ``u_partition_4``: the router sent it east along the south edge
+and up the column channel, as review row C2 predicted. The partition pins
+came 69 ps later routed than estimated, and the whole block's window held
+nonetheless (``scripts/targets/clock.tcl`` on the detailed-routed database,
+extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partition pins
+     - Earliest register
+     - Latest register
+     - Insertion
+     - Skew
+   * - SS
+     - 333.0 ps at ``u_partition_0``
+     - 435.5 ps, ``u_test_clock.state[1]_reg`` (free clock)
+     - 533.4 ps, ``g_column[0].u_column.operand[6]_reg``
+     - 533.4 ps
+     - 97.9 ps
+   * - FF
+     - 246.6 ps at ``u_partition_0``
+     - 288.5 ps, ``u_test_clock.state[1]_reg``
+     - 378.4 ps, ``g_column[0].u_column.operand[6]_reg``
+     - 378.4 ps
+     - 89.9 ps
+
+Not reached at this record: the rest of the ECO (delay buffers and the slew
+step), the final database and GDS, sign-off, flat timing, ``make targets``
+on the final database, the chain maps and the scan shift simulation of run
+``t11``.
+
+Next
+----
+
+* Give the trunk straight guides over ``u_partition_4``, as the scan spans
+  have, so that it takes the route that the plan assumes (review row C2).
+* Spread the clock cells out of the middle of the central channel, where
+  the middle column's operand paths lost about 130 ps against run ``t10``.
+* Cut setup from ``scan_in`` in the flow's constraints as in sign-off's func
+  mode, so that the repair does not work for a budget that no mode has.

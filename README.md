@@ -9,91 +9,74 @@ hit. It is built in ASAP7 for 1.2 GHz as six identical hardened partitions
 (`zfe_partition`, five multiply-accumulate lanes and eight 256x64 SRAMs each)
 under one top (`zfe`), with scan shift staggered over three clock phases.
 
-![Routed partition, run p5](doc/images/zfe_partition_final.png)
-
-The routed partition (run p5): four facing SRAM pairs against the north edge,
-the lanes and bank select between them and the port edge, and 207 pins on the
-south edge.
-
 ![Routed top, run t10](doc/images/zfe_final.png)
 
-The routed top (run t10): six partitions, the south row mirrored, with the
-top's logic in the central channel and the two column channels, the cue and
-cube ports on the west edge and the detection port on the east edge.
+The routed top: six partitions, the south row mirrored, with the top's logic
+in the central channel and the two column channels, the cue and cube ports
+on the west edge and the detection port on the east edge. The partition's
+picture, the top's clock tree and the drop maps are in `doc/images`.
+
+## Targets
+
+Partition figures come from its sign-off run p5 (flow commit 182de53). Top
+figures come from run t11 (RTL of commit 2e7ff7e, flow commits b0a3948 to
+66af5cb, partition p5) where t11 is named, and otherwise from run t10
+(flow commits 182de53 to f1cc596), whose whole sign-off is the latest. The
+bench figures come from commit a047480. The runs are described in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock insertion and skew, whole block | 595 ps, 100 ps | 533.4 ps and 97.9 ps at SS, 378.4 ps and 89.9 ps at FF, detailed-routed and extracted; after the tree 461.1/87.6 ps and 322.7/67.4 ps (t10 routed: 590.8/258.4 ps, 406.5/189.7 ps) | `make targets` timing, t11 |
+| Core clock insertion and skew, partition | 595 ps, 100 ps | 191.4 ps and 49.0 ps at SS | `make targets`, p5 |
+| Core clock | 833 ps | partition setup +8.84 ps at SS; top sign-off func setup -77.5 ps at SS on 11 endpoints (t10); t11 routed -209.9 ps at SS in the flow after the SLVT swaps (`g_column[1].u_column.operand[4]_reg`) | p5, t10, t11 |
+| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top -0.47 ps at FF in sign-off (t10) | p5, t10 |
+| SLVT share of cells | at most 35% | 17.8% partition, 10.1% top | `make targets`, t10 |
+| Hold buffers | at most 8% of cell area | 2.8% partition, 5.1% top | `make targets`, t10 |
+| Partition starting utilization | 53% | 53.6% at global placement | `make targets`, p5 |
+| Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets`, t10 |
+| Outline | top at most 125,000 um², partition at most 17,100 um² | 473.04 x 261.36 um (123,634 um²); partition 142.128 x 118.8 um (16,885 um²) | t10, p5 |
+| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.276% (cue workload) and 0.063% (continuous shift); top 1.848% and 1.678%, whole block 2.124% and 1.742%; at 1.0 times the top drops VDD 1.48%, VSS 1.38% | `make targets`, p5, t10 |
+| Shift edge share | at most 40% of flops | 33.5% (group C) | chain maps, t10 |
+| Chain length and spread | at most 250 flops, within 10% | 211 flops, 2.9% (205 to 211) | chain maps, t10 |
+| Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
+| Partition cells | about 24,000 | 24,930 at synthesis, 26,575 placed | p5 |
+| Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 25,034 at synthesis with the issue window's copies kept (t10: 24,906), 30,508 placed after the ECO without fill, decap and taps (by unit in the specification's Sizes) | `make synth-top`, t11, t10 |
+| Block cells placed | about 159,000 and 48 SRAMs | 189,958 and 48 SRAMs (top 30,508, six partitions of 26,575), 19% over: the top's own logic is 9,906 cells above its estimate at synthesis, and repair, hold and clock-tree buffers add 15,472 at both levels | p5, t10 |
+| Bench | every run passes | 12 of 12 on the RTL; on the routed top sign-off's gate-level check passes 24 of 24 items | t10 |
+| Mutants | 26 of 30, 14 of 20 | partition 29 of 30, 14 of 20; top 28 of 30, 17 of 20 | s3, function checks |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | function checks at a047480 |
 
 ## Status
 
 The partition is **signed off**: `signoff run signoff/zfe_partition.toml`
-gives SIGNOFF PASS on its rebuild with scan chains that start and end beside
-their pins (run p5, flow commit 182de53), as it did before (runs s3 and s5,
-and t6 on a new machine). The top is **not signed off**: its whole sign-off
-gives SIGNOFF OPEN, 26 checks passed, every miss under a pending row. Its
-GDS and sign-off are those of run t10 (RTL of commit 2e7ff7e, flow commits
-182de53 to f1cc596, on partition p5): the top rebuilt from its power grid,
-whose M8 and M9 strap pairs now run every 6.25 um, to GDS, with the ECO's
-new slew step. Routing, DRC, LVS (metal traced to the cells' pins),
-equivalence, the gate-level runs of every workload, the static drop (VDD
-1.48%, VSS 1.38% against 2%; run t9 2.85% and 3.28%), the power grid, clock
-slew, crossings and constraints pass, and the run's figures are recorded in
-`runs/signoff.csv`. Open at sign-off: slack (func setup -77.5 ps at SS on 11
-endpoints and hold -0.47 ps at FF on 2, both at the angle zoom's `best_bin`
-registers, which the ECO's clock slew buffer clocks 94 ps later than in run
-t9; shift and capture setup pass), clocks (port skew 42.7 ps against 41.65
-ps on 9 port registers), electrical (105 pins over the slew limit at SS,
-against 281 in run t9) and the comparison with the RTL (synthesis merges
-register copies that the RTL writes on purpose; keeping them split a unit in
-placement, so that change is reverted, commit 7d8cdd4). RTL freeze is
-declared at the RTL of commit 2e7ff7e (see the specification's known
-limits). Every miss is listed in `signoff/pending`.
+gives SIGNOFF PASS (run p5, as runs s3 and s5 before it). The top is **not
+signed off**. Its latest whole sign-off is
+that of run t10 (SIGNOFF OPEN, 26 checks passed, every miss under a row of
+`signoff/pending`). Run t11 rebuilt the top from synthesis with a clock
+built from a latency plan: the whole block's clock now meets 595 ps and
+100 ps at both corners on the detailed-routed database (533.4 ps and
+97.9 ps at SS, 378.4 ps and 89.9 ps at FF, against 590.8/258.4 ps and
+406.5/189.7 ps in t10). Its setup is worse than t10's (-209.9 ps at SS in
+the flow after routing, at the middle column's operand registers), and its
+detailed route left 19 markers over `u_partition_5` that the ECO's route did
+not clear. Its ECO was still running at this commit, so run t11 has no GDS
+and no sign-off yet; `runs/top_clock_plan.rst` gives what it reached.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review table, integration notes | closed (`doc/`) |
-| RTL of partition and top, at full size | closed, `LANES` = 5, top banks clock-gated; frozen at 2e7ff7e |
-| Reference model, cases and testbench (twelve runs) | closed, all runs pass, on the RTL and on the routed top (run t10) |
+| Specification, interface, design review table, integration notes | closed (`doc/`); the clock plan's review rows C1 to C5 are open where marked |
+| RTL of partition and top, at full size | closed, `LANES` = 5, frozen at 2e7ff7e |
+| Reference model, cases and testbench | closed, twelve runs pass on the RTL and on the routed top (t10); the test clock controller's bench asserts the scan enable in func mode, in CI |
 | Mutants and coverage | closed at the bars at both levels, in CI |
-| Partition to GDS and sign-off | closed, SIGNOFF PASS (runs s3, s5, p5) |
-| Scan chains within 10% of each other | closed: 205 to 211 flops (chain maps in `doc/`) |
-| Chain map, scan shift simulation, flat timing, target scripts | written, each seen to fail on a bad case; chain maps and scan shift pass at both levels on the routed databases (runs p5, t10); flat timing of the whole block fails in 4 of 12 sessions (func setup at SS, hold at FF in each mode); targets: the top's clock skew fails, the drop at 1.25 times each workload passes (run t10) |
-| Top placed near the period | closed: -12.7 ps placed with ideal clocks, +5.5 ps after the tree (run t7) |
-| Top central channel without overflow | closed: no overflow after the tree (runs t4, t5, t6, t7, t10; t8 and t9 share t7's global route) |
-| Top clock tree to 595 ps and 100 ps | **open**: the whole block's insertion 590.8 ps at SS, skew 258.4 ps at SS and 189.7 ps at FF (run t10); sign-off: port skew 42.7 ps against 41.65 ps on 9 port registers, clock slew passes (run t10; t9 63.9 ps against 60 ps) |
-| Top detailed route, GDS, whole sign-off | partly: routed to GDS with 0 markers and run whole (runs t8, t9, t10): SIGNOFF OPEN with 26 passed (t10), routing, DRC, LVS and drop pass; not signed off, misses in `signoff/pending` |
-| `make signoff` from a clean checkout | run: both levels from the sources to GDS, the command at both levels and the project's scripts, on a clean clone of dcf37f0 with an empty HOME (run s6, 3 hours 54 minutes): partition SIGNOFF PASS, top SIGNOFF OPEN with 25 passed, figures equal to t8's; and on a clone of 20016da with that build folder, where the stamps reran the ECOs and every later step (run s7): the same verdicts, the top's final DEF equal to t9's; flat timing and targets fail as listed |
-| IR runs of both workloads, flat timing of the whole block | partly: drop closed, cue workload VDD 1.48%, VSS 1.38%, shift VDD 1.22%, VSS 1.34% (run t10, against 2%; t9 2.85% and 3.28%); flat timing **open**, fails in 4 of 12 sessions (func setup -77.5 ps at SS as sign-off and -50.6 ps across the partition edge on `scan_in[44]`; hold -0.5 ps at FF in each mode) (run t10) |
-
-## Targets
-
-Partition figures come from the sign-off of its rebuild p5 (flow commit
-182de53) where p5 is named, and otherwise from sign-off run s3 (commit
-7eb945c), which run s5 repeated from a clean clone at flow commit 5b2d6ed.
-Top figures come from run t10 (flow commits 182de53 to f1cc596: its routed
-and extracted database, its whole sign-off, `make flat-timing`, `make
-targets` and the chain maps), and where named from run t7 (to global
-route, flow commits 182de53 to 2ac5f39), both from the RTL of commit
-2e7ff7e.
-The bench figures come from commit a047480. The runs are described in
-`runs/`.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 833 ps | partition setup +8.84 ps at SS (p5); top +5.5 ps at SS after the tree and -133.8 ps after global route and its repair (t7, flow); t10: sign-off func setup -77.5 ps at SS (`u_angle_zoom`'s `best_bin[0]_reg` to `angle_offset[15]_reg`, 11 endpoints, behind the ECO's clock slew buffer; t9 -57.3 ps on 6), shift and capture pass, flat -77.5 ps | p5, t7, t10 |
-| Hold at SS and FF, three modes | met | partition +9.44 ps at FF (p5); top -0.47 ps at FF in sign-off on `best_bin[1]_reg/SI` (2 endpoints in func and capture, 1 in shift), flat -0.5 ps (t10; t9 passed, worst +1.2 ps) | p5, t10 |
-| Core clock insertion and skew | 595 ps, 100 ps | partition 191.4 ps and 49.0 ps at SS; whole block 590.8 ps and 258.4 ps at SS, 406.5 ps and 189.7 ps at FF (routed) | `make targets`, t10 |
-| SLVT share of cells | at most 35% | 17.8% partition, 10.1% top | `make targets`, t10 |
-| Hold buffers | at most 8% of cell area | 2.8% partition, 5.1% top | `make targets`, t10 |
-| Partition starting utilization | 53% | 53.6% at global placement | `make targets` |
-| Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets` |
-| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.276% (cue workload, 20.33 mW at 1.0 times) and 0.063% (continuous shift, 4.56 mW); top 1.848% and 1.678%, whole block 2.124% and 1.742%; at 1.0 times the top drops VDD 1.48%, VSS 1.38% at the cue workload (sign-off's bar 2%) | `make targets`, p5, t10 |
-| Shift edge share | at most 40% of flops | 33.5% (group C) | chain maps, t10 |
-| Chain length | at most 250 flops | 211 | chain maps |
-| Chain spread | within 10% | 2.9% (205 to 211) | chain maps |
-| Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
-| Partition cells | about 24,000 | 24,930 at synthesis, 26,575 placed | p5 |
-| Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 24,906 at synthesis (size check passes), 30,136 after global route, 30,514 after the ECO (30,447 in t9), without fill and taps | `make synth-top`, t7, t10 |
-| Bench | every run passes | 12 of 12 on the RTL; on the routed top sign-off's gate-level check passes 24 of 24 items | t10 |
-| Mutants | 26 of 30, 14 of 20 | partition 29 of 30, 14 of 20; top 28 of 30, 17 of 20 | s3, function checks |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | function checks at a047480 |
+| Partition to GDS and sign-off | closed, SIGNOFF PASS (p5) |
+| Top clock to 595 ps and 100 ps | **met after routing in run t11** (`make targets` timing on the routed database); not yet through the ECO, GDS and sign-off |
+| Top setup and hold | **open**: sign-off -77.5 ps setup and -0.47 ps hold (t10); t11 -209.9 ps in the flow after routing |
+| Top slew | **open**: 105 pins over the limit at SS in sign-off (t10); the ECO now adds its delay buffers before the slew step (t11) |
+| Comparison with the RTL | **cause found and fixed in t11's netlist**: only the issue window's merged stages defeat the check's pairing; kept apart (3 more flops), the check passes on an unplaced database; t10's sign-off still lists it |
+| Flat timing | **open** on t10: fails in 4 of 12 sessions (func setup at SS on the same 11 endpoints as sign-off, hold -0.5 ps at FF in each mode); the port budgets and the func-mode scan inputs now match sign-off |
+| Targets | **open** on t10: 27 pass, the whole block's clock skew fails there (met on t11 after routing) |
+| Hand-off views and reports | written: `make handoff` (both levels, every view, a manifest) and `make reports` (timing and drop summaries from t10 and p5); release 1.0 is not made |
+| `make signoff` from a clean checkout | last run at 20016da (run s7), not at this flow |
 
 ## Using the repository
 
@@ -110,14 +93,16 @@ The test command is `make ci`. It runs the function checks of the top
 placement with the floorplan and scan check, the top's synthesis, the scan
 shift simulation of the placed partition with the chain map and simulation
 seen to fail on a cut chain, the early constraint checks at both levels, the
-partition's bench where it stands, the four-state reset simulation, and the
-bench's scan chain check on good and broken stand-ins, and ends with a line
-`N passed, N failed`.
+partition's bench where it stands, the four-state reset simulation, the
+test clock controller's bench, and the bench's scan chain check on good and
+broken stand-ins, and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The checks above, about 20 minutes on 15 cores. |
-| `make signoff` | Both levels from the sources to GDS, `signoff run` at both levels, the shift workload's drop, and the project's own scripts. |
+| `make signoff` | Both levels from the sources to GDS, `signoff run` at both levels, the shift workload's drop, the project's own scripts, and the hand-off views. |
+| `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff`, from the final databases. |
+| `make reports TOP_RUN=... PARTITION_RUN=...` | The timing and drop summaries of `doc/` from the latest sign-off, flat timing and targets. |
 | `make final-partition abstract-partition` | The partition to GDS and its abstract and timing views. |
 | `make final-top` | The top to GDS (needs the partition). |
 | `make targets` | The project's target scripts on the latest databases, into `build/targets/targets.tsv`. |
@@ -125,7 +110,7 @@ bench's scan chain check on good and broken stand-ins, and ends with a line
 | `make scan-shift-partition`, `make scan-shift-top` | The scan shift simulation of a level's netlist. |
 | `make flat-timing` | Flat timing of the whole block in each mode at the slow and fast corners. |
 | `make fourstate` | The four-state reset simulation in Icarus. |
-| `make pictures` | The layout pictures of `doc/images` from the build databases. |
+| `make pictures` | The layout pictures of `doc/images` from the build databases, the top's clock tree among them. |
 | `python3 model/zfe_model.py --out tests/cases` | Regenerates the test cases. |
 
 `build/` holds every result and is never committed. Each stage keeps its
@@ -137,5 +122,8 @@ database and restarts only when the content of its inputs changes.
 * `doc/interface.rst`: ports, packet formats, arithmetic and ordering rules.
 * `doc/design_review.rst`: the review findings and what covers each.
 * `doc/verification.rst`: the model, the testbench and what is not tested.
-* `doc/integration.rst`: notes for chip integration.
+* `doc/integration.rst`: notes for chip integration, with the hand-off views.
+* `doc/timing_summary.rst`, `doc/ir_summary.rst`: the timing of each mode and
+  the drop of each workload, generated by `make reports`.
+* `doc/scan_chains_*.tsv`: the chain maps of both levels.
 * `runs/`: the table of runs and their records.
