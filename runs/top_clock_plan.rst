@@ -170,10 +170,15 @@ extracted):
      - 378.4 ps
      - 89.9 ps
 
-Not reached at this record: the rest of the ECO (delay buffers and the slew
-step), the final database and GDS, sign-off, flat timing, ``make targets``
-on the final database, the chain maps and the scan shift simulation of run
-``t11``.
+The ECO's delay step then added 66 delay buffers ahead of the data pins
+that still missed hold at FF, with none left, and its route again kept 19
+markers against 21 (2,372 s: each ECO route runs the router's full 36
+iterations against the markers it cannot clear). The slew step, now the
+last, found 287 pins over the 320 ps limit at SS (run ``t10``: 385 before
+its slew step), planned 140 stronger drivers with 1 net left, and was routing them
+at this record. Not reached: the final database and GDS, sign-off, flat
+timing, ``make targets`` on the final database, the chain maps and the scan
+shift simulation of run ``t11``.
 
 Next
 ----
