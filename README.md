@@ -75,7 +75,7 @@ and no sign-off yet; `runs/top_clock_plan.rst` gives what it reached.
 | Comparison with the RTL | **cause found and fixed in t11's netlist**: only the issue window's merged stages defeat the check's pairing; kept apart (3 more flops), the check passes on an unplaced database; t10's sign-off still lists it |
 | Flat timing | **open** on t10: fails in 4 of 12 sessions (func setup at SS on the same 11 endpoints as sign-off, hold -0.5 ps at FF in each mode); the port budgets and the func-mode scan inputs now match sign-off |
 | Targets | **open** on t10: 27 pass, the whole block's clock skew fails there (met on t11 after routing) |
-| Hand-off views and reports | written: `make handoff` (both levels, every view, a manifest) and `make reports` (timing and drop summaries from t10 and p5); release 1.0 is not made |
+| Hand-off views and reports | written: `make handoff` (both levels, every view, a manifest; it now refuses the top's func SDC, which changed after t10's sign-off read it) and `make reports` (timing and drop summaries from t10 and p5); release 1.0 is not made |
 | `make signoff` from a clean checkout | last run at 20016da (run s7), not at this flow |
 
 ## Using the repository
