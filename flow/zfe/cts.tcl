@@ -302,12 +302,7 @@ set_propagated_clock [all_clocks]
 # run t11 hung 220 um from its root and read 1,200 ps after global route.
 proc phase_of_root {net} {
   while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -384,12 +379,7 @@ proc clock_group_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   set below ""
   while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }

@@ -1,8 +1,8 @@
 # Second route of the ECO's repairs
 # Runs in a session of its own on the repaired database that eco_route.tcl,
-# or with RETRY=slew eco_slew.tcl, kept when the router stopped. The wires of
-# the touched nets and of the nets whose pins had no access point are taken
-# off, and the router runs again.
+# or with RETRY=slew eco_slew.tcl and with RETRY=detour eco_detour.tcl, kept
+# when the router stopped. The wires of the touched nets and of the nets
+# whose pins had no access point are taken off, and the router runs again.
 source flow/$::env(DESIGN)/setup.tcl
 set dir [stage_dir eco]
 file mkdir $dir/reports
@@ -45,10 +45,11 @@ foreach name $names {
 puts "eco: wires of $cleared of [llength $names] nets taken off for the second route"
 
 # The slew repairs keep their nets' guides, with guides added at the moved
-# pins (eco_slew.tcl), and are routed within them
-if {$retry eq "slew"} {
+# pins (eco_slew.tcl), and the moved repeaters' nets have guides along their
+# straight ways (eco_detour.tcl); both are routed within them
+if {$retry in {slew detour}} {
   if {[catch {route_detailed $dir/reports/eco_retry${suffix}_drc.rpt} message]} {
-    puts "eco: second route stopped, the database without the slew repairs stays: [lindex [split $message \n] 0]"
+    puts "eco: second route stopped, the database without the $retry repairs stays: [lindex [split $message \n] 0]"
     exit
   }
   report_stage eco

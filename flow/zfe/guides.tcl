@@ -1,4 +1,4 @@
-# Top global route, second step: the scan port spans' guides
+# Top global route, second step: the guides of the scan port spans and the clock trunk
 source flow/zfe/setup.tcl
 # Global route never takes a net over a partition, not even on M7, which
 # the partitions leave free: on run t7's routed database every gcell over a
@@ -23,6 +23,14 @@ proc gcell_box {grid die x y spread} {
   return [list $xlo $ylo $xhi $yhi]
 }
 
+# Gcells on each side of an M7 run. Three gcells (1.71 um) held a run over
+# a partition beside a 0.544 um M7 supply strap, and where the scan ports of
+# neighbouring chains share a column, two or three runs at once: in run t11
+# detailed route left 19 of its 21 markers where scan_in_port_75 and 76,
+# between x 390.45 and 392.16 um over u_partition_5, dropped to M6 and met
+# the partition and the supply there.
+set m7_spread 3
+
 proc add_guide {net layer via_layer box {term 0}} {
   set tech [[ord::get_db] getTech]
   lassign $box xlo ylo xhi yhi
@@ -41,11 +49,39 @@ proc add_stack_guides {net box} {
   }
 }
 
-proc straighten_scan_spans {} {
+# Draw a net's guides as a stack at the near end, and from each far end a
+# stack, one M7 run in the far end's column to the near end's row, and an M6
+# jog along that row to the near end's column
+proc straighten_span {net near_end far_ends} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set grid [$block getGCellGrid]
-  if {$grid eq "NULL"} {
+  set near_box [$near_end getBBox]
+  set px [expr {([$near_box xMin] + [$near_box xMax]) / 2}]
+  set py [expr {([$near_box yMin] + [$near_box yMax]) / 2}]
+  $net clearGuides
+  add_stack_guides $net [gcell_box $grid $die $px $py 1]
+  foreach iterm $far_ends {
+    set box [$iterm getBBox]
+    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    add_stack_guides $net [gcell_box $grid $die $fx $fy 1]
+    # M7 from the far end's row to the near end's row, in the far end's column,
+    # seven gcells wide
+    lassign [gcell_box $grid $die $fx $fy $::m7_spread] xlo ylo1 xhi yhi1
+    lassign [gcell_box $grid $die $fx $py $::m7_spread] - ylo2 - yhi2
+    add_guide $net M7 M7 [list $xlo [expr {min($ylo1, $ylo2)}] $xhi [expr {max($yhi1, $yhi2)}]]
+    # down to M6 and along the near end's row to its column
+    add_guide $net M6 M7 [gcell_box $grid $die $fx $py 1]
+    lassign [gcell_box $grid $die [expr {min($fx, $px)}] $py 1] xlo ylo - yhi
+    lassign [gcell_box $grid $die [expr {max($fx, $px)}] $py 1] - - xhi -
+    add_guide $net M6 M6 [list $xlo $ylo $xhi $yhi]
+  }
+}
+
+proc straighten_scan_spans {} {
+  set block [ord::get_db_block]
+  if {[$block getGCellGrid] eq "NULL"} {
     error "straighten_scan_spans: no gcell grid; run global route first"
   }
   set spans 0
@@ -65,32 +101,35 @@ proc straighten_scan_spans {} {
     if {$port_end eq "" || [llength $far_ends] == 0} {
       error "straighten_scan_spans: [$net getName] has no port buffer or no far end"
     }
-    set port_box [$port_end getBBox]
-    set px [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set py [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    $net clearGuides
-    add_stack_guides $net [gcell_box $grid $die $px $py 1]
-    foreach iterm $far_ends {
-      set box [$iterm getBBox]
-      set fx [expr {([$box xMin] + [$box xMax]) / 2}]
-      set fy [expr {([$box yMin] + [$box yMax]) / 2}]
-      add_stack_guides $net [gcell_box $grid $die $fx $fy 1]
-      # M7 from the far end's row to the port's row, in the far end's column
-      lassign [gcell_box $grid $die $fx $fy 1] xlo ylo1 xhi yhi1
-      lassign [gcell_box $grid $die $fx $py 1] - ylo2 - yhi2
-      add_guide $net M7 M7 [list $xlo [expr {min($ylo1, $ylo2)}] $xhi [expr {max($yhi1, $yhi2)}]]
-      # down to M6 and along the port's row to its column
-      add_guide $net M6 M7 [gcell_box $grid $die $fx $py 1]
-      lassign [gcell_box $grid $die [expr {min($fx, $px)}] $py 1] xlo ylo - yhi
-      lassign [gcell_box $grid $die [expr {max($fx, $px)}] $py 1] - - xhi -
-      add_guide $net M6 M6 [list $xlo $ylo $xhi $yhi]
-    }
+    straighten_span $net $port_end $far_ends
     incr spans
   }
   puts "route: guides of $spans scan port spans drawn straight on M7"
   return $spans
 }
 
+# The clock trunk runs from its buffer beside the clk pin in the south edge
+# channel to its buffer in the central channel. Global route took it round
+# the east column channel in run t11 (93.4 ps of wire and a 281.6 ps slew at
+# the central buffer, at SS), so its guides are drawn straight on M7 over the
+# partition between them, with the jog in the south edge channel.
+proc straighten_clock_trunk {} {
+  set block [ord::get_db_block]
+  set first [$block findInst clock_trunk_0]
+  set second [$block findInst clock_trunk_1]
+  if {$first eq "NULL" || $second eq "NULL"} {
+    error "straighten_clock_trunk: no clock_trunk_0 or clock_trunk_1"
+  }
+  set net [[$first findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $second} {
+    error "straighten_clock_trunk: [$net getName] does not drive clock_trunk_1 alone"
+  }
+  straighten_span $net [$first findITerm Y] $loads
+  puts "route: guides of the clock trunk [$net getName] drawn straight on M7"
+}
+
 open_stage groute
 straighten_scan_spans
+straighten_clock_trunk
 save_stage groute

@@ -101,6 +101,17 @@ proc report_channels {report} {
   puts "report: global route overflow $total, in the central channel $central"
 }
 
+# The instance that drives a net, or "" if none does
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  return $driver
+}
+
 # Phase group of a top flop: the topmost clock gate above its clock pin. Bank
 # clock gates and buffers are walked through up to the test clock
 # controller's gate.
@@ -108,13 +119,8 @@ proc phase_gate_of {inst} {
   set gate ""
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
       break
     }
     set master [[$driver getMaster] getName]
@@ -137,12 +143,8 @@ proc order_by_clock_gate {flops} {
   set members {}
   foreach inst $flops {
     set net [[$inst findITerm CLK] getNet]
-    set driver [$net getName]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
+    set driver [net_driver $net]
+    set driver [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
     dict lappend members $driver $inst
   }
   set keyed {}
