@@ -121,9 +121,11 @@ proc straighten_clock_trunk {} {
     error "straighten_clock_trunk: no clock_trunk_0 or clock_trunk_1"
   }
   set net [[$first findITerm Y] getNet]
+  # The trunk also feeds the chain of the free-clock registers' buffers,
+  # which gets its own run from its column
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $second} {
-    error "straighten_clock_trunk: [$net getName] does not drive clock_trunk_1 alone"
+  if {[lsearch -exact [lmap iterm $loads {$iterm getInst}] $second] < 0} {
+    error "straighten_clock_trunk: [$net getName] does not drive clock_trunk_1"
   }
   straighten_span $net [$first findITerm Y] $loads
   puts "route: guides of the clock trunk [$net getName] drawn straight on M7"
