@@ -55,3 +55,12 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["sync_rst_n_reg", "u_reset.u_sync.meta_rst_n_reg"]
 reason = "rst_n asserts asynchronously and is released on clk by the two-flop reset synchronizer"
+
+# Scan inputs in functional mode, where the mode's constraints cut setup from
+# scan_in and the check therefore takes scan_in as asynchronous (run t11)
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_partition_*.scan_in"]
+modes = ["func"]
+reason = "with test_mode at 0 the test clock controller holds every scan enable at 0 (asserted by its testbench), so no register takes scan_in in functional mode; the shift and capture modes time scan_in on the scan clocks"

@@ -45,54 +45,70 @@ set eco_clock_sizes {
   ICGx1 ICGx4 ICGx2 ICGx4 ICGx3 ICGx4
   BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f
 }
+# Each pass sizes up or buffers the nets still over the limit, so that a
+# driver sized up to the strongest of its kind and still over gets its
+# repeater in the next pass. In run t11 one pass sized a BUFx12f to a
+# BUFx16f that still drove part_cube_valid[4]_reg 71 um away, and sign-off
+# read 126 ps at TT there (35 register pins over 60 ps).
+set eco_clock_passes 3
 proc repair_clock_slew {} {
-  set nets [dict create]
-  set over [dict create]
-  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk]] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $::eco_clock_slew} {
-      set net [get_nets -of_objects $pin]
-      dict set nets [get_full_name $net] $net
-      dict lappend over [get_full_name $net] $pin
-    }
-  }
   set dbu [[ord::get_db] getDbuPerMicron]
   set sized 0
   set buffered 0
-  dict for {name net} $nets {
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      continue
+  set first_nets -1
+  for {set pass 1} {$pass <= $::eco_clock_passes} {incr pass} {
+    set nets [dict create]
+    set over [dict create]
+    foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk]] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $::eco_clock_slew} {
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+        dict lappend over [get_full_name $net] $pin
+      }
     }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    set stronger {}
-    if {[regexp {^([A-Z]+x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]
-        && [dict exists $::eco_clock_sizes $kind]} {
-      set stronger [get_lib_cells -quiet */[dict get $::eco_clock_sizes $kind]_ASAP7_75t_$flavour]
+    if {$first_nets < 0} {
+      set first_nets [dict size $nets]
     }
-    if {[llength $stronger] > 0} {
-      replace_cell $cell [lindex $stronger 0]
-      incr sized
-      continue
+    puts "eco: clock slew pass $pass, [dict size $nets] nets over $::eco_clock_slew ps"
+    if {[dict size $nets] == 0} {
+      break
     }
-    set loads [dict get $over $name]
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [sta::sta_to_db_pin $load] iterm
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    dict for {name net} $nets {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set stronger {}
+      if {[regexp {^([A-Z]+x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]
+          && [dict exists $::eco_clock_sizes $kind]} {
+        set stronger [get_lib_cells -quiet */[dict get $::eco_clock_sizes $kind]_ASAP7_75t_$flavour]
+      }
+      if {[llength $stronger] > 0} {
+        replace_cell $cell [lindex $stronger 0]
+        incr sized
+        continue
+      }
+      set loads [dict get $over $name]
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [sta::sta_to_db_pin $load] iterm
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+      set x [expr {(double($sum_x) / [llength $loads] + $driver_x) / 2 / $dbu}]
+      set y [expr {(double($sum_y) / [llength $loads] + $driver_y) / 2 / $dbu}]
+      insert_buffer -buffer_cell [lindex $::clock_buffers end] -net $net -load_pins $loads \
+        -location [list $x $y] -buffer_name eco_clock_buffer_$buffered -net_name eco_clock_net_$buffered
+      incr buffered
     }
-    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
-    set x [expr {(double($sum_x) / [llength $loads] + $driver_x) / 2 / $dbu}]
-    set y [expr {(double($sum_y) / [llength $loads] + $driver_y) / 2 / $dbu}]
-    insert_buffer -buffer_cell [lindex $::clock_buffers end] -net $net -load_pins $loads \
-      -location [list $x $y] -buffer_name eco_clock_buffer_$buffered -net_name eco_clock_net_$buffered
-    incr buffered
   }
-  puts "eco: clock slew over $::eco_clock_slew ps on [dict size $nets] nets, $sized drivers sized up, $buffered repeaters added"
+  puts "eco: clock slew over $::eco_clock_slew ps on $first_nets nets, $sized drivers sized up, $buffered repeaters added"
 }
 
 proc route_repairs {} {
