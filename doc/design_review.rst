@@ -4,8 +4,8 @@ Design review
 Before design work the plan was checked by working concrete cases through it,
 and the corrected plan was checked again where it had changed. The table keeps
 every fault that was shown with a failing case: R1 to R13 from the first
-review, S1 to S4 from the second, and C1 to C5 from the review of the top's
-clock latency plan. Bench runs are named by their plusarg
+review, S1 to S4 from the second, C1 to C5 from the review of the top's
+clock latency plan, and C6 from run ``t11``'s sign-off. Bench runs are named by their plusarg
 (``+test=NAME``) of the top-level testbench ``tb/zfe_tb.sv``, and flow runs by
 their record in ``runs/``. A run marked as planned does not exist yet.
 
@@ -202,16 +202,23 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        M6 and M7, and a branch on M2 against one on M6 differs by about
        54 ps, which does not shrink at FF.
      - medium
-     - Open. Run ``t11``'s trunk took guides mostly on M6, and its partition
-       pins came 69 ps later routed than estimated (333.0 against 264.0 ps);
-       the window still held (97.9 ps at SS, 89.9 ps at FF). Straight guides
-       for the trunk, as the scan spans have, are the next fix.
-     - ``make targets`` on the routed database of run ``t11``.
+     - Trunk: straight M7 guides over the partition since commit 6ac7244,
+       in run ``t12``. Run ``t11``'s trunk went round the east column
+       channel (93.4 ps of wire and 281.6 ps of slew at SS), and its
+       partition pins came 69 ps later routed than estimated (333.0 against
+       264.0 ps); the window held after detailed route (97.9 ps at SS,
+       89.9 ps at FF). Branches: open; a trial with other constraints moved
+       a tree root's net from M6 and M7 to M2 to M5 and clocked its far
+       registers 120 ps later at FF (``runs/top_detour.rst``).
+     - ``make targets`` on the routed databases of runs ``t11`` and
+       ``t12``.
    * - C3
      - The port register rule delays only registers that come early, while
        sign-off holds port registers to the mean from both sides.
      - medium
      - Open. Late port registers are left to the balancing of their group.
+       Run ``t11``'s sign-off read 52.5 ps at SS on 3 of 251 port
+       registers, the worst ``u_cube_port.ready_reg_reg`` 52.6 ps late.
      - Sign-off's port skew check of each run.
    * - C4
      - The aim puts the partitions' registers, as the partition's target
@@ -228,5 +235,25 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        half a 120-flop bank would see about 92 ps.
      - low
      - Open. Run ``t11`` cloned one gate, of ``u_peak`` (20 registers). The
-       ECO's clock slew step sizes up the driver of a net over the limit.
+       ECO's clock slew step sizes up the driver of a net over the limit,
+       and since commit 3d858fc puts a repeater on one still over in a
+       further pass; run ``t11``'s one pass left 35 register clock pins over
+       60 ps at TT (126.0 ps at ``part_cube_valid[4]_reg``, a tree net, not
+       the clone).
      - The ECO's clock slew report and sign-off's clock slew check.
+   * - C6
+     - The free-clock registers hang on a chain of 17 BUFx4 that leads the
+       gated registers' median by 20 ps at SS. A chain of cells speeds up at
+       FF more than the wire-heavy gated tree, so at FF they come 140 ps
+       before the port registers. They set the early end of the whole
+       block's window at both corners, and in shift and capture, where they
+       alone remain on ``clk``, they give the mean arrival that the port
+       budgets count from.
+     - high
+     - Open. Found in run ``t11``'s sign-off: skew 110.8 ps at SS and
+       112.3 ps at FF on the final database, and 222 hold misses of
+       functional inputs at FF in shift and capture (-56.7 ps). A free
+       clock feed built like the branches, or shift and capture port
+       budgets counted from the scan clocks' registers, would mend it.
+     - ``make targets`` and sign-off's shift and capture hold on each run
+       (``runs/top_clock_plan.rst``).

@@ -202,13 +202,18 @@ detection. The range FFT must be able to hold its output while
 ``det_tready`` may be held at 0 for any time without loss, but the block then
 stops taking cues.
 
-Sign-off of run ``t10`` meets every port budget at SS and FF in all three
-modes. The closest are ``det_tready`` with 2.3 ps of setup slack in ``func``
-at SS and 2.0 ps of hold slack at FF, and ``cube_tready`` with 3.1 ps of
-setup slack in ``shift`` and ``capture`` at SS. Sign-off's port skew check,
-which holds every port register within 41.65 ps of the mean arrival, is
-missed by 1.1 ps on 9 of 281 port registers, so the budgets of those
-registers' ports can be short by that much.
+Sign-off of run ``t11`` meets the port budgets in ``func`` at SS and FF
+but for hold at FF into ``u_cube_port.ready_reg_reg`` (-9.2 ps, from
+``u_cue_decoder.beat_valid_reg`` inside the block). In ``shift`` and
+``capture`` it misses ``det_tlast``'s output budget by 4.4 ps at SS, and
+hold at FF on 222 paths from functional inputs such as ``cue_tvalid`` by up
+to 56.7 ps: in those modes only the free-clock registers stay on ``clk``,
+so the budgets count from their arrival, which run ``t11`` clocks 140 ps
+ahead of the port registers at FF (design review, row C6). Sign-off's port
+skew check, which holds every port register within 41.65 ps of the mean
+arrival, is missed by 10.9 ps on 3 of 251 port registers, so the budgets of
+those registers' ports can be short by that much. Run ``t10`` met every
+budget, with a port skew miss of 1.1 ps.
 
 Test
 ----
@@ -280,9 +285,9 @@ inversions, and first and last flop. The block's map names a partition's
 flops under its instance. Each map ends with the flops on each shift edge.
 ``make chain-maps`` traces them from the routed databases with
 ``scripts/chain_map.tcl``, and the maps of this release come from runs
-``p5`` and ``t10``.
+``p5`` and ``t11``.
 
-.. list-table:: Shift edges of the whole block (runs ``p5`` and ``t10``)
+.. list-table:: Shift edges of the whole block (runs ``p5`` and ``t11``)
    :header-rows: 1
 
    * - Phase group
@@ -291,12 +296,12 @@ flops under its instance. Each map ends with the flops on each shift edge.
      - Share of the scanned flops
    * - A
      - 26
-     - 5,359
+     - 5,362
      - 33.3%
    * - B
      - 26
      - 5,354
-     - 33.3%
+     - 33.2%
    * - C
      - 26
      - 5,388
@@ -400,7 +405,7 @@ random data. It is shared between the levels, because their drops add along
 the supply path (specification, section Power grid and static IR drop). The
 drop in the package and above the bumps is not included.
 
-.. list-table:: Drop shares at 1.25 times each workload's power (runs ``p5`` and ``t10``)
+.. list-table:: Drop shares at 1.25 times each workload's power (runs ``p5`` and ``t11``)
    :header-rows: 1
 
    * - Level
@@ -413,16 +418,16 @@ drop in the package and above the bumps is not included.
      - 0.063%
    * - Top, counted from the bumps
      - 2.5%
-     - 1.848%
-     - 1.678%
+     - 1.683%
+     - 1.681%
    * - Whole block, the sum of both
      - 3.0%
-     - 2.124%
-     - 1.742%
+     - 1.959%
+     - 1.745%
 
-At its own power the block takes 132.6 mW with back-to-back cues (sign-off
-run ``t10``, typical corner). The top's analysis of the shift workload counts
-each partition at its cue power, so its 131.0 mW and its drop are upper
+At its own power the block takes 133.5 mW with back-to-back cues (sign-off
+run ``t11``, typical corner). The top's analysis of the shift workload counts
+each partition at its cue power, so its 131.2 mW and its drop are upper
 bounds. With the partitions at their own shift power of 4.56 mW the block
 takes about 36 mW in shift. The Static drop summary gives each rail, the
 worst instances and the drop maps. Every SRAM figure rests on the macro's
@@ -434,7 +439,7 @@ Hand-off views
 You gather the hand-off views from the final databases of both levels, and
 name the runs that built them as the table of runs does::
 
-    make handoff HANDOFF_PARTITION_RUN=p5 HANDOFF_TOP_RUN=t10
+    make handoff HANDOFF_PARTITION_RUN=p5 HANDOFF_TOP_RUN=t11
 
 They go to ``build/handoff/zfe/`` and ``build/handoff/zfe_partition/``, or
 under the folder that you set in ``HANDOFF_OUT``. The target reads the
@@ -516,21 +521,23 @@ frames wait for cues and cues for frames, and the range FFT must buffer while
 arrived, so the SoC must send one.
 
 The block is not signed off. The partition passes its sign-off (run ``p5``).
-The top's sign-off of run ``t10`` and the project's own scripts miss the
+The top's sign-off of run ``t11`` and the project's own scripts miss the
 items below, each of which stands in ``signoff/pending``. The Timing summary
 gives every mode and corner.
 
-* Setup in ``func`` at SS misses by 77.5 ps on 11 endpoints, on paths from
-  the angle zoom's ``best_bin[0]_reg`` and from the columns' magnitude
-  registers, and hold at FF misses by 0.5 ps on 2 endpoints. Setup in
-  ``shift`` and ``capture`` passes, with 3.1 ps to spare.
-* The whole block's clock skew is 258.4 ps at SS against 100 ps (``make
-  targets``), and sign-off's port skew misses as given above.
-* 105 pins exceed the slew limit at SS.
-* Sign-off's comparison of the top's netlist with its RTL is open, because
-  synthesis merges register copies that the RTL writes on purpose. The
-  equivalence check passes.
-* Flat timing of the whole block (``make flat-timing``) fails in 4 of 12
-  sessions: ``func`` at SS on the setup paths above and on a path from
-  ``scan_in[44]`` into a partition's scan flops, and each mode at FF on the
-  hold paths above.
+* Setup in ``func`` at SS misses by 59.6 ps on 10 endpoints, on paths into
+  the angle zoom's ``report_reg`` and the enables of the cue issue's context
+  clock gates, and hold at FF
+  by 9.2 ps on 4 endpoints. In ``shift`` and ``capture``, setup misses by
+  20.4 ps (the test clock controller's ``shift_applied`` into a bank gate's
+  enable) and hold at FF by 56.7 ps on 222 functional inputs, as given
+  above.
+* The whole block's clock skew is 110.8 ps at SS and 112.3 ps at FF against
+  100 ps (``make targets``), and sign-off's port skew misses as given above.
+* 57 pins exceed the slew limit at SS, and 35 register clock pins exceed
+  60 ps at TT.
+* The routed top has 18 routing markers where two scan port spans cross
+  ``u_partition_5`` on M7, which sign-off's routing and LVS checks fail.
+* Flat timing of the whole block (``make flat-timing``) fails in the block
+  sessions of every mode with the slacks above; every partition session
+  passes.

@@ -223,15 +223,25 @@ list the command's own figures.
      - detailed route and the ECO's routes 0 markers; sign-off routing, DRC and LVS pass
      - 30,514 cells without fill and taps, 87.0% of the top's free area
    * - ``t11``
-     - top on ``p5`` from synthesis: the issue window's stages kept apart, the clock from a latency plan (trunk, matched branches, balanced roots), the ECO's clock repair by stronger drivers and its delay buffers ahead of the slew step
-     - 2e7ff7e, flow b0a3948 to 66af5cb
-     - the ECO after its second route (19 markers kept); the delay and slew steps, GDS and sign-off not reached at this record; whole block clock 533.4 ps and 97.9 ps at SS, 378.4 ps and 89.9 ps at FF routed
-     - placed -25.0; after the tree +5.2; after global route's repair -457.0 (``scan_in`` spans, cut in sign-off's func mode) and -264.5 otherwise; routed -209.9 after the SLVT swaps (``g_column[1].u_column.operand[4]_reg``)
-     - -1,175.9 routed after the SLVT swaps (flow)
-     - after the tree +10.0 ps at FF
+     - top on ``p5`` from synthesis: the issue window's stages kept apart, the clock from a latency plan (trunk, matched branches, balanced roots), the ECO's clock repair by stronger drivers, its delay buffers ahead of the slew step, and the detour step (6ac7244) run by hand last
+     - 2e7ff7e, flow b0a3948 to 66af5cb, detour step 6ac7244
+     - GDS and whole sign-off: SIGNOFF FAIL, 23 passed; failed rtl (stale pending row), crossings (scan inputs in func, listed since 3d858fc), routing and lvs (18 markers); open slack, clocks, electrical
+     - placed -25.0; after the tree +5.2; after global route's repair -457.0 (``scan_in`` spans) and -264.5 otherwise; routed -209.9 after the SLVT swaps; sign-off -59.6 after the detour step (``threshold[4]_reg`` to ``u_angle_zoom.report_reg``, 10 endpoints); shift and capture setup -20.4
+     - -200.2 in sign-off (func, SS)
+     - sign-off func -9.2 ps at FF on 4 endpoints; shift and capture -56.7 ps at FF on 222 (functional inputs against the free-clock registers' arrival)
      - 0
-     - detailed route 21 markers after 36 iterations, the ECO's route 19 (M6 and M7 over ``u_partition_5`` at x 392 um)
-     - 28,986 cells after global route, 29,267 after the ECO route, 87.0% of the top's free area
+     - detailed route 21 markers after 36 iterations, the ECO's last route 18 (scan spans over ``u_partition_5``)
+     - 29,327 cells at final as the SLVT target counts them, 11.3% SLVT; whole block clock on the final database 546.2/110.8 ps at SS, 400.8/112.3 ps at FF
+   * - ``t12``
+     - top on ``p5``: ``t11``'s placement, tree and global route (the same inputs), with the trunk's straight M7 guides, the spans' M7 runs seven gcells wide, and the ECO with the detour step and clock slew repair in passes
+     - 2e7ff7e, flow 79eb8c6 to 3d858fc
+     - running at this record: see ``top_detour.rst``
+     - after the tree and global route as ``t11``
+     - as ``t11`` to global route
+     - as ``t11`` to global route
+     - 0
+     - detailed route 6 markers at its latest iteration read
+     - as ``t11`` to global route
 
 The records below explain the runs that decided something.
 
@@ -257,4 +267,7 @@ The records below explain the runs that decided something.
   step and why the earlier trial broke the route, and the top's whole
   sign-off (``t10``).
 * ``top_clock_plan.rst``: the top's clock built from a latency plan, the
-  trials at the tree, and the rebuild to GDS (``t11``).
+  trials at the tree, the rebuild to GDS, the detour step and the top's
+  whole sign-off (``t11``).
+* ``top_detour.rst``: the run with the trunk's and spans' guides and the
+  ECO's detour step (``t12``).

@@ -1,21 +1,21 @@
 name,figure,value
 zfe,bench_cue_cycles,1638
 zfe,bench_lanes,5
-zfe,cell_area_um2,4698.42
+zfe,cell_area_um2,4650.86
 zfe,core_area_um2,122052
 zfe,cue_lane_cycles,8190
 zfe,die_area_um2,123634
-zfe,excepted_endpoints,14
-zfe,exceptions,9
-zfe,hold_slack_ns,-0.00047
+zfe,excepted_endpoints,92
+zfe,exceptions,10
+zfe,hold_slack_ns,-0.056735
 zfe,max_delays_ns,0.833
 zfe,multicycles,7
 zfe,period_ns,0.833
-zfe,power_mw,132.614
-zfe,setup_slack_ns,-0.077538
-zfe,synth_cells,24906
-zfe,timed_endpoints,52998
-zfe,wire_length_um,356871
+zfe,power_mw,133.54
+zfe,setup_slack_ns,-0.059642
+zfe,synth_cells,25034
+zfe,timed_endpoints,52944
+zfe,wire_length_um,368065
 zfe_partition,bench_cue_cycles,1638
 zfe_partition,bench_lanes,5
 zfe_partition,cell_area_um2,3199.81

@@ -175,17 +175,123 @@ that still missed hold at FF, with none left, and its route again kept 19
 markers against 21 (2,372 s: each ECO route runs the router's full 36
 iterations against the markers it cannot clear). The slew step, now the
 last, found 287 pins over the 320 ps limit at SS (run ``t10``: 385 before
-its slew step), planned 140 stronger drivers with 1 net left, and was routing them
-at this record. Not reached: the final database and GDS, sign-off, flat
-timing, ``make targets`` on the final database, the chain maps and the scan
-shift simulation of run ``t11``.
+its slew step) and made 140 drivers stronger, with 1 net left. Its route
+stopped on a pin without access point, and the second route kept 18
+markers.
+
+The detour step
+---------------
+
+The worst paths after routing all ran the same way. A BUFx24 in the central
+channel at x 232 um drove a wire repeater that the repair after global
+route had put in the west column channel (x 163 um, y 79 um), which drove
+an operand register of the middle column in the east column channel (x 309
+um, y 95 um): 240 to 324 ps of wire for 112 um of straight way through the
+channels. Global route never takes a net over a partition, and it had sent
+these nets round through the west column and south edge channels, since the
+central channel between x 232 and 309 um was full; the repair then placed
+its repeaters on that detour. The congestion map of global route shows the
+central channel saturated from the west edge to x 310 um, in run ``t10``
+as in ``t11``.
+
+A new ECO step (``flow/zfe/eco_detour.tcl``, commit 6ac7244) lists each
+repeater on a path that misses setup whose two wires take at least 100 ps
+and whose pins lie at least 30 um beyond the straight way from its driver
+to its load, moves it to the middle of that way, legalises it with every
+other cell fixed, and routes its two nets within guides along the way. On
+run ``t11``'s database, after the slew step, it listed 6 repeaters (paths
+at -200.4 to -45.7 ps) and moved each within 3.5 um of its target; the
+route stopped on a pin without access point, and the second route kept 18
+markers (1,337 s). It was run by hand, with run ``t11``'s constraints, as
+the last step of the ECO; the Makefile runs it there from commit 6ac7244.
+
+The final database and sign-off
+-------------------------------
+
+The final stage and the GDS were run by hand with run ``t11``'s
+constraints (the flow's constraints of commit 6ac7244 were withdrawn again
+in 79eb8c6, so they equal t11's), then the bump feed points were checked
+(``make check-bumps``: they match) and the whole sign-off ran with
+``--record``. It gave SIGNOFF FAIL, 23 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run ``t11``
+     - Run ``t10``
+   * - rtl
+     - fails only because nothing fails under its pending row: the
+       comparison with the RTL passes, so the row is removed
+     - open
+   * - crossings
+     - fails: the 48 partition scan inputs, which the func mode's cut on
+       ``scan_in`` (session 11) makes asynchronous there; an entry in
+       ``signoff/zfe.toml`` (commit 3d858fc) lists them, and ``signoff run
+       --only crossings`` then passes, 8 of 8
+     - passed
+   * - routing, lvs
+     - fail on the 18 markers: the M7 runs of ``scan_in_port_75`` and 76
+       over ``u_partition_5`` dropped to M6 and met the supply
+     - passed
+   * - slack
+     - func setup -59.6 ps at SS on 10 endpoints, ``threshold[4]_reg`` to
+       ``u_angle_zoom.report_reg``; func hold -9.2 ps at FF on 4; shift and
+       capture setup -20.4 ps (``u_test_clock.shift_applied_reg`` to a bank
+       gate's SE) and output setup -4.4 ps; shift and capture hold -56.7 ps
+       at FF on 222 endpoints
+     - -77.5 ps setup on 11, -0.47 ps hold
+   * - clocks
+     - port skew 52.5 ps at SS on 3 of 251 port registers; clock slew
+       126.0 ps at TT on 35 register pins
+     - port skew 42.7 ps; clock slew passed
+   * - electrical
+     - 57 pins over the slew limit at SS (worst 0.51 ns)
+     - 105 pins
+   * - ir, power, drc, equiv, gatesim, mutants, bench
+     - pass (drop on the shift workload passes too)
+     - pass
+
+``make flat-timing`` fails in the block sessions of every mode with the
+same worst slacks (func -59.6 ps at SS and -9.2 ps at FF, shift -56.7 ps at
+FF), and passes in every partition session. ``make targets`` passes every
+target but the whole block's clock skew on the final database: 110.8 ps at
+SS and 112.3 ps at FF, with insertion at 546.2 and 400.8 ps. On the
+detailed-routed database it had read 97.9 and 89.9 ps; the ECO's delay
+buffers and sized clock drivers moved the latest register
+(``u_cube_port.bus_select[1]_reg``) 13 ps later at SS, while the earliest
+stayed the free-clock register ``u_test_clock.state[1]_reg``.
+
+Causes found
+------------
+
+* The free-clock registers. The plan clocks them through a chain of 17
+  BUFx4 to lead the gated registers' median by 20 ps at SS (they drive the
+  scan enable and the resets). The chain is all cells, the gated tree
+  largely wire, so at FF the lead grows: the free registers come 140 ps
+  before the port registers at FF. They set the early end of the whole
+  block's window at both corners, and in shift and capture, where every
+  other register is on a scan clock, they alone give ``clk``'s mean arrival
+  from which the port budgets count: hence the 222 hold misses on the
+  functional inputs. A free-clock feed whose delay tracks the branches (a
+  fourth branch of the same build), or port budgets in those modes counted
+  from the scan clocks' registers, is the next fix; neither is made.
+* The central channel. Besides the operand detours, the repair's repeaters
+  of the cue broadcast to ``u_partition_2`` run along the north edge
+  channel from the west edge (``wire6358`` at x 9 um to ``wire6357`` at x
+  155 um, 0.51 ns of slew), and a net of the tree root of phase B drops to
+  M2 to M5 when the channel's M6 is taken (a trial showed it). The channel
+  is 11.88 um, the requirements' limit is 12 um, the partitions own M1 to
+  M6 and global route sees no M7 capacity over them; the top's east-west
+  traffic has no other way. This bounds every repair of the top.
+* The markers over ``u_partition_5``: two scan spans shared a column of
+  three gcells (1.71 um) beside an M7 supply strap.
 
 Next
 ----
 
-* Give the trunk straight guides over ``u_partition_4``, as the scan spans
-  have, so that it takes the route that the plan assumes (review row C2).
-* Spread the clock cells out of the middle of the central channel, where
-  the middle column's operand paths lost about 130 ps against run ``t10``.
-* Cut setup from ``scan_in`` in the flow's constraints as in sign-off's func
-  mode, so that the repair does not work for a budget that no mode has.
+Run ``t12`` (``runs/top_detour.rst``) keeps this placement, tree and global
+route, and changes the guides (the trunk straight on M7, the spans' M7 runs
+seven gcells wide) and the ECO (the detour step, clock slew in passes).
+Still open from this run: the free-clock feed, the port register rule's
+late side (review C3), and the north edge channel's long repeaters.

@@ -9,7 +9,7 @@ hit. It is built in ASAP7 for 1.2 GHz as six identical hardened partitions
 (`zfe_partition`, five multiply-accumulate lanes and eight 256x64 SRAMs each)
 under one top (`zfe`), with scan shift staggered over three clock phases.
 
-![Routed top, run t10](doc/images/zfe_final.png)
+![Routed top, run t11](doc/images/zfe_final.png)
 
 The routed top: six partitions, the south row mirrored, with the top's logic
 in the central channel and the two column channels, the cue and cube ports
@@ -20,29 +20,29 @@ picture, the top's clock tree and the drop maps are in `doc/images`.
 
 Partition figures come from its sign-off run p5 (flow commit 182de53). Top
 figures come from run t11 (RTL of commit 2e7ff7e, flow commits b0a3948 to
-66af5cb, partition p5) where t11 is named, and otherwise from run t10
-(flow commits 182de53 to f1cc596), whose whole sign-off is the latest. The
-bench figures come from commit a047480. The runs are described in `runs/`.
+66af5cb with the ECO's detour step of 6ac7244, partition p5), whose whole
+sign-off is the latest, unless another run is named. The bench figures come
+from commit a047480. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion and skew, whole block | 595 ps, 100 ps | 533.4 ps and 97.9 ps at SS, 378.4 ps and 89.9 ps at FF, detailed-routed and extracted; after the tree 461.1/87.6 ps and 322.7/67.4 ps (t10 routed: 590.8/258.4 ps, 406.5/189.7 ps) | `make targets` timing, t11 |
+| Core clock insertion and skew, whole block | 595 ps, 100 ps | final database: 546.2 ps and **110.8 ps** at SS, 400.8 ps and **112.3 ps** at FF (fail; the free-clock registers set the early end, review C6); detailed-routed before the ECO: 533.4/97.9 ps and 378.4/89.9 ps (t10: 590.8/258.4 ps, 406.5/189.7 ps) | `make targets`, t11 |
 | Core clock insertion and skew, partition | 595 ps, 100 ps | 191.4 ps and 49.0 ps at SS | `make targets`, p5 |
-| Core clock | 833 ps | partition setup +8.84 ps at SS; top sign-off func setup -77.5 ps at SS on 11 endpoints (t10); t11 routed -209.9 ps at SS in the flow after the SLVT swaps (`g_column[1].u_column.operand[4]_reg`) | p5, t10, t11 |
-| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top -0.47 ps at FF in sign-off (t10) | p5, t10 |
-| SLVT share of cells | at most 35% | 17.8% partition, 10.1% top | `make targets`, t10 |
-| Hold buffers | at most 8% of cell area | 2.8% partition, 5.1% top | `make targets`, t10 |
+| Core clock | 833 ps | partition setup +8.84 ps at SS; top sign-off func setup **-59.6 ps** at SS on 10 endpoints (t10: -77.5 ps on 11); shift and capture -20.4 ps | p5, t11 |
+| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top func **-9.2 ps** at FF on 4 endpoints, shift and capture **-56.7 ps** at FF on 222 (functional inputs, review C6) | p5, t11 |
+| SLVT share of cells | at most 35% | 17.8% partition, 11.3% top | `make targets`, t11 |
+| Hold buffers | at most 8% of cell area | 2.8% partition, 2.9% top | `make targets`, t11 |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets`, p5 |
-| Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets`, t10 |
-| Outline | top at most 125,000 um², partition at most 17,100 um² | 473.04 x 261.36 um (123,634 um²); partition 142.128 x 118.8 um (16,885 um²) | t10, p5 |
-| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.276% (cue workload) and 0.063% (continuous shift); top 1.848% and 1.678%, whole block 2.124% and 1.742%; at 1.0 times the top drops VDD 1.48%, VSS 1.38% | `make targets`, p5, t10 |
-| Shift edge share | at most 40% of flops | 33.5% (group C) | chain maps, t10 |
-| Chain length and spread | at most 250 flops, within 10% | 211 flops, 2.9% (205 to 211) | chain maps, t10 |
+| Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets`, t11 |
+| Outline | top at most 125,000 um², partition at most 17,100 um² | 473.04 x 261.36 um (123,634 um²); partition 142.128 x 118.8 um (16,885 um²) | t11, p5 |
+| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.276% (cue workload) and 0.063% (continuous shift); top 1.683% and 1.681%, whole block 1.959% and 1.745% | `make targets`, p5, t11 |
+| Shift edge share | at most 40% of flops | 33.5% (group C) | chain maps, t11 |
+| Chain length and spread | at most 250 flops, within 10% | 211 flops, 2.9% (205 to 211) | chain maps, t11 |
 | Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
 | Partition cells | about 24,000 | 24,930 at synthesis, 26,575 placed | p5 |
-| Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 25,034 at synthesis with the issue window's copies kept (t10: 24,906), 30,508 placed after the ECO without fill, decap and taps (by unit in the specification's Sizes) | `make synth-top`, t11, t10 |
-| Block cells placed | about 159,000 and 48 SRAMs | 189,958 and 48 SRAMs (top 30,508, six partitions of 26,575), 19% over: the top's own logic is 9,906 cells above its estimate at synthesis, and repair, hold and clock-tree buffers add 15,472 at both levels | p5, t10 |
-| Bench | every run passes | 12 of 12 on the RTL; on the routed top sign-off's gate-level check passes 24 of 24 items | t10 |
+| Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 25,034 at synthesis with the issue window's copies kept (t10: 24,906); 29,327 at final in t11 as the SLVT target counts them; 30,508 placed after the ECO in t10 without fill, decap and taps (by unit in the specification's Sizes) | `make synth-top`, t11, t10 |
+| Block cells placed | about 159,000 and 48 SRAMs | 189,958 and 48 SRAMs in t10 (top 30,508, six partitions of 26,575), 19% over: the top's own logic is 9,906 cells above its estimate at synthesis, and repair, hold and clock-tree buffers add 15,472 at both levels | p5, t10 |
+| Bench | every run passes | 12 of 12 on the RTL; on the routed top sign-off's gate-level check passes 24 of 24 items | t11 |
 | Mutants | 26 of 30, 14 of 20 | partition 29 of 30, 14 of 20; top 28 of 30, 17 of 20 | s3, function checks |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | function checks at a047480 |
 
@@ -50,32 +50,32 @@ bench figures come from commit a047480. The runs are described in `runs/`.
 
 The partition is **signed off**: `signoff run signoff/zfe_partition.toml`
 gives SIGNOFF PASS (run p5, as runs s3 and s5 before it). The top is **not
-signed off**. Its latest whole sign-off is
-that of run t10 (SIGNOFF OPEN, 26 checks passed, every miss under a row of
-`signoff/pending`). Run t11 rebuilt the top from synthesis with a clock
-built from a latency plan: the whole block's clock now meets 595 ps and
-100 ps at both corners on the detailed-routed database (533.4 ps and
-97.9 ps at SS, 378.4 ps and 89.9 ps at FF, against 590.8/258.4 ps and
-406.5/189.7 ps in t10). Its setup is worse than t10's (-209.9 ps at SS in
-the flow after routing, at the middle column's operand registers), and its
-detailed route left 19 markers over `u_partition_5` that the ECO's route did
-not clear. Its ECO was still running at this commit, so run t11 has no GDS
-and no sign-off yet; `runs/top_clock_plan.rst` gives what it reached.
+signed off**. Its latest whole sign-off is that of run t11, the first
+closure attempt with the clock latency plan: SIGNOFF FAIL, 23 checks
+passed. Of its failures, rtl fails only because its pending row is stale
+(the comparison with the RTL now passes, and the row is removed), crossings
+is mended by a listed entry (seen to pass with `--only crossings`), and
+routing and LVS fail on 18 markers where two scan spans met the supply over
+`u_partition_5`; slack, clocks and electrical stay open under
+`signoff/pending`. Run t12, the second attempt (guides for the trunk and
+the spans, and the ECO's detour step), was in detailed route at this
+commit; `runs/top_detour.rst` gives what it reached.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review table, integration notes | closed (`doc/`); the clock plan's review rows C1 to C5 are open where marked |
+| Specification, interface, design review table, integration notes | closed (`doc/`); the clock plan's review rows C1 to C6 are open where marked |
 | RTL of partition and top, at full size | closed, `LANES` = 5, frozen at 2e7ff7e |
-| Reference model, cases and testbench | closed, twelve runs pass on the RTL and on the routed top (t10); the test clock controller's bench asserts the scan enable in func mode, in CI |
+| Reference model, cases and testbench | closed, twelve runs pass on the RTL and on the routed top (t11); the test clock controller's bench asserts the scan enable in func mode, in CI |
 | Mutants and coverage | closed at the bars at both levels, in CI |
 | Partition to GDS and sign-off | closed, SIGNOFF PASS (p5) |
-| Top clock to 595 ps and 100 ps | **met after routing in run t11** (`make targets` timing on the routed database); not yet through the ECO, GDS and sign-off |
-| Top setup and hold | **open**: sign-off -77.5 ps setup and -0.47 ps hold (t10); t11 -209.9 ps in the flow after routing |
-| Top slew | **open**: 105 pins over the limit at SS in sign-off (t10); the ECO now adds its delay buffers before the slew step (t11) |
-| Comparison with the RTL | **cause found and fixed in t11's netlist**: only the issue window's merged stages defeat the check's pairing; kept apart (3 more flops), the check passes on an unplaced database; t10's sign-off still lists it |
-| Flat timing | **open** on t10: fails in 4 of 12 sessions (func setup at SS on the same 11 endpoints as sign-off, hold -0.5 ps at FF in each mode); the port budgets and the func-mode scan inputs now match sign-off |
-| Targets | **open** on t10: 27 pass, the whole block's clock skew fails there (met on t11 after routing) |
-| Hand-off views and reports | written: `make handoff` (both levels, every view, a manifest; it now refuses the top's func SDC, which changed after t10's sign-off read it) and `make reports` (timing and drop summaries from t10 and p5); release 1.0 is not made |
+| Top clock to 595 ps and 100 ps | **open**: met after detailed route in t11 (97.9 ps and 89.9 ps), 110.8 ps and 112.3 ps on its final database, from the free-clock registers' early arrival (review C6) |
+| Top setup and hold | **open**: sign-off func setup -59.6 ps on 10 endpoints after the ECO's detour step (from -209.9 ps), func hold -9.2 ps, shift and capture hold -56.7 ps on 222 functional inputs (t11) |
+| Top slew | **open**: 57 pins over the limit at SS in sign-off (t11; t10: 105), long repeaters of the cue broadcast along the north edge channel; clock slew 126.0 ps at TT on 35 pins, which the ECO now repairs in passes |
+| Top routing and LVS | **open** in t11 (18 markers, two scan spans over `u_partition_5`); passed in t10; t12 widens the spans' M7 runs |
+| Comparison with the RTL | **closed**: passes in t11's sign-off (equiv and rtl) |
+| Flat timing | **open** on t11: the block sessions of every mode fail with sign-off's worst slacks; every partition session passes |
+| Targets | **open** on t11: every target passes but the whole block's clock skew |
+| Hand-off views and reports | written: `make handoff` (both levels, every view, a manifest) and `make reports` (timing and drop summaries from t11 and p5); release 1.0 is not made |
 | `make signoff` from a clean checkout | last run at 20016da (run s7), not at this flow |
 
 ## Using the repository
