@@ -218,6 +218,8 @@ $(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco_hold,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_hold.tcl)
 	@$(call run,$(@D),eco_route,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_route.tcl)
 	@$(call run,$(@D),eco_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
+	@$(call run,$(@D),eco_retry_2,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
+	@$(call run,$(@D),eco_retry_3,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_unbuffer_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_unbuffer.tcl)
 	@$(call run,$(@D),eco_unbuffer_remove,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=remove THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_unbuffer.tcl)
 	@$(call run,$(@D),eco_delay_setup,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=setup THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
@@ -225,9 +227,13 @@ $(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco_slew_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
 	@$(call run,$(@D),eco_slew_apply,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=apply THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
 	@$(call run,$(@D),eco_slew_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
+	@$(call run,$(@D),eco_slew_retry_2,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
+	@$(call run,$(@D),eco_slew_retry_3,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_detour_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_detour.tcl)
 	@$(call run,$(@D),eco_detour_apply,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=apply THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_detour.tcl)
 	@$(call run,$(@D),eco_detour_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=detour THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
+	@$(call run,$(@D),eco_detour_retry_2,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=detour THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
+	@$(call run,$(@D),eco_detour_retry_3,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=detour THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 
 $(T)/final/inputs.sha: $(T)/eco/zfe.odb $(P)/final/zfe_partition.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) \
 		flow/zfe/setup.tcl flow/stages/final.tcl scripts/gds.sh FORCE

@@ -4,6 +4,7 @@
 # when the router stopped. The wires of the touched nets and of the nets
 # whose pins had no access point are taken off, and the router runs again.
 source flow/$::env(DESIGN)/setup.tcl
+source flow/zfe/eco_lib.tcl
 set dir [stage_dir eco]
 file mkdir $dir/reports
 set retry [expr {[info exists ::env(RETRY)] ? $::env(RETRY) : ""}]
@@ -44,13 +45,38 @@ foreach name $names {
 }
 puts "eco: wires of $cleared of [llength $names] nets taken off for the second route"
 
+# Where the router stops again on pins without access point, their nets join
+# the list and the repaired database stays for the next retry, which the
+# Makefile runs up to three times; otherwise the repaired database is given
+# up. In run t12 the second route stopped on g_column[2]'s
+# g_slot[1].stored[35]_reg/SE, a pin that the first route had not named, and
+# the ECO went on without its hold and clock slew repairs.
+proc route_stopped {message kept} {
+  global dir suffix names
+  set more {}
+  foreach name [pins_without_access $message] {
+    if {[lsearch -exact $names $name] < 0 && [lsearch -exact $more $name] < 0} {
+      lappend more $name
+    }
+  }
+  if {[llength $more] > 0} {
+    set handle [open $dir/retry${suffix}_nets.txt a]
+    puts $handle [join $more \n]
+    close $handle
+    puts "eco: second route stopped on pins without access point of [llength $more] more nets, listed for the next retry; $kept stays for now: [lindex [split $message \n] 0]"
+  } else {
+    file delete $dir/retry$suffix.odb
+    puts "eco: second route stopped, $kept stays: [lindex [split $message \n] 0]"
+  }
+  exit
+}
+
 # The slew repairs keep their nets' guides, with guides added at the moved
 # pins (eco_slew.tcl), and the moved repeaters' nets have guides along their
 # straight ways (eco_detour.tcl); both are routed within them
 if {$retry in {slew detour}} {
   if {[catch {route_detailed $dir/reports/eco_retry${suffix}_drc.rpt} message]} {
-    puts "eco: second route stopped, the database without the $retry repairs stays: [lindex [split $message \n] 0]"
-    exit
+    route_stopped $message "the database without the $retry repairs"
   }
   report_stage eco
   report_clock_tree eco
@@ -132,8 +158,7 @@ puts "eco: $detoured nets with guides more than $detour_limit um beyond their pi
 
 # Keep the swapped database where the router stops again
 if {[catch {route_detailed $dir/reports/eco_retry_drc.rpt} message]} {
-  puts "eco: second route stopped, the swapped database stays: [lindex [split $message \n] 0]"
-  exit
+  route_stopped $message "the swapped database"
 }
 report_stage eco
 report_clock_tree eco
