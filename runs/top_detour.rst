@@ -31,8 +31,33 @@ clone's registers 120 ps later at FF. With ``t11``'s constraints, run
 the tree +5.2 ps setup at SS and +10.0 ps hold at FF; after global route's
 repair -457.0 ps).
 
-Progress
---------
+Detailed route and the ECO
+--------------------------
 
-Detailed route was at 6 markers in its later iterations when this record
-was written (``t11``: 21 at the end). The ECO, GDS and sign-off follow.
+Detailed route ended with 2 markers after its 36 iterations (3,655 s; run
+``t11``: 21), both M2 shorts at the detection FIFO's fence in the east edge
+channel (x 460 um, y 125 um), where ``t11`` had one of its own. None lies
+on a scan span: the wider M7 runs cleared the 18 of ``t11``. The flow read
+-316.6 ps at SS on the extracted routed database (``t11``: -348.3 ps) and
+-180.2 ps after the SLVT swaps (``t11``: -209.9 ps), still on the middle
+column's operand registers, which the detour step comes to last.
+
+The ECO's clock slew repair, now in passes, sized up the drivers of 6
+clock nets in its first pass, found 6 nets still over 62 ps in the second
+and gave each a repeater, and found none in the third.
+
+The ECO's route stopped on a pin without access point (DRT-1231), and so
+did its second route, on ``g_column[2].u_column.g_slot[1].stored[35]_reg/SE``,
+a pin that the first had not named. The ECO then went on from the database
+with the SLVT swaps alone, without its 281 hold buffers and clock slew
+repairs. That was stopped, and the retry changed (commit 08b3a96): a retry
+that stops on new pins lists their nets and keeps the repaired database,
+and the Makefile runs each retry up to three times. The ECO was run again
+from its start. Its first retry stopped on the same pin and listed its net;
+the second was routing when this record was written. Its global route sent
+two repaired clock nets (``clknet_1_1__leaf_clock_top_clk_a_1_net`` and
+``clknet_2_0_0_u_angle_zoom.best_clk``) 189 to 191 um beyond their pins'
+box, which will show in the clock of their registers.
+
+Not reached at this record: the rest of the ECO (delay, slew and detour
+steps), the GDS, sign-off and the project's checks of run ``t12``.

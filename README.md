@@ -58,8 +58,9 @@ is mended by a listed entry (seen to pass with `--only crossings`), and
 routing and LVS fail on 18 markers where two scan spans met the supply over
 `u_partition_5`; slack, clocks and electrical stay open under
 `signoff/pending`. Run t12, the second attempt (guides for the trunk and
-the spans, and the ECO's detour step), was in detailed route at this
-commit; `runs/top_detour.rst` gives what it reached.
+the spans, and the ECO's detour step), left 2 markers after detailed route
+(t11: 21) and was in its ECO at this commit, with no GDS or sign-off yet;
+`runs/top_detour.rst` gives what it reached.
 
 | Item | State |
 |---|---|
@@ -71,7 +72,7 @@ commit; `runs/top_detour.rst` gives what it reached.
 | Top clock to 595 ps and 100 ps | **open**: met after detailed route in t11 (97.9 ps and 89.9 ps), 110.8 ps and 112.3 ps on its final database, from the free-clock registers' early arrival (review C6) |
 | Top setup and hold | **open**: sign-off func setup -59.6 ps on 10 endpoints after the ECO's detour step (from -209.9 ps), func hold -9.2 ps, shift and capture hold -56.7 ps on 222 functional inputs (t11) |
 | Top slew | **open**: 57 pins over the limit at SS in sign-off (t11; t10: 105), long repeaters of the cue broadcast along the north edge channel; clock slew 126.0 ps at TT on 35 pins, which the ECO now repairs in passes |
-| Top routing and LVS | **open** in t11 (18 markers, two scan spans over `u_partition_5`); passed in t10; t12 widens the spans' M7 runs |
+| Top routing and LVS | **open** in t11 (18 markers, two scan spans over `u_partition_5`); passed in t10; t12, with the spans' M7 runs widened, left 2 markers after detailed route, at the detection FIFO's fence |
 | Comparison with the RTL | **closed**: passes in t11's sign-off (equiv and rtl) |
 | Flat timing | **open** on t11: the block sessions of every mode fail with sign-off's worst slacks; every partition session passes |
 | Targets | **open** on t11: every target passes but the whole block's clock skew |
