@@ -49,8 +49,15 @@ set eco_clock_sizes {
 # driver sized up to the strongest of its kind and still over gets its
 # repeater in the next pass. In run t11 one pass sized a BUFx12f to a
 # BUFx16f that still drove part_cube_valid[4]_reg 71 um away, and sign-off
-# read 126 ps at TT there (35 register pins over 60 ps).
-set eco_clock_passes 3
+# read 126 ps at TT there (35 register pins over 60 ps). Run t12 ran three
+# passes: the second put 6 repeaters halfway to the far pins, in the full
+# central channel, and the incremental global route sent their input nets
+# up to 191 um beyond their pins' box (clknet_1_1__leaf_clock_top_clk_a_1_net
+# from the east column channel round the south edge). Setup then read
+# -553.8 ps at SS after the second route (u_cue_decoder.ready_reg_reg),
+# against -180.2 ps before the repairs; the link to the detours was not
+# traced. One pass is kept until such repeaters get guides of their own.
+set eco_clock_passes 1
 proc repair_clock_slew {} {
   set dbu [[ord::get_db] getDbuPerMicron]
   set sized 0
