@@ -233,9 +233,9 @@ list the command's own figures.
      - detailed route 21 markers after 36 iterations, the ECO's last route 18 (scan spans over ``u_partition_5``)
      - 29,327 cells at final as the SLVT target counts them, 11.3% SLVT; whole block clock on the final database 546.2/110.8 ps at SS, 400.8/112.3 ps at FF
    * - ``t12``
-     - top on ``p5``: ``t11``'s placement, tree and global route (the same inputs), with the trunk's straight M7 guides, the spans' M7 runs seven gcells wide, and the ECO with the detour step, clock slew repair in passes and retries until every pin is found
-     - 2e7ff7e, flow 79eb8c6 to 08b3a96
-     - the ECO's second retry, running at this record (``top_detour.rst``)
+     - top on ``p5``: ``t11``'s placement, tree and global route (the same inputs), with the trunk's straight M7 guides, the spans' M7 runs seven gcells wide, and the ECO with the detour step and retries until every pin is found (clock slew repair in passes tried and withdrawn)
+     - 2e7ff7e, flow 79eb8c6 to 609cdd8
+     - the ECO, run a third time from its start at this record: the second stopped after the clock slew repair's repeaters and their detoured nets (``top_detour.rst``)
      - as ``t11`` to global route; routed -316.6, -180.2 after the SLVT swaps (``g_column[1].u_column.operand[4]_reg``)
      - -1,155.9 after the SLVT swaps (flow)
      - as ``t11`` to global route

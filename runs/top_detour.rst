@@ -17,8 +17,10 @@ What changes
 * Each M7 run of a scan span is seven gcells wide (three before), since
   ``t11``'s 18 remaining markers lay where two spans shared three gcells
   beside an M7 supply strap over ``u_partition_5``.
-* The ECO ends with the detour step (``flow/zfe/eco_detour.tcl``), and its
-  clock slew repair runs in up to three passes (commit 3d858fc).
+* The ECO ends with the detour step (``flow/zfe/eco_detour.tcl``), its
+  clock slew repair ran in up to three passes (commit 3d858fc, back to one
+  in 609cdd8), and each retry runs until the router finds every pin
+  (commit 08b3a96).
 
 A trial that also timed setup from ``scan_in`` over six cycles in the
 flow's constraints (commit 6ac7244) was withdrawn before the run
@@ -53,11 +55,22 @@ with the SLVT swaps alone, without its 281 hold buffers and clock slew
 repairs. That was stopped, and the retry changed (commit 08b3a96): a retry
 that stops on new pins lists their nets and keeps the repaired database,
 and the Makefile runs each retry up to three times. The ECO was run again
-from its start. Its first retry stopped on the same pin and listed its net;
-the second was routing when this record was written. Its global route sent
-two repaired clock nets (``clknet_1_1__leaf_clock_top_clk_a_1_net`` and
-``clknet_2_0_0_u_angle_zoom.best_clk``) 189 to 191 um beyond their pins'
-box, which will show in the clock of their registers.
+from its start. Its first retry stopped on the same pin and listed its net,
+and the second routed with 2 markers, as many as detailed route left
+(1,645 s, all 36 iterations against the two markers at the FIFO's fence).
 
-Not reached at this record: the rest of the ECO (delay, slew and detour
-steps), the GDS, sign-off and the project's checks of run ``t12``.
+That route's global route had sent two repaired clock nets 189 to 191 um
+beyond their pins' box. Both were input nets of the repeaters that the
+clock slew repair's second pass had put halfway to the far pins, in the
+central channel: ``clknet_1_1__leaf_clock_top_clk_a_1_net`` ran from its
+driver in the east column channel (x 309 um, y 102 um) round the south edge
+to its repeater at x 251 um, y 128 um. After the route the flow read
+-553.8 ps of setup at SS (``u_cue_decoder.ready_reg_reg``, 71 endpoints
+below zero), against -180.2 ps before the repairs; the link between the two
+was not traced, because the stopped make removed the ECO database. The
+clock slew repair is back to one pass (commit 609cdd8), as in ``t11``, until
+such repeaters get guides of their own, and the ECO runs a third time from
+its start.
+
+Not reached at this record: the third ECO, the GDS, sign-off and the
+project's checks of run ``t12``.

@@ -59,7 +59,8 @@ routing and LVS fail on 18 markers where two scan spans met the supply over
 `u_partition_5`; slack, clocks and electrical stay open under
 `signoff/pending`. Run t12, the second attempt (guides for the trunk and
 the spans, and the ECO's detour step), left 2 markers after detailed route
-(t11: 21) and was in its ECO at this commit, with no GDS or sign-off yet;
+(t11: 21) and was in its ECO, run a third time from its start, at this
+commit, with no GDS or sign-off yet;
 `runs/top_detour.rst` gives what it reached.
 
 | Item | State |
