@@ -10,7 +10,11 @@ sta::set_thread_count $::env(FLAT_THREADS)
 set top_module zfe
 set partition_module zfe_partition
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_partition_4 u_partition_5}
+# The partition's clock input; a bad-input case may name another
 set partition_clock clk
+if {[info exists ::env(FLAT_PARTITION_CLOCK)]} {
+  set partition_clock $::env(FLAT_PARTITION_CLOCK)
+}
 
 if {$scope eq "block"} {
   set name ${mode}_$corner
