@@ -242,18 +242,24 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        the clone).
      - The ECO's clock slew report and sign-off's clock slew check.
    * - C6
-     - The free-clock registers hang on a chain of 17 BUFx4 that leads the
-       gated registers' median by 20 ps at SS. A chain of cells speeds up at
-       FF more than the wire-heavy gated tree, so at FF they come 140 ps
-       before the port registers. They set the early end of the whole
-       block's window at both corners, and in shift and capture, where they
-       alone remain on ``clk``, they give the mean arrival that the port
-       budgets count from.
+     - The free-clock registers hang on a chain of 17 BUFx4 that the tree
+       step aims, with wires estimated, 20 ps ahead of the gated registers'
+       median at SS. Routing delays the wire-heavy gated tree and not the
+       chain, which taps the trunk ahead of its long wire (the partition
+       pins came 69 ps later routed than estimated, the trunk's detour of
+       row C2 among the causes), so
+       on run ``t11``'s final database they lead the port registers' mean
+       arrival by 50.6 ps at SS and 57.2 ps at FF. They set the early end of
+       the whole block's window at both corners, and in shift and capture,
+       where they alone remain on ``clk``, they give the arrival that the
+       port budgets count from (274.4 ps at FF, against 420.8 ps at
+       ``u_cube_port.ready_reg_reg``).
      - high
      - Open. Found in run ``t11``'s sign-off: skew 110.8 ps at SS and
        112.3 ps at FF on the final database, and 222 hold misses of
-       functional inputs at FF in shift and capture (-56.7 ps). A free
-       clock feed built like the branches, or shift and capture port
+       functional inputs at FF in shift and capture (-56.7 ps). Aiming the
+       chain on the routed database, a free clock feed built like the
+       branches, or shift and capture port
        budgets counted from the scan clocks' registers, would mend it.
      - ``make targets`` and sign-off's shift and capture hold on each run
        (``runs/top_clock_plan.rst``).

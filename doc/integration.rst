@@ -208,8 +208,9 @@ but for hold at FF into ``u_cube_port.ready_reg_reg`` (-9.2 ps, from
 ``capture`` it misses ``det_tlast``'s output budget by 4.4 ps at SS, and
 hold at FF on 222 paths from functional inputs such as ``cue_tvalid`` by up
 to 56.7 ps: in those modes only the free-clock registers stay on ``clk``,
-so the budgets count from their arrival, which run ``t11`` clocks 140 ps
-ahead of the port registers at FF (design review, row C6). Sign-off's port
+so the budgets count from their arrival, which run ``t11`` clocks 57.2 ps
+ahead of the port registers' mean at FF and 146.4 ps ahead of
+``u_cube_port.ready_reg_reg`` (design review, row C6). Sign-off's port
 skew check, which holds every port register within 41.65 ps of the mean
 arrival, is missed by 10.9 ps on 3 of 251 port registers, so the budgets of
 those registers' ports can be short by that much. Run ``t10`` met every

@@ -911,14 +911,14 @@ of run ``t11``). The distribution is built by construction:
   they ran 250 ps ahead, and the scan enable and resets that they drive
   missed hold at 4,944 endpoints (run ``t5``). Registers more than 20 um
   apart get chains of their own, because one chain's last buffer driving
-  them all gave their clock pins 197 ps of slew at TT. The chain is aimed at
-  SS only. Being all cells, it speeds up at FF more than the wire-heavy
-  gated tree: in run ``t11`` the free registers came 140 ps before the port
-  registers at FF, set the early end of the whole block's window at both
-  corners (110.8 ps at SS, 112.3 ps at FF on the final database), and in
-  ``shift`` and ``capture``, where they alone remain on ``clk``, gave the
-  mean arrival from which the port budgets count (design review, row C6).
-  This is open.
+  them all gave their clock pins 197 ps of slew at TT. The chain is aimed
+  with the wires estimated after the tree, and routing delays the gated
+  tree but not the chain: on run ``t11``'s final database the free
+  registers led the port registers' mean by 50.6 ps at SS and 57.2 ps at
+  FF, set the early end of the whole block's window at both corners
+  (110.8 ps at SS, 112.3 ps at FF), and in ``shift`` and ``capture``, where
+  they alone remain on ``clk``, gave the arrival from which the port
+  budgets count (design review, row C6). This is open.
 * Port registers whose clock comes more than 15 ps ahead of the mean
   arrival, from which the port budgets count, get a buffer on a leaf net of
   their own. After the balancing of run ``t11`` none of 278 did.

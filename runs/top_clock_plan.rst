@@ -266,16 +266,24 @@ Causes found
 ------------
 
 * The free-clock registers. The plan clocks them through a chain of 17
-  BUFx4 to lead the gated registers' median by 20 ps at SS (they drive the
-  scan enable and the resets). The chain is all cells, the gated tree
-  largely wire, so at FF the lead grows: the free registers come 140 ps
-  before the port registers at FF. They set the early end of the whole
-  block's window at both corners, and in shift and capture, where every
-  other register is on a scan clock, they alone give ``clk``'s mean arrival
-  from which the port budgets count: hence the 222 hold misses on the
-  functional inputs. A free-clock feed whose delay tracks the branches (a
-  fourth branch of the same build), or port budgets in those modes counted
-  from the scan clocks' registers, is the next fix; neither is made.
+  BUFx4 aimed, with the wires estimated after the tree, 20 ps ahead of the
+  gated registers' median at SS (they drive the scan enable and the
+  resets). Routing delays the gated tree, which is largely wire and runs
+  through the trunk's second buffer, and not the chain, which taps the
+  trunk's first buffer beside the clk pin; in this run the trunk itself
+  took the detour round the east column channel (review C2), which run
+  ``t12``'s straight guides remove. On the final database the free
+  registers lead the port
+  registers' mean arrival by 50.6 ps at SS (435.4 against 486.0 ps) and
+  57.2 ps at FF (288.5 against 345.7 ps). They set the early end of the
+  whole block's window at both corners, and in shift and capture, where
+  every other register is on a scan clock, they alone give ``clk``'s mean
+  arrival from which the port budgets count (274.4 ps at FF, against
+  420.8 ps at ``u_cube_port.ready_reg_reg``): hence the 222 hold misses on
+  the functional inputs. Aiming the chain on the routed database, a
+  free-clock feed whose delay tracks the branches (a fourth branch of the
+  same build), or port budgets in those modes counted from the scan
+  clocks' registers, is the next fix; none is made.
 * The central channel. Besides the operand detours, the repair's repeaters
   of the cue broadcast to ``u_partition_2`` run along the north edge
   channel from the west edge (``wire6358`` at x 9 um to ``wire6357`` at x
