@@ -74,3 +74,10 @@ its start.
 
 Not reached at this record: the third ECO, the GDS, sign-off and the
 project's checks of run ``t12``.
+
+What to look for: run ``t11``'s free-clock registers led the port
+registers' mean by 50.6 ps at SS and 57.2 ps at FF (design review, row C6),
+partly because the gated tree passes the trunk's long wire, which went
+round the east column channel, and the free chain taps the trunk ahead of
+it. With the trunk straight the gated registers should come earlier and the
+lead shrink; how much is not known until the run's final database.
