@@ -44,6 +44,31 @@ on a scan span: the wider M7 runs cleared the 18 of ``t11``. The flow read
 -180.2 ps after the SLVT swaps (``t11``: -209.9 ps), still on the middle
 column's operand registers, which the detour step comes to last.
 
+The straight trunk shows on the detailed-routed database
+(``scripts/targets/clock.tcl`` on the extracted database, with run ``p5``'s
+partition figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Run ``t11``, routed
+     - Run ``t12``, routed
+   * - SS
+     - 533.4 ps insertion, 97.9 ps skew
+     - 454.8 ps insertion, 88.2 ps skew (top registers 366.6 to 454.8 ps,
+       partition pins at 253.3 ps)
+   * - FF
+     - 378.4 ps insertion, 89.9 ps skew
+     - 305.3 ps insertion, 58.4 ps skew
+
+The free-clock registers (``u_test_clock.state[1]_reg`` and the others on
+the chain) now come 8.9 ps ahead of the top registers' median at SS (428.4
+against 437.3 ps) and 17.6 ps at FF (273.1 against 290.7 ps), in the flow's
+timing on the same extraction, and 32.7 ps and 40.1 ps ahead of
+``u_cube_port.ready_reg_reg``, against 146.4 ps at FF in ``t11``'s sign-off.
+The trunk's detour had made most of ``t11``'s lead (design review, row C6).
+
 The ECO's clock slew repair, now in passes, sized up the drivers of 6
 clock nets in its first pass, found 6 nets still over 62 ps in the second
 and gave each a repeater, and found none in the third.
@@ -75,9 +100,7 @@ its start.
 Not reached at this record: the third ECO, the GDS, sign-off and the
 project's checks of run ``t12``.
 
-What to look for: run ``t11``'s free-clock registers led the port
-registers' mean by 50.6 ps at SS and 57.2 ps at FF (design review, row C6),
-partly because the gated tree passes the trunk's long wire, which went
-round the east column channel, and the free chain taps the trunk ahead of
-it. With the trunk straight the gated registers should come earlier and the
-lead shrink; how much is not known until the run's final database.
+What to look for on the final database: whether the ECO keeps the
+whole block's window that detailed route gave (run ``t11``'s ECO widened it
+from 97.9 to 110.8 ps at SS), and whether shift and capture hold on the
+functional inputs now pass with the free registers' smaller lead.
