@@ -70,7 +70,7 @@ commit, with no GDS or sign-off yet;
 | Reference model, cases and testbench | closed, twelve runs pass on the RTL and on the routed top (t11); the test clock controller's bench asserts the scan enable in func mode, in CI |
 | Mutants and coverage | closed at the bars at both levels, in CI |
 | Partition to GDS and sign-off | closed, SIGNOFF PASS (p5) |
-| Top clock to 595 ps and 100 ps | **open**: met after detailed route in t11 (97.9 ps and 89.9 ps), 110.8 ps and 112.3 ps on its final database, from the free-clock registers' early arrival (review C6) |
+| Top clock to 595 ps and 100 ps | **open**: met after detailed route in t11 (97.9 ps and 89.9 ps), 110.8 ps and 112.3 ps on its final database, from the free-clock registers' early arrival (review C6); t12, with the trunk straight, reads 454.8/88.2 ps at SS and 305.3/58.4 ps at FF after detailed route, not yet on a final database |
 | Top setup and hold | **open**: sign-off func setup -59.6 ps on 10 endpoints after the ECO's detour step (from -209.9 ps), func hold -9.2 ps, shift and capture hold -56.7 ps on 222 functional inputs (t11) |
 | Top slew | **open**: 57 pins over the limit at SS in sign-off (t11; t10: 105), long repeaters of the cue broadcast along the north edge channel; clock slew 126.0 ps at TT on 35 pins, which the ECO now repairs in passes |
 | Top routing and LVS | **open** in t11 (18 markers, two scan spans over `u_partition_5`); passed in t10; t12, with the spans' M7 runs widened, left 2 markers after detailed route, at the detection FIFO's fence |
