@@ -38,7 +38,15 @@ Detailed route and the ECO
 
 Detailed route ended with 2 markers after its 36 iterations (3,655 s; run
 ``t11``: 21), both M2 shorts at the detection FIFO's fence in the east edge
-channel (x 460 um, y 125 um), where ``t11`` had one of its own. None lies
+channel (x 460 um, y 125 um), where ``t11`` had one of its own. Each joins
+a FIFO register's output to an unnamed gate (``_37404_``, ``_37379_``,
+``_37435_``) that the fence leaves out: the fence takes ``u_det_fifo.*``
+and ``det_t*_reg`` by name, and the placer packs the FIFO's unnamed logic,
+some 40 cells with a clock buffer of the FIFO's tree, edge to edge into
+the 4 by 3 um corner of the central channel just west of the fence. A
+fence that also takes the FIFO's unnamed logic, or room kept in that
+corner, is the next fix; it changes the placement, so it waits for the
+next run. None lies
 on a scan span: the wider M7 runs cleared the 18 of ``t11``. The flow read
 -316.6 ps at SS on the extracted routed database (``t11``: -348.3 ps) and
 -180.2 ps after the SLVT swaps (``t11``: -209.9 ps), still on the middle
