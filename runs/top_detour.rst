@@ -41,9 +41,10 @@ Detailed route ended with 2 markers after its 36 iterations (3,655 s; run
 channel (x 460 um, y 125 um), where ``t11`` had one of its own. Each joins
 a FIFO register's output to an unnamed gate (``_37404_``, ``_37379_``,
 ``_37435_``) that the fence leaves out: the fence takes ``u_det_fifo.*``
-and ``det_t*_reg`` by name, and the placer packs the FIFO's unnamed logic,
-some 40 cells with a clock buffer of the FIFO's tree, edge to edge into
-the 4 by 3 um corner of the central channel just west of the fence. A
+and ``det_t*_reg`` by name, and the placer packs some 40 cells edge to
+edge within 3 um of the markers, just west of the fence at the central
+channel's east end: the FIFO's unnamed gates, a clock buffer of its tree,
+inverters and repair buffers. A
 fence that also takes the FIFO's unnamed logic, or room kept in that
 corner, is the next fix; it changes the placement, so it waits for the
 next run. None lies
