@@ -39,15 +39,15 @@ Detailed route and the ECO
 Detailed route ended with 2 markers after its 36 iterations (3,655 s; run
 ``t11``: 21), both M2 shorts at the detection FIFO's fence in the east edge
 channel (x 460 um, y 125 um), where ``t11`` had one of its own. Each joins
-a FIFO register's output to an unnamed gate (``_37404_``, ``_37379_``,
-``_37435_``) that the fence leaves out: the fence takes ``u_det_fifo.*``
-and ``det_t*_reg`` by name, and the placer packs some 40 cells edge to
-edge within 3 um of the markers, just west of the fence at the central
-channel's east end: the FIFO's unnamed gates, a clock buffer of its tree,
-inverters and repair buffers. A
-fence that also takes the FIFO's unnamed logic, or room kept in that
-corner, is the next fix; it changes the placement, so it waits for the
-next run. None lies
+a FIFO register's output inside the fence (which takes ``u_det_fifo.*`` and
+``det_t*_reg`` by name) to an unnamed gate just outside it (``_37404_``,
+``_37379_``, ``_37435_``), where the fence meets the east end of the
+central channel. After routing, the 6.0 by 5.3 um there (x 455.4 to
+461.4 um, y 124.7 to 130.0 um) holds 144 cells on 44% of its area. Why the
+router leaves these two is not found. A trial placement whose fence also
+took the FIFO's unnamed gates that only fenced cells drive and load (64
+gates) changed that corner little (105 cells on 33% at placement, against
+123 on 35% in ``t11``), so it was not taken into the flow. None lies
 on a scan span: the wider M7 runs cleared the 18 of ``t11``. The flow read
 -316.6 ps at SS on the extracted routed database (``t11``: -348.3 ps) and
 -180.2 ps after the SLVT swaps (``t11``: -209.9 ps), still on the middle
