@@ -38,11 +38,12 @@ Detailed route and the ECO
 
 Detailed route ended with 2 markers after its 36 iterations (3,655 s; run
 ``t11``: 21), both M2 shorts at the detection FIFO's fence in the east edge
-channel (x 460 um, y 125 um), where ``t11`` had one of its own. Each joins
-a FIFO register's output inside the fence (which takes ``u_det_fifo.*`` and
-``det_t*_reg`` by name) to an unnamed gate just outside it (``_37404_``,
-``_37379_``, ``_37435_``), where the fence meets the east end of the
-central channel. After routing, the 6.0 by 5.3 um there (x 455.4 to
+channel (x 460 um, y 125 um), where ``t11`` had one of its own: ``_01536_``
+against a net of the FIFO's clock tree, and ``_01532_`` against
+``_01605_``. Each of these three data nets joins a FIFO register's output
+inside the fence (which takes ``u_det_fifo.*`` and ``det_t*_reg`` by name)
+to an unnamed gate just outside it (``_37404_``, ``_37379_``,
+``_37435_``), where the fence meets the east end of the central channel. After routing, the 6.0 by 5.3 um there (x 455.4 to
 461.4 um, y 124.7 to 130.0 um) holds 144 cells on 44% of its area. Why the
 router leaves these two is not found. A trial placement whose fence also
 took the FIFO's unnamed gates that only fenced cells drive and load (64
