@@ -235,7 +235,7 @@ list the command's own figures.
    * - ``t12``
      - top on ``p5``: ``t11``'s placement, tree and global route (the same inputs), with the trunk's straight M7 guides, the spans' M7 runs seven gcells wide, and the ECO with the detour step and retries until every pin is found (clock slew repair in passes tried and withdrawn)
      - 2e7ff7e, flow 79eb8c6 to 609cdd8
-     - the ECO, run a third time from its start at this record: the second stopped after the clock slew repair's repeaters and their detoured nets (``top_detour.rst``)
+     - the ECO's third run, in its detour step at this record, after its repairs, delay and slew steps routed with 0 markers; the second run stopped after the clock slew repair's repeaters and their detoured nets (``top_detour.rst``)
      - as ``t11`` to global route; routed -316.6, -180.2 after the SLVT swaps (``g_column[1].u_column.operand[4]_reg``)
      - -1,155.9 after the SLVT swaps (flow)
      - as ``t11`` to global route

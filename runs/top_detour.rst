@@ -104,11 +104,30 @@ to its repeater at x 251 um, y 128 um. After the route the flow read
 below zero), against -180.2 ps before the repairs; the link between the two
 was not traced, because the stopped make removed the ECO database. The
 clock slew repair is back to one pass (commit 609cdd8), as in ``t11``, until
-such repeaters get guides of their own, and the ECO runs a third time from
+such repeaters get guides of their own, and the ECO ran a third time from
 its start.
 
-Not reached at this record: the third ECO, the GDS, sign-off and the
-project's checks of run ``t12``.
+The third ECO:
+
+* The clock slew repair sized up the drivers of 6 clock nets and added no
+  repeater. The route of the repairs (162 cells, 337 nets) stopped on a pin
+  without access point, the first retry on the new pin as before, and the
+  second retry routed with 0 markers (1,313 s), against detailed route's 2:
+  the FIFO corner's markers were cleared here. No net was sent beyond its
+  pins' box.
+* The delay step added 42 delay buffers, with no endpoint left, and routed
+  them with 0 markers.
+* The slew step found 268 pins over the 320 ps limit at SS, made 138
+  drivers stronger and gave 3 scan enables tie cells of their own (1 net
+  left), and routed them with 0 markers.
+* The detour step listed 7 repeaters on paths at -194.4 to -2.1 ps (the
+  six of ``t11`` and ``wire6199``) and moved them onto their straight ways;
+  the route of their 14 nets was still running when this record was
+  written.
+
+Not reached at this record: the end of the detour step, the final database
+and GDS, sign-off and the project's checks of run ``t12``. The stages run
+on from the build folder's ECO database.
 
 What to look for on the final database: whether the ECO keeps the
 whole block's window that detailed route gave (run ``t11``'s ECO widened it

@@ -59,8 +59,9 @@ routing and LVS fail on 18 markers where two scan spans met the supply over
 `u_partition_5`; slack, clocks and electrical stay open under
 `signoff/pending`. Run t12, the second attempt (guides for the trunk and
 the spans, and the ECO's detour step), left 2 markers after detailed route
-(t11: 21) and was in its ECO, run a third time from its start, at this
-commit, with no GDS or sign-off yet;
+(t11: 21), and its third ECO routed its repairs, delay and slew steps with
+0 markers and was in its detour step at this commit, with no GDS or
+sign-off yet;
 `runs/top_detour.rst` gives what it reached.
 
 | Item | State |
