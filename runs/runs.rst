@@ -235,13 +235,13 @@ list the command's own figures.
    * - ``t12``
      - top on ``p5``: ``t11``'s placement, tree and global route (the same inputs), with the trunk's straight M7 guides, the spans' M7 runs seven gcells wide, and the ECO with the detour step and retries until every pin is found (clock slew repair in passes tried and withdrawn)
      - 2e7ff7e, flow 79eb8c6 to 609cdd8
-     - the ECO's third run, in its detour step at this record, after its repairs, delay and slew steps routed with 0 markers; the second run stopped after the clock slew repair's repeaters and their detoured nets (``top_detour.rst``)
-     - as ``t11`` to global route; routed -316.6, -180.2 after the SLVT swaps (``g_column[1].u_column.operand[4]_reg``)
-     - -1,155.9 after the SLVT swaps (flow)
-     - as ``t11`` to global route
+     - GDS; sign-off's slack and electrical checks; whole sign-off running at this record (``top_detour.rst``)
+     - routed -316.6, -180.2 after the SLVT swaps; final -50.9 (flow); sign-off func -50.9 on 10 endpoints (``threshold[4]_reg`` to ``u_angle_zoom.report_reg``); shift and capture -20.9
+     - -136.9 in sign-off (func, SS)
+     - sign-off func -9.9 ps at FF on 8 endpoints; shift and capture -20.3 ps on 9 (``t11``: -56.7 ps on 222)
      - 0
-     - detailed route 2 markers after 36 iterations (3,655 s), at the detection FIFO's fence
-     - as ``t11`` to global route
+     - detailed route 2 markers after 36 iterations (3,655 s), at the detection FIFO's fence; the ECO's routes 0
+     - whole block clock 472.7/105.8 ps at SS (fail) and 333.1/85.8 ps at FF on the final database; 454.8/88.2 and 305.3/58.4 ps after detailed route
 
 The records below explain the runs that decided something.
 

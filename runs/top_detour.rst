@@ -121,13 +121,67 @@ The third ECO:
   drivers stronger and gave 3 scan enables tie cells of their own (1 net
   left), and routed them with 0 markers.
 * The detour step listed 7 repeaters on paths at -194.4 to -2.1 ps (the
-  six of ``t11`` and ``wire6199``) and moved them onto their straight ways;
-  the route of their 14 nets was still running when this record was
-  written.
+  six of ``t11`` and ``wire6199``), moved them onto their straight ways and
+  routed their 14 nets with 0 markers.
 
-Not reached at this record: the end of the detour step, the final database
-and GDS, sign-off and the project's checks of run ``t12``. The stages run
-on from the build folder's ECO database.
+The final stage read -50.9 ps setup at SS and -22.6 ps hold at FF in the
+flow's timing (``t11``: -59.6 ps and -14.9 ps). ``scripts/targets/clock.tcl``
+on the final database, with run ``p5``'s partition figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register
+     - Latest register
+     - Insertion
+     - Skew
+   * - SS
+     - 366.9 ps, ``u_angle_zoom.part[0]_reg``
+     - 472.7 ps, ``u_cube_port.bus_select[1]_reg``
+     - 472.7 ps (limit 595)
+     - 105.8 ps (limit 100, fail)
+   * - FF
+     - 247.3 ps, ``u_angle_zoom.running_reg``
+     - 333.1 ps, ``u_cube_port.bus_select[1]_reg``
+     - 333.1 ps
+     - 85.8 ps (pass)
+
+As in ``t11``, the ECO moved the latest register,
+``u_cube_port.bus_select[1]_reg``, later (454.8 to 472.7 ps at SS; ``t11``:
+533.4 to 546.2 ps), while the earliest stayed; which of its clock repairs
+does so is not yet traced.
+
+Sign-off's timing checks alone (``signoff run signoff/zfe.toml --only
+slack,clocks,electrical`` into a folder of their own), against run
+``t11``'s whole sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run ``t12``
+     - Run ``t11``
+   * - func setup at SS
+     - -50.9 ps on 10 endpoints (136.9 ps in all), ``threshold[4]_reg`` to
+       ``u_angle_zoom.report_reg``
+     - -59.6 ps on 10 (200.2 ps)
+   * - func hold at FF
+     - -9.9 ps on 8, ``cube_tvalid`` to ``u_cube_port.main_valid_reg``
+     - -9.2 ps on 4
+   * - shift and capture setup at SS
+     - -20.9 ps on 14, ``u_test_clock.state[0]_reg`` to phase gate B's
+       enable
+     - -20.4 ps on 4, and det_tlast's output -4.4 ps
+   * - shift and capture hold at FF
+     - -20.3 ps on 9, ``cube_tvalid`` to ``u_cube_port.main_valid_reg``
+     - -56.7 ps on 222
+   * - slew over the limit
+     - 60 pins at SS, 46 at TT, 53 at FF (worst ``wire6357/A`` 0.51 ns)
+     - 57, 44 and 42
+
+The whole sign-off, flat timing, the drop, the scan shift simulation and the
+other targets of run ``t12`` were running when this record was written.
 
 What to look for on the final database: whether the ECO keeps the
 whole block's window that detailed route gave (run ``t11``'s ECO widened it

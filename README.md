@@ -59,9 +59,12 @@ routing and LVS fail on 18 markers where two scan spans met the supply over
 `u_partition_5`; slack, clocks and electrical stay open under
 `signoff/pending`. Run t12, the second attempt (guides for the trunk and
 the spans, and the ECO's detour step), left 2 markers after detailed route
-(t11: 21), and its third ECO routed its repairs, delay and slew steps with
-0 markers and was in its detour step at this commit, with no GDS or
-sign-off yet;
+(t11: 21), and its ECO's routes 0. On its final database the whole
+block's clock reads 472.7/105.8 ps at SS (skew 5.8 ps over) and
+333.1/85.8 ps at FF, and sign-off's timing checks, run alone, read func
+setup -50.9 ps on 10 endpoints and hold -9.9 ps, and shift and capture hold
+-20.3 ps on 9 endpoints (t11: 222). Its whole sign-off was running at this
+commit;
 `runs/top_detour.rst` gives what it reached.
 
 | Item | State |
@@ -71,10 +74,10 @@ sign-off yet;
 | Reference model, cases and testbench | closed, twelve runs pass on the RTL and on the routed top (t11); the test clock controller's bench asserts the scan enable in func mode, in CI |
 | Mutants and coverage | closed at the bars at both levels, in CI |
 | Partition to GDS and sign-off | closed, SIGNOFF PASS (p5) |
-| Top clock to 595 ps and 100 ps | **open**: met after detailed route in t11 (97.9 ps and 89.9 ps), 110.8 ps and 112.3 ps on its final database, from the free-clock registers' early arrival (review C6); t12, with the trunk straight, reads 454.8/88.2 ps at SS and 305.3/58.4 ps at FF after detailed route, not yet on a final database |
-| Top setup and hold | **open**: sign-off func setup -59.6 ps on 10 endpoints after the ECO's detour step (from -209.9 ps), func hold -9.2 ps, shift and capture hold -56.7 ps on 222 functional inputs (t11) |
+| Top clock to 595 ps and 100 ps | **open**: met after detailed route in t11 (97.9 ps and 89.9 ps), 110.8 ps and 112.3 ps on its final database, from the free-clock registers' early arrival (review C6); t12, with the trunk straight, reads 454.8/88.2 ps at SS and 305.3/58.4 ps at FF after detailed route and 472.7/105.8 ps and 333.1/85.8 ps on its final database |
+| Top setup and hold | **open**: sign-off func setup -59.6 ps on 10 endpoints after the ECO's detour step (from -209.9 ps), func hold -9.2 ps, shift and capture hold -56.7 ps on 222 functional inputs (t11); t12's timing checks: -50.9 ps, -9.9 ps, and -20.3 ps on 9 |
 | Top slew | **open**: 57 pins over the limit at SS in sign-off (t11; t10: 105), long repeaters of the cue broadcast along the north edge channel; clock slew 126.0 ps at TT on 35 pins, which the ECO now repairs in passes |
-| Top routing and LVS | **open** in t11 (18 markers, two scan spans over `u_partition_5`); passed in t10; t12, with the spans' M7 runs widened, left 2 markers after detailed route, at the detection FIFO's fence |
+| Top routing and LVS | **open** in t11 (18 markers, two scan spans over `u_partition_5`); passed in t10; t12, with the spans' M7 runs widened, left 2 markers after detailed route, at the detection FIFO's fence, and 0 after its ECO |
 | Comparison with the RTL | **closed**: passes in t11's sign-off (equiv and rtl) |
 | Flat timing | **open** on t11: the block sessions of every mode fail with sign-off's worst slacks; every partition session passes |
 | Targets | **open** on t11: every target passes but the whole block's clock skew |
