@@ -179,6 +179,14 @@ slack,clocks,electrical`` into a folder of their own), against run
    * - slew over the limit
      - 60 pins at SS, 46 at TT, 53 at FF (worst ``wire6357/A`` 0.51 ns)
      - 57, 44 and 42
+   * - port skew
+     - 59.0 ps at SS on 2 of 251 port registers,
+       ``u_cube_port.ready_reg_reg`` at 465.1 ps against the mean of
+       406.1 ps
+     - 52.5 ps on 3
+   * - clock slew at TT
+     - 131.8 ps at ``part_cube_valid[4]_reg`` on 35 register pins
+     - 126.0 ps on 35
 
 The whole sign-off, flat timing, the drop, the scan shift simulation and the
 other targets of run ``t12`` were running when this record was written.
