@@ -188,8 +188,13 @@ slack,clocks,electrical`` into a folder of their own), against run
      - 131.8 ps at ``part_cube_valid[4]_reg`` on 35 register pins
      - 126.0 ps on 35
 
-The whole sign-off, flat timing, the drop, the scan shift simulation and the
-other targets of run ``t12`` were running when this record was written.
+``make flat-timing`` fails in the block session of every mode and passes
+in every partition session: func setup -50.9 ps at SS, shift and capture
+setup -47.2 ps at SS (sign-off's own check reads -20.9 ps there), func hold
+-9.9 ps and shift and capture hold -20.3 ps at FF.
+
+The whole sign-off, the drop, the scan shift simulation and the other
+targets of run ``t12`` were running when this record was written.
 
 What to look for on the final database: whether the ECO keeps the
 whole block's window that detailed route gave (run ``t11``'s ECO widened it
