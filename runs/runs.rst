@@ -235,7 +235,7 @@ list the command's own figures.
    * - ``t12``
      - top on ``p5``: ``t11``'s placement, tree and global route (the same inputs), with the trunk's straight M7 guides, the spans' M7 runs seven gcells wide, and the ECO with the detour step and retries until every pin is found (clock slew repair in passes tried and withdrawn)
      - 2e7ff7e, flow 79eb8c6 to 609cdd8
-     - GDS; sign-off's slack and electrical checks; whole sign-off running at this record (``top_detour.rst``)
+     - GDS and whole sign-off: SIGNOFF FAIL, 25 passed; failed routing and lvs only on ``t11``'s stale pending rows (both pass); open slack, clocks, electrical
      - routed -316.6, -180.2 after the SLVT swaps; final -50.9 (flow); sign-off func -50.9 on 10 endpoints (``threshold[4]_reg`` to ``u_angle_zoom.report_reg``); shift and capture -20.9
      - -136.9 in sign-off (func, SS)
      - sign-off func -9.9 ps at FF on 8 endpoints; shift and capture -20.3 ps on 9 (``t11``: -56.7 ps on 222)

@@ -193,8 +193,15 @@ in every partition session: func setup -50.9 ps at SS, shift and capture
 setup -47.2 ps at SS (sign-off's own check reads -20.9 ps there), func hold
 -9.9 ps and shift and capture hold -20.3 ps at FF.
 
-The whole sign-off, the drop, the scan shift simulation and the other
-targets of run ``t12`` were running when this record was written.
+The whole sign-off (``--record``) gave SIGNOFF FAIL with 25 checks passed.
+Routing and LVS failed only because nothing failed under their pending rows
+of run ``t11``: both pass, and the rows are removed. Crossings, rtl, equiv,
+DRC, the drop and gate-level simulation pass, and slack, clocks and
+electrical stay open with the figures above, now under ``signoff/pending``.
+The scan shift simulation passes (78 chains, 896 frames). The drop on the
+shift workload, ``make targets`` and the reports were still running when
+this record was written; the documents' drop figures and summaries stay
+those of run ``t11``.
 
 What to look for on the final database: whether the ECO keeps the
 whole block's window that detailed route gave (run ``t11``'s ECO widened it

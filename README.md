@@ -20,8 +20,9 @@ picture, the top's clock tree and the drop maps are in `doc/images`.
 
 Partition figures come from its sign-off run p5 (flow commit 182de53). Top
 figures come from run t11 (RTL of commit 2e7ff7e, flow commits b0a3948 to
-66af5cb with the ECO's detour step of 6ac7244, partition p5), whose whole
-sign-off is the latest, unless another run is named. The bench figures come
+66af5cb with the ECO's detour step of 6ac7244, partition p5) unless another
+run is named; run t12 (flow 79eb8c6 to 609cdd8), whose whole sign-off is
+the latest, is named where its figures were taken in. The bench figures come
 from commit a047480. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -50,21 +51,22 @@ from commit a047480. The runs are described in `runs/`.
 
 The partition is **signed off**: `signoff run signoff/zfe_partition.toml`
 gives SIGNOFF PASS (run p5, as runs s3 and s5 before it). The top is **not
-signed off**. Its latest whole sign-off is that of run t11, the first
-closure attempt with the clock latency plan: SIGNOFF FAIL, 23 checks
-passed. Of its failures, rtl fails only because its pending row is stale
+signed off**. Run t11, the first closure attempt with the clock latency
+plan, gave SIGNOFF FAIL with 23 checks passed. Of its failures, rtl fails only because its pending row is stale
 (the comparison with the RTL now passes, and the row is removed), crossings
 is mended by a listed entry (seen to pass with `--only crossings`), and
 routing and LVS fail on 18 markers where two scan spans met the supply over
 `u_partition_5`; slack, clocks and electrical stay open under
-`signoff/pending`. Run t12, the second attempt (guides for the trunk and
+`signoff/pending` as t12 now gives them. Run t12, the second attempt (guides for the trunk and
 the spans, and the ECO's detour step), left 2 markers after detailed route
-(t11: 21), and its ECO's routes 0. On its final database the whole
-block's clock reads 472.7/105.8 ps at SS (skew 5.8 ps over) and
-333.1/85.8 ps at FF, and sign-off's timing checks, run alone, read func
-setup -50.9 ps on 10 endpoints and hold -9.9 ps, and shift and capture hold
--20.3 ps on 9 endpoints (t11: 222). Its whole sign-off was running at this
-commit;
+(t11: 21), and its ECO's routes 0. Its whole sign-off gives SIGNOFF FAIL,
+25 checks passed, where routing and LVS fail only on the stale pending rows
+of t11 (both pass, so the rows are removed) and slack, clocks and
+electrical stay open: func setup -50.9 ps on 10 endpoints, hold -9.9 ps, and
+shift and capture hold -20.3 ps on 9 endpoints (t11: 222). On its final
+database the whole block's clock reads 472.7/105.8 ps at SS (skew 5.8 ps
+over) and 333.1/85.8 ps at FF; its drop, reports and other targets were not
+taken into the documents at this commit;
 `runs/top_detour.rst` gives what it reached.
 
 | Item | State |
