@@ -260,8 +260,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        functional inputs at FF in shift and capture (-56.7 ps). On run
        ``t12``'s detailed-routed database, with the trunk straight, the
        lead over the top registers' median is 8.9 ps at SS and 17.6 ps at
-       FF, and the whole block's skew 88.2 and 58.4 ps; its final database
-       and sign-off are still to show it. Aiming the
+       FF, and the whole block's skew 88.2 and 58.4 ps; on its final
+       database the skew reads 105.8 ps at SS and 85.8 ps at FF, and its
+       sign-off's shift and capture hold misses fell to 9 (-20.3 ps). Aiming the
        chain on the routed database, a free clock feed built like the
        branches, or shift and capture port
        budgets counted from the scan clocks' registers, would mend it.
