@@ -209,7 +209,7 @@ $(T)/droute/zfe.odb: $(T)/droute/inputs.sha
 
 $(T)/eco/inputs.sha: $(T)/droute/zfe.odb $(TOP_SDC) $(PORT_SDC) $(LIBRARY) flow/zfe/setup.tcl flow/stages/eco.tcl \
 		flow/zfe/eco_hold.tcl flow/zfe/eco_route.tcl flow/zfe/eco_retry.tcl flow/zfe/eco_unbuffer.tcl \
-		flow/zfe/eco_slew.tcl flow/zfe/eco_lib.tcl flow/zfe/eco_delay.tcl flow/zfe/eco_detour.tcl FORCE
+		flow/zfe/eco_slew.tcl flow/zfe/eco_lib.tcl flow/zfe/eco_delay.tcl flow/zfe/eco_detour.tcl constraints/zfe_shift.sdc FORCE
 	$(call stamp)
 $(T)/eco/droute.spef: $(T)/droute/zfe.odb flow/stages/extract.tcl
 	@$(call run,$(@D),extract,env DESIGN=zfe OUT=$@ THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/stages/extract.tcl)
@@ -230,6 +230,7 @@ $(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco_slew_retry_2,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_slew_retry_3,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_detour_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_detour.tcl)
+	@$(call run,$(@D),eco_detour_list_shift,env DESIGN=zfe FLOW_SDC=constraints/zfe_shift.sdc STEP=list PLAN_APPEND=1 THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_detour.tcl)
 	@$(call run,$(@D),eco_detour_apply,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=apply THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_detour.tcl)
 	@$(call run,$(@D),eco_detour_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=detour THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)
 	@$(call run,$(@D),eco_detour_retry_2,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=detour THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)

@@ -1,10 +1,14 @@
 # Detoured repeaters off the paths that miss setup, on the routed top
 # Two sessions, as in eco_slew.tcl. STEP=list, at the slow corner, extracts
-# the routed database and lists each repeater on a path that misses setup
-# whose two wires run far beyond the straight way through the channels from
-# its driver to its load. STEP=apply, in a session without extraction, moves
-# each listed repeater onto that way, legalises it with every other cell
-# fixed, draws its two nets' guides along the way and routes them again.
+# the routed database and lists each run of repeaters on a path that misses
+# setup (one repeater, or several that each drive only the next) whose wires
+# run far beyond the straight way through the channels from the run's driver
+# to its load. With PLAN_APPEND=1 a second listing, in another mode's
+# constraints (shift, where the test clock controller's enables are timed
+# against the phase gates), adds to the plan. STEP=apply, in a session
+# without extraction, spreads each run's repeaters evenly along that way,
+# legalises them with every other cell fixed, draws their nets' guides along
+# the way and routes them again.
 #
 # Global route never takes a net over a partition, and where the central
 # channel is full it sends a net round the outer channels. On run t11 the
@@ -14,7 +18,12 @@
 # the repair after global route had put on that detour, in the west column
 # channel at x 163 um, y 79 um: 286 to 321 ps of wire for 112 um of
 # straight way. The router's markers, not the capacity of global route,
-# decide whether the straight way fits.
+# decide whether the straight way fits. On run t12, which moved single
+# repeaters only, the two worst paths left each ran through two: from
+# threshold[4]_reg to u_angle_zoom.report_reg (-50.9 ps at SS), whose
+# repeaters stood in the west column channel and the south edge channel,
+# 300 um beyond the way, and from u_test_clock.state[0]_reg to phase gate
+# B's enable in shift and capture (-20.9 ps), 172 um beyond.
 source flow/$::env(DESIGN)/setup.tcl
 source flow/zfe/eco_lib.tcl
 set step $::env(STEP)
@@ -125,8 +134,9 @@ proc centre {iterm} {
 }
 
 # A repeater's driver and load pins, where each of its two nets joins only
-# it and one other pin; otherwise ""
-proc repeater_ends {inst} {
+# it and one other pin; otherwise "". With open_end, its output net may have
+# several loads, and the load returned is "".
+proc repeater_ends {inst {open_end 0}} {
   set master [[$inst getMaster] getName]
   if {![string match BUF* $master]} {
     return ""
@@ -144,12 +154,34 @@ proc repeater_ends {inst} {
       return ""
     }
     set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
-    if {[llength $others] != 1 || [[[[lindex $others 0] getInst] getMaster] isBlock]} {
+    set blocks 0
+    foreach other $others {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        incr blocks
+      }
+    }
+    if {$blocks > 0 || [llength $others] == 0} {
       return ""
     }
-    lappend ends [lindex $others 0]
+    if {[llength $others] == 1} {
+      lappend ends [lindex $others 0]
+    } elseif {$iterm eq $output && $open_end} {
+      lappend ends ""
+    } else {
+      return ""
+    }
   }
   return $ends
+}
+
+proc find_iterm {name} {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  return [expr {$iterm eq "NULL" ? "" : $iterm}]
 }
 
 if {$step eq "list"} {
@@ -161,52 +193,119 @@ if {$step eq "list"} {
   set_propagated_clock [all_clocks]
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
     -slack_max $detour_slack]
+  # A second listing in the constraints of another mode adds to the plan of
+  # the first
   set listed [dict create]
+  if {[info exists ::env(PLAN_APPEND)] && $::env(PLAN_APPEND) eq "1" && [file exists $plan_file]} {
+    set handle [open $plan_file]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {$line ne ""} {
+        dict set listed [lindex $line 0] [lrange $line 1 end]
+      }
+    }
+    close $handle
+  }
+  set taken [dict create]
+  dict for {names item} $listed {
+    foreach name $names {
+      dict set taken $name 1
+    }
+  }
   foreach path $paths {
     set slack [get_property $path slack]
     set points [get_property $path points]
     set pins [lmap point $points {get_full_name [get_property $point pin]}]
     set arrivals [lmap point $points {get_property $point arrival}]
-    # A repeater's pins stand in the path as driver, A, Y and load
+    # A repeater's pins stand in the path as driver, A, Y and load. Repeaters
+    # that follow each other, each the only load of the one before, form a
+    # run, whose way counts from the first one's driver to the last one's load.
+    set runs {}
+    set run {}
     for {set i 2} {$i < [llength $pins] - 1} {incr i} {
-      if {![regexp {^([^/]+)/Y$} [lindex $pins $i] -> inst_name]} {
+      set inst ""
+      if {[regexp {^([^/]+)/Y$} [lindex $pins $i] -> inst_name] && [lindex $pins $i-1] eq "$inst_name/A"} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [repeater_ends $inst 1] eq ""} {
+          set inst ""
+        }
+        if {$inst eq "NULL"} {
+          set inst ""
+        }
+      }
+      if {$inst eq ""} {
         continue
       }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [dict exists $listed $inst_name] || [lindex $pins $i-1] ne "$inst_name/A"} {
+      if {[llength $run] > 0 && [lindex $run end 1] == $i - 2 && [repeater_ends [lindex $run end 0]] ne ""} {
+        lappend run [list $inst $i]
+      } else {
+        if {[llength $run] > 0} {
+          lappend runs $run
+        }
+        set run [list [list $inst $i]]
+      }
+    }
+    if {[llength $run] > 0} {
+      lappend runs $run
+    }
+    foreach run $runs {
+      set names [lmap item $run {[lindex $item 0] getName}]
+      set clash 0
+      foreach name $names {
+        if {[dict exists $taken $name]} {
+          set clash 1
+        }
+      }
+      if {$clash} {
         continue
       }
-      set ends [repeater_ends $inst]
-      if {$ends eq ""} {
+      set first [lindex $run 0 0]
+      set last [lindex $run end 0]
+      set driver [lindex [repeater_ends $first 1] 0]
+      set i [lindex $run end 1]
+      set load [find_iterm [lindex $pins $i+1]]
+      if {$load eq ""} {
         continue
       }
-      lassign $ends driver load
-      set wire [expr {[lindex $arrivals $i-1] - [lindex $arrivals $i-2] + [lindex $arrivals $i+1] - [lindex $arrivals $i]}]
+      # Wire delay of the run's nets: each repeater's input and the last load
+      set wire 0.0
+      foreach item $run {
+        set i [lindex $item 1]
+        set wire [expr {$wire + [lindex $arrivals $i-1] - [lindex $arrivals $i-2]}]
+      }
+      set i [lindex $run end 1]
+      set wire [expr {$wire + [lindex $arrivals $i+1] - [lindex $arrivals $i]}]
       set way [channel_way [centre $driver] [centre $load]]
       if {$way eq ""} {
         continue
       }
-      set here [centre [$inst findITerm A]]
+      # The run's length through its repeaters against the straight way
       set spans 0
-      foreach end [list $driver $load] {
-        set there [centre $end]
+      set here [centre $driver]
+      foreach item $run {
+        set there [centre [[lindex $item 0] findITerm A]]
         set spans [expr {$spans + abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+        set here $there
       }
+      set there [centre $load]
+      set spans [expr {$spans + abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
       set excess [expr {double($spans - [way_length $way]) / $dbu}]
       if {$wire < $detour_wire || $excess < $detour_excess} {
         continue
       }
-      dict set listed $inst_name [list $slack $wire $excess]
+      dict set listed $names [list $slack $wire $excess [lindex $pins $i+1]]
+      foreach name $names {
+        dict set taken $name 1
+      }
       puts [format "eco: %s on a path at %.1f ps, %.1f ps of wire, %.1f um beyond the straight way" \
-        $inst_name $slack $wire $excess]
+        [join $names " and "] $slack $wire $excess]
     }
   }
   set handle [open $plan_file w]
-  dict for {name item} $listed {
-    puts $handle [list $name {*}$item]
+  dict for {names item} $listed {
+    puts $handle [list $names {*}$item]
   }
   close $handle
-  puts "eco: [llength $paths] endpoints within $detour_slack ps of setup at SS, [dict size $listed] detoured repeaters"
+  puts "eco: [llength $paths] endpoints within $detour_slack ps of setup at SS, [dict size $listed] runs of detoured repeaters in the plan"
   exit
 }
 
@@ -217,29 +316,43 @@ set_propagated_clock [all_clocks]
 set handle [open $plan_file]
 set plan [split [string trim [read $handle]] \n]
 close $handle
-puts "eco: [llength $plan] detoured repeaters listed"
+puts "eco: [llength $plan] runs of detoured repeaters listed"
 if {[llength $plan] == 0} {
   exit
 }
 report_worst_slack -max
 report_worst_slack -min
 
-# Move each repeater to the middle of its driver's way to its load, and
-# legalise the moved cells with every other cell fixed
+# Spread each run's repeaters evenly along the way from its first one's
+# driver to its last one's load, and legalise the moved cells with every
+# other cell fixed
 set moved {}
+set runs {}
 foreach item $plan {
-  set name [lindex $item 0]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 92 "eco: listed repeater $name not found"
+  set run {}
+  foreach name [lindex $item 0] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 92 "eco: listed repeater $name not found"
+    }
+    lappend run $inst
   }
-  lassign [repeater_ends $inst] driver load
+  set driver [lindex [repeater_ends [lindex $run 0] 1] 0]
+  set load [find_iterm [lindex $item 4]]
+  if {$load eq ""} {
+    utl::error FLW 93 "eco: load [lindex $item 4] of a listed run not found"
+  }
   set way [channel_way [centre $driver] [centre $load]]
-  lassign [way_point $way 0.5] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  lappend moved $inst
+  set count [llength $run]
+  for {set k 0} {$k < $count} {incr k} {
+    set inst [lindex $run $k]
+    lassign [way_point $way [expr {double($k + 1) / ($count + 1)}]] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+  }
+  lappend runs $run
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -296,18 +409,27 @@ proc guide_way {net from to} {
 }
 
 set touched {}
+# Each moved repeater's two nets get guides from their driver to every load
 foreach inst $moved {
-  lassign [repeater_ends $inst] driver load
-  foreach pair [list [list $driver [$inst findITerm A]] [list [$inst findITerm Y] $load]] {
-    lassign $pair from to
-    set net [$from getNet]
+  foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+    if {[lsearch -exact $touched [$net getName]] >= 0} {
+      continue
+    }
     $net clearGuides
-    foreach iterm $pair {
+    set from ""
+    foreach iterm [$net getITerms] {
       set box [gcell_span {*}[centre $iterm] {*}[centre $iterm]]
       set guide [odb::dbGuide_create $net [$tech findLayer M1] [$tech findLayer M2] [odb::new_Rect {*}$box] 0]
       $guide setIsConnectedToTerm 1
+      if {[$iterm isOutputSignal]} {
+        set from $iterm
+      }
     }
-    guide_way $net [centre $from] [centre $to]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $from} {
+        guide_way $net [centre $from] [centre $iterm]
+      }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

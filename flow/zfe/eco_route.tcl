@@ -34,34 +34,142 @@ set eco_clock_slew 62
 # Repairs that need new or larger cells, and the nets that they touch are
 # routed again. The database with the swaps alone stays if the router stops.
 
-# Size up the driver of a clock net where a clock pin sees more slew than
-# eco_clock_slew at the slow corner, and where the driver is already the
-# strongest of its kind, put a repeater halfway along the wire to the pins
-# over the limit. In run t6 a gate that the tree builder had cloned drove its
-# 20 registers alone from an ICGx1. In run t10 a buffer beside four far
-# registers clocked them 94 ps later than the tree had, and setup and hold
-# missed on them.
+# A register whose clock pin sees more slew than eco_clock_slew at the slow
+# corner is moved to the nearest clock net of its own gate or root that a
+# tree buffer drives within eco_clock_reach of it and that clocks registers
+# already, so that it takes that net's arrival. Only where no such net lies
+# near is the driver sized up, or, where the driver is the strongest of its
+# kind, a repeater put halfway along the wire. In run t10 a buffer beside four
+# far registers clocked them 94 ps later than the tree had, and setup and
+# hold missed on them. In runs t11 and t12 the sizing made the tree's
+# level-2 buffer clkbuf_2_1__f_clock_top_clk_c_0_net_regs a BUFx16f, which
+# drove part_cube_valid[4]_reg 71 um away beside leaves up to 92 um away:
+# legalised 2 um off and routed again, its net took the leaf that clocks the
+# cube port's registers from 59 to 91 ps at SS. That leaf's six registers
+# then came 35 ps later after the ECO than after detailed route: the whole
+# block's skew read 105.8 ps at SS (88.2 ps before the ECO), the port skew
+# 59.0 ps (u_cube_port.ready_reg_reg), and the hold misses at FF from
+# u_cube_port.main_dest to part_cube_valid and bus_select followed.
 set eco_clock_sizes {
   ICGx1 ICGx4 ICGx2 ICGx4 ICGx3 ICGx4
   BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f
 }
+# Farthest tree buffer, in um, to which a register over the slew limit is moved
+set eco_clock_reach 50.0
 # Each pass sizes up or buffers the nets still over the limit, so that a
 # driver sized up to the strongest of its kind and still over gets its
-# repeater in the next pass. In run t11 one pass sized a BUFx12f to a
-# BUFx16f that still drove part_cube_valid[4]_reg 71 um away, and sign-off
-# read 126 ps at TT there (35 register pins over 60 ps). Run t12 ran three
-# passes: the second put 6 repeaters halfway to the far pins, in the full
-# central channel, and the incremental global route sent their input nets
-# up to 191 um beyond their pins' box (clknet_1_1__leaf_clock_top_clk_a_1_net
-# from the east column channel round the south edge). Setup then read
-# -553.8 ps at SS after the second route (u_cue_decoder.ready_reg_reg),
-# against -180.2 ps before the repairs; the link to the detours was not
-# traced. One pass is kept until such repeaters get guides of their own.
+# repeater in the next pass. Run t12 ran three passes: the second put 6
+# repeaters halfway to the far pins, in the full central channel, and the
+# incremental global route sent their input nets up to 191 um beyond their
+# pins' box (clknet_1_1__leaf_clock_top_clk_a_1_net from the east column
+# channel round the south edge). Setup then read -553.8 ps at SS after the
+# second route (u_cue_decoder.ready_reg_reg), against -180.2 ps before the
+# repairs; the link to the detours was not traced. One pass is kept until
+# such repeaters get guides of their own.
 set eco_clock_passes 1
+# Nets whose pins the clock repair changed without a cell changing
+set ::clock_moved_nets [dict create]
+
+# The net that a clock net's tree hangs from: up through buffers to the
+# output of the first clock gate, or to the clock port's net
+proc clock_domain_net {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Nets below a domain net, through buffers only, that a buffer drives and
+# that clock at least one register, with their driver
+proc clock_leaf_nets {domain} {
+  set found {}
+  set queue [list $domain]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]
+                && ![[$inst getMaster] isBlock]} {
+        incr registers
+      }
+    }
+    set driver [net_driver $net]
+    if {$registers > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend found [list $net $driver]
+    }
+  }
+  return $found
+}
+
+# Move a register's clock pin to the nearest leaf of its own domain within
+# reach, nearer than its driver by half; return 1 if moved
+proc move_to_near_leaf {iterm} {
+  set dbu [[ord::get_db] getDbuPerMicron]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set net_name [$net getName]
+  lassign [$driver getLocation] dx dy
+  set limit [expr {min($::eco_clock_reach * $dbu, (abs($dx - $x) + abs($dy - $y)) / 2.0)}]
+  set best ""
+  foreach item [clock_leaf_nets [clock_domain_net $net]] {
+    lassign $item leaf leaf_driver
+    if {$leaf eq $net} {
+      continue
+    }
+    lassign [$leaf_driver getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance <= $limit && ($best eq "" || $distance < $best_distance)} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict set ::clock_moved_nets [$best getName] $best
+  # A tree buffer left without loads goes, with its net
+  if {[llength [$net getITerms]] == 1} {
+    set input_net [[$driver findITerm A] getNet]
+    dict set ::clock_moved_nets [$input_net getName] $input_net
+    if {[dict exists $::clock_moved_nets $net_name]} {
+      dict unset ::clock_moved_nets $net_name
+    }
+    puts "eco: [$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  } else {
+    dict set ::clock_moved_nets $net_name $net
+  }
+  puts [format "eco: %s moved from %s to %s, whose driver lies %.1f um away" \
+    [[$iterm getInst] getName] $net_name [$best getName] [expr {double($best_distance) / $dbu}]]
+  return 1
+}
+
 proc repair_clock_slew {} {
   set dbu [[ord::get_db] getDbuPerMicron]
   set sized 0
   set buffered 0
+  set moved 0
   set first_nets -1
   for {set pass 1} {$pass <= $::eco_clock_passes} {incr pass} {
     set nets [dict create]
@@ -82,6 +190,21 @@ proc repair_clock_slew {} {
       break
     }
     dict for {name net} $nets {
+      # Registers first: each that a near leaf takes is off the net
+      set left {}
+      foreach pin [dict get $over $name] {
+        lassign [sta::sta_to_db_pin $pin] iterm
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]
+            && ![[$inst getMaster] isBlock] && [move_to_near_leaf $iterm]} {
+          incr moved
+        } else {
+          lappend left $pin
+        }
+      }
+      if {[llength $left] == 0} {
+        continue
+      }
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} {
         continue
@@ -98,7 +221,7 @@ proc repair_clock_slew {} {
         incr sized
         continue
       }
-      set loads [dict get $over $name]
+      set loads $left
       set sum_x 0
       set sum_y 0
       foreach load $loads {
@@ -115,7 +238,7 @@ proc repair_clock_slew {} {
       incr buffered
     }
   }
-  puts "eco: clock slew over $::eco_clock_slew ps on $first_nets nets, $sized drivers sized up, $buffered repeaters added"
+  puts "eco: clock slew over $::eco_clock_slew ps on $first_nets nets, $moved registers moved to a near leaf, $sized drivers sized up, $buffered repeaters added"
 }
 
 proc route_repairs {} {
@@ -169,6 +292,11 @@ proc route_repairs {} {
         dict set touched [$net getName] $net
       }
     }
+  }
+
+  # Clock nets whose register pins the clock repair moved
+  dict for {name net} $::clock_moved_nets {
+    dict set touched $name $net
   }
 
   # Route the nets of detailed route's last markers again too. In run t6
