@@ -9,7 +9,7 @@ hit. It is built in ASAP7 for 1.2 GHz as six identical hardened partitions
 (`zfe_partition`, five multiply-accumulate lanes and eight 256x64 SRAMs each)
 under one top (`zfe`), with scan shift staggered over three clock phases.
 
-![Routed top, run t11](doc/images/zfe_final.png)
+![Routed top, run t12](doc/images/zfe_final.png)
 
 The routed top: six partitions, the south row mirrored, with the top's logic
 in the central channel and the two column channels, the cue and cube ports
@@ -65,9 +65,13 @@ of t11 (both pass, so the rows are removed) and slack, clocks and
 electrical stay open: func setup -50.9 ps on 10 endpoints, hold -9.9 ps, and
 shift and capture hold -20.3 ps on 9 endpoints (t11: 222). On its final
 database the whole block's clock reads 472.7/105.8 ps at SS (skew 5.8 ps
-over) and 333.1/85.8 ps at FF; its drop, reports and other targets were not
-taken into the documents at this commit;
-`runs/top_detour.rst` gives what it reached.
+over) and 333.1/85.8 ps at FF. The timing and drop summaries of `doc/` and
+the pictures now come from t12 (`make reports TOP_RUN=t12 PARTITION_RUN=p5`):
+its drop is 1.682% (cue workload) and 1.680% (continuous shift) at the top,
+1.958% and 1.744% for the whole block, and every target of `make targets`
+passes but the whole block's skew at SS. The targets table below still names
+t11 where its figures were not taken in again;
+`runs/top_detour.rst` gives what t12 reached.
 
 | Item | State |
 |---|---|
