@@ -21,3 +21,27 @@ proc pins_without_access {text} {
   }
   return $names
 }
+
+# Signal nets named by the markers of a detailed route's report
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $names [$net getName]] < 0} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  close $handle
+  return $names
+}

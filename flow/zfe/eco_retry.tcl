@@ -45,16 +45,26 @@ foreach name $names {
 }
 puts "eco: wires of $cleared of [llength $names] nets taken off for the second route"
 
-# Where the router stops again on pins without access point, their nets join
-# the list and the repaired database stays for the next retry, which the
-# Makefile runs up to three times; otherwise the repaired database is given
-# up. In run t12 the second route stopped on g_column[2]'s
+# Where the router stops again on pins without access point, or ends with
+# more markers than detailed route left, the nets of those pins and markers
+# join the list and the repaired database stays for the next retry, which
+# the Makefile runs up to three times; with no new net to add, the repaired
+# database is given up. In run t12 the second route stopped on g_column[2]'s
 # g_slot[1].stored[35]_reg/SE, a pin that the first route had not named, and
-# the ECO went on without its hold and clock slew repairs.
-proc route_stopped {message kept} {
+# the ECO went on without its hold and clock slew repairs. In run t13 (at 6
+# threads) the second route left 3 markers at the detection FIFO's fence
+# corner, against detailed route's 2 there, and the ECO went on without its
+# hold buffers and clock repairs, since the markers' nets were not listed.
+proc route_stopped {message kept report} {
   global dir suffix names
   set more {}
-  foreach name [pins_without_access $message] {
+  # The report is read only when the route ended with too many markers; on a
+  # stop it may be an older route's
+  set marked {}
+  if {[regexp {route left \d+ markers} $message]} {
+    set marked [marker_nets $report]
+  }
+  foreach name [concat [pins_without_access $message] $marked] {
     if {[lsearch -exact $names $name] < 0 && [lsearch -exact $more $name] < 0} {
       lappend more $name
     }
@@ -63,7 +73,7 @@ proc route_stopped {message kept} {
     set handle [open $dir/retry${suffix}_nets.txt a]
     puts $handle [join $more \n]
     close $handle
-    puts "eco: second route stopped on pins without access point of [llength $more] more nets, listed for the next retry; $kept stays for now: [lindex [split $message \n] 0]"
+    puts "eco: second route stopped with [llength $more] more nets of pins without access point or of markers, listed for the next retry; $kept stays for now: [lindex [split $message \n] 0]"
   } else {
     file delete $dir/retry$suffix.odb
     puts "eco: second route stopped, $kept stays: [lindex [split $message \n] 0]"
@@ -76,7 +86,7 @@ proc route_stopped {message kept} {
 # straight ways (eco_detour.tcl); both are routed within them
 if {$retry in {slew detour}} {
   if {[catch {route_detailed $dir/reports/eco_retry${suffix}_drc.rpt} message]} {
-    route_stopped $message "the database without the $retry repairs"
+    route_stopped $message "the database without the $retry repairs" $dir/reports/eco_retry${suffix}_drc.rpt
   }
   report_stage eco
   report_clock_tree eco
@@ -158,7 +168,7 @@ puts "eco: $detoured nets with guides more than $detour_limit um beyond their pi
 
 # Keep the swapped database where the router stops again
 if {[catch {route_detailed $dir/reports/eco_retry_drc.rpt} message]} {
-  route_stopped $message "the swapped database"
+  route_stopped $message "the swapped database" $dir/reports/eco_retry_drc.rpt
 }
 report_stage eco
 report_clock_tree eco

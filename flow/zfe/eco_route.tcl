@@ -332,7 +332,11 @@ proc route_repairs {} {
   # case the router stops
   set failed [catch {route_detailed [stage_dir eco]/reports/eco_route_drc.rpt} message]
   if {$failed} {
-    set names [concat [dict keys $touched] [pins_without_access $message]]
+    set marked {}
+    if {[regexp {route left \d+ markers} $message]} {
+      set marked [marker_nets [stage_dir eco]/reports/eco_route_drc.rpt]
+    }
+    set names [concat [dict keys $touched] [pins_without_access $message] $marked]
     write_db [stage_dir eco]/retry.odb
     set handle [open [stage_dir eco]/retry_nets.txt w]
     puts $handle [join [lsort -unique $names] \n]
