@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
 threads=${THREADS:-8}
+# cores of the sign-off runs beside a layout or the flat sessions
+side_threads=${SIDE_THREADS:-6}
 step_dir=build/release
 step_prefix=signoff
 source scripts/steps.sh
@@ -13,23 +15,35 @@ verdict() {
   grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" "$1" | tail -n 1
 }
 
-# partition: layout, views, sign-off and the shift workload's drop
+# partition: layout and views; its sign-off and the shift workload's drop run
+# beside the top's layout, which needs only the partition's views
 step partition_layout make final-partition abstract-partition THREADS=$threads
-step partition_signoff signoff run signoff/zfe_partition.toml -j $threads
-step partition_shift_ir signoff run signoff/zfe_partition.toml -j $threads -D workload=test=shift -D power_mode=shift \
-  --only power,ir --out build/signoff/zfe_partition_shift
+partition_signoffs() {
+  step partition_signoff signoff run signoff/zfe_partition.toml -j $side_threads
+  step partition_shift_ir signoff run signoff/zfe_partition.toml -j $side_threads -D workload=test=shift -D power_mode=shift \
+    --only power,ir --out build/signoff/zfe_partition_shift
+}
+in_background partition_signoffs
 
-# top: layout, bump feed points, sign-off and the shift workload's drop
+# top: layout and bump feed points
 step top_layout make final-top THREADS=$threads
 step top_bumps make check-bumps
+join_background
+
+# the top's sign-off and the shift workload's drop, and beside them the
+# project's own checks of what the sign-off does not measure
+top_checks() {
+  step chain_maps make chain-maps
+  step scan_shift make scan-shift-partition scan-shift-top
+  step flat_timing make flat-timing
+}
+in_background top_checks
 step top_signoff signoff run signoff/zfe.toml -j $threads
 step top_shift_ir signoff run signoff/zfe.toml -j $threads -D workload=test=shift -D power_mode=shift \
   --only power,ir --out build/signoff/zfe_shift
+join_background
 
-# the project's own checks of what the sign-off does not measure
-step chain_maps make chain-maps
-step scan_shift make scan-shift-partition scan-shift-top
-step flat_timing make flat-timing
+# the targets read both levels' drop
 step targets make targets
 step fourstate bash scripts/fourstate.sh
 
