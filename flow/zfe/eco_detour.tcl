@@ -184,6 +184,46 @@ proc find_iterm {name} {
   return [expr {$iterm eq "NULL" ? "" : $iterm}]
 }
 
+# A run of repeaters, as {instance index} pairs along a path's pins and
+# arrivals: its names, wire delay, excess over the straight way and load pin
+# if it is detoured enough to be listed, otherwise ""
+proc judge_run {run pins arrivals} {
+  set names [lmap item $run {[lindex $item 0] getName}]
+  set driver [lindex [repeater_ends [lindex $run 0 0] 1] 0]
+  set i [lindex $run end 1]
+  set load_name [lindex $pins $i+1]
+  set load [find_iterm $load_name]
+  if {$driver eq "" || $load eq ""} {
+    return ""
+  }
+  # Wire delay of the run's nets: each repeater's input and the last load
+  set wire 0.0
+  foreach item $run {
+    set k [lindex $item 1]
+    set wire [expr {$wire + [lindex $arrivals $k-1] - [lindex $arrivals $k-2]}]
+  }
+  set wire [expr {$wire + [lindex $arrivals $i+1] - [lindex $arrivals $i]}]
+  set way [channel_way [centre $driver] [centre $load]]
+  if {$way eq ""} {
+    return ""
+  }
+  # The run's length through its repeaters against the straight way
+  set spans 0
+  set here [centre $driver]
+  foreach item $run {
+    set there [centre [[lindex $item 0] findITerm A]]
+    set spans [expr {$spans + abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+    set here $there
+  }
+  set there [centre $load]
+  set spans [expr {$spans + abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+  set excess [expr {double($spans - [way_length $way]) / $::dbu}]
+  if {$wire < $::detour_wire || $excess < $::detour_excess} {
+    return ""
+  }
+  return [list $names $wire $excess $load_name]
+}
+
 if {$step eq "list"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $dir/eco_detour.spef
@@ -247,57 +287,38 @@ if {$step eq "list"} {
     if {[llength $run] > 0} {
       lappend runs $run
     }
+    # A run that is not listed whole may still hold single repeaters that
+    # are: on run t13 the runs that took in the repeater ahead of a single
+    # detoured one had a driver outside the channels' ways
     foreach run $runs {
-      set names [lmap item $run {[lindex $item 0] getName}]
-      set clash 0
-      foreach name $names {
-        if {[dict exists $taken $name]} {
-          set clash 1
+      set candidates [list $run]
+      if {[llength $run] > 1} {
+        foreach item $run {
+          lappend candidates [list $item]
         }
       }
-      if {$clash} {
-        continue
+      foreach candidate $candidates {
+        set judged [judge_run $candidate $pins $arrivals]
+        if {$judged eq ""} {
+          continue
+        }
+        lassign $judged names wire excess load_name
+        set clash 0
+        foreach name $names {
+          if {[dict exists $taken $name]} {
+            set clash 1
+          }
+        }
+        if {$clash} {
+          continue
+        }
+        dict set listed $names [list $slack $wire $excess $load_name]
+        foreach name $names {
+          dict set taken $name 1
+        }
+        puts [format "eco: %s on a path at %.1f ps, %.1f ps of wire, %.1f um beyond the straight way" \
+          [join $names " and "] $slack $wire $excess]
       }
-      set first [lindex $run 0 0]
-      set last [lindex $run end 0]
-      set driver [lindex [repeater_ends $first 1] 0]
-      set i [lindex $run end 1]
-      set load [find_iterm [lindex $pins $i+1]]
-      if {$load eq ""} {
-        continue
-      }
-      # Wire delay of the run's nets: each repeater's input and the last load
-      set wire 0.0
-      foreach item $run {
-        set i [lindex $item 1]
-        set wire [expr {$wire + [lindex $arrivals $i-1] - [lindex $arrivals $i-2]}]
-      }
-      set i [lindex $run end 1]
-      set wire [expr {$wire + [lindex $arrivals $i+1] - [lindex $arrivals $i]}]
-      set way [channel_way [centre $driver] [centre $load]]
-      if {$way eq ""} {
-        continue
-      }
-      # The run's length through its repeaters against the straight way
-      set spans 0
-      set here [centre $driver]
-      foreach item $run {
-        set there [centre [[lindex $item 0] findITerm A]]
-        set spans [expr {$spans + abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
-        set here $there
-      }
-      set there [centre $load]
-      set spans [expr {$spans + abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
-      set excess [expr {double($spans - [way_length $way]) / $dbu}]
-      if {$wire < $detour_wire || $excess < $detour_excess} {
-        continue
-      }
-      dict set listed $names [list $slack $wire $excess [lindex $pins $i+1]]
-      foreach name $names {
-        dict set taken $name 1
-      }
-      puts [format "eco: %s on a path at %.1f ps, %.1f ps of wire, %.1f um beyond the straight way" \
-        [join $names " and "] $slack $wire $excess]
     }
   }
   set handle [open $plan_file w]
