@@ -174,9 +174,15 @@ proc repeater_ends {inst {open_end 0}} {
   return $ends
 }
 
+# The database's pin of a timer's pin name; the database keeps the brackets
+# of instance names escaped
 proc find_iterm {name} {
   set split [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     return ""
   }
