@@ -242,6 +242,46 @@ list the command's own figures.
      - 0
      - detailed route 2 markers after 36 iterations (3,655 s), at the detection FIFO's fence; the ECO's routes 0
      - whole block clock 472.7/105.8 ps at SS (fail) and 333.1/85.8 ps at FF on the final database; 454.8/88.2 and 305.3/58.4 ps after detailed route
+   * - ``t13a``
+     - top on ``p5``: ``t12``'s build to detailed route, the ECO at 8fa9f1d (registers over the clock slew limit moved to a near leaf, runs of detoured repeaters), 6 threads
+     - 2e7ff7e, flow 8fa9f1d
+     - the ECO's second retry; stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - the second retry left 3 markers at the detection FIFO's fence corner, so the repairs were dropped
+     - as ``t12`` to detailed route
+   * - ``t13``
+     - as ``t13a`` with the marker nets retried (26cc93e)
+     - 2e7ff7e, flow 8fa9f1d and 26cc93e
+     - GDS, flat timing and scan shift; whole sign-off cut off by the machine's shutdown
+     - final -201.9 (flow; ``wire6203`` into ``g_column[1].u_column.operand[4]_reg``, a run the detour listing passed over); flat func -201.9, shift -104.4, capture -48.3
+     - not read
+     - final -28.6 ps at FF (flow); flat func -15.6 ps, shift and capture -26.4 ps
+     - 0
+     - the third retry 2 markers (detailed route's own), the delay, slew and detour routes 0
+     - 58 hold endpoints, 138 slew drivers, 3 detour runs moved; flat timing 6 of 12 sessions failed (the block's)
+   * - ``t13c``
+     - ``t13``'s ECO database at 0a70a4d: one more detour pass with the fixed listing (7 runs)
+     - 2e7ff7e, flow 0a70a4d
+     - the detour's route; cut off by the machine's shutdown
+     - listed runs from -201.9 to -44.7 before the move; not read after
+     - not read
+     - not read
+     - 0
+     - not read
+     - build lost
+   * - ``s8``
+     - ``make signoff`` on a clean clone, 8 threads, empty HOME
+     - 2e7ff7e, flow 8fa9f1d
+     - partition SIGNOFF PASS, 28 passed; the top's final database; stopped at the top's sign-off
+     - partition +8.84 (sign-off); top final -201.3 (flow), the ECO's repairs lost as in ``t13a``
+     - not read
+     - partition +9.44 ps; top final -10.4 ps at FF (flow)
+     - 0
+     - detailed route byte for byte as ``t12``'s (3,328 s, 2 markers); the second retry 3 markers
+     - the top's layout took 3 hours 5 minutes
 
 The records below explain the runs that decided something.
 
@@ -271,3 +311,6 @@ The records below explain the runs that decided something.
   whole sign-off (``t11``).
 * ``top_detour.rst``: the run with the trunk's and spans' guides and the
   ECO's detour step (``t12``).
+* ``top_clock_leaf.rst``: the ECO's clock leaves, runs of detoured
+  repeaters and marker nets in its retries (``t13a``, ``t13``, ``t13c``,
+  ``s8``).
