@@ -219,6 +219,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
      - Open. Late port registers are left to the balancing of their group.
        Run ``t11``'s sign-off read 52.5 ps at SS on 3 of 251 port
        registers, the worst ``u_cube_port.ready_reg_reg`` 52.6 ps late.
+       Run ``s9``'s sign-off (the release run) read 67.0 ps at SS on 2 of
+       251, the worst the same register at 473.6 ps against the mean of
+       406.7 ps.
      - Sign-off's port skew check of each run.
    * - C4
      - The aim puts the partitions' registers, as the partition's target
@@ -239,7 +242,9 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        and since commit 3d858fc puts a repeater on one still over in a
        further pass; run ``t11``'s one pass left 35 register clock pins over
        60 ps at TT (126.0 ps at ``part_cube_valid[4]_reg``, a tree net, not
-       the clone).
+       the clone). Since commit 8fa9f1d a register over the limit
+       moves to a near leaf of its own root first; run ``s9``'s sign-off
+       read 78.4 ps at TT on 23 pins (``g_column[2].u_column.own_line[34]_reg``).
      - The ECO's clock slew report and sign-off's clock slew check.
    * - C6
      - The free-clock registers hang on a chain of 17 BUFx4 that the tree
@@ -262,9 +267,12 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        lead over the top registers' median is 8.9 ps at SS and 17.6 ps at
        FF, and the whole block's skew 88.2 and 58.4 ps; on its final
        database the skew reads 105.8 ps at SS and 85.8 ps at FF, and its
-       sign-off's shift and capture hold misses fell to 9 (-20.3 ps). Aiming the
+       sign-off's shift and capture hold misses fell to 9 (-20.3 ps). The
+       release run ``s9`` reads 116.4 ps at SS and 93.2 ps at FF on its
+       final database, the early end ``u_angle_zoom.running_reg``, and
+       -26.1 ps on 9 in shift and capture hold. Aiming the
        chain on the routed database, a free clock feed built like the
        branches, or shift and capture port
        budgets counted from the scan clocks' registers, would mend it.
      - ``make targets`` and sign-off's shift and capture hold on each run
-       (``runs/top_clock_plan.rst``).
+       (``runs/top_clock_plan.rst``, ``runs/top_clock_leaf.rst``).

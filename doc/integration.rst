@@ -202,19 +202,16 @@ detection. The range FFT must be able to hold its output while
 ``det_tready`` may be held at 0 for any time without loss, but the block then
 stops taking cues.
 
-Sign-off of run ``t11`` meets the port budgets in ``func`` at SS and FF
-but for hold at FF into ``u_cube_port.ready_reg_reg`` (-9.2 ps, from
-``u_cue_decoder.beat_valid_reg`` inside the block). In ``shift`` and
-``capture`` it misses ``det_tlast``'s output budget by 4.4 ps at SS, and
-hold at FF on 222 paths from functional inputs such as ``cue_tvalid`` by up
-to 56.7 ps: in those modes only the free-clock registers stay on ``clk``,
-so the budgets count from their arrival, which run ``t11`` clocks 57.2 ps
-ahead of the port registers' mean at FF and 146.4 ps ahead of
-``u_cube_port.ready_reg_reg`` (design review, row C6). Sign-off's port
-skew check, which holds every port register within 41.65 ps of the mean
-arrival, is missed by 10.9 ps on 3 of 251 port registers, so the budgets of
-those registers' ports can be short by that much. Run ``t10`` met every
-budget, with a port skew miss of 1.1 ps.
+Sign-off of run ``s9`` misses the port budgets in ``func`` for hold at FF,
+the worst from ``cube_tvalid`` into ``u_cube_port.main_valid_reg``
+(-15.3 ps), and in ``shift`` and ``capture`` on the same path by 26.1 ps: in
+those modes only the free-clock registers stay on ``clk``, so the budgets
+count from their arrival, which comes ahead of the port registers' (design
+review, row C6). Sign-off's port skew check, which holds every port register
+within 41.65 ps of the mean arrival, is missed by 25.4 ps at SS on 2 of 251
+port registers (``u_cube_port.ready_reg_reg`` at 473.6 ps against the mean
+of 406.7 ps), so the budgets of those registers' ports can be short by that
+much. Run ``t10`` met every budget, with a port skew miss of 1.1 ps.
 
 Test
 ----
@@ -285,10 +282,10 @@ its ``scan_in`` and ``scan_out`` bit, phase group, length, number of
 inversions, and first and last flop. The block's map names a partition's
 flops under its instance. Each map ends with the flops on each shift edge.
 ``make chain-maps`` traces them from the routed databases with
-``scripts/chain_map.tcl``, and the maps of this release come from runs
-``p5`` and ``t11``.
+``scripts/chain_map.tcl``, and the maps of this release come from run
+``s9``, whose maps equal those of runs ``p5`` and ``t11``.
 
-.. list-table:: Shift edges of the whole block (runs ``p5`` and ``t11``)
+.. list-table:: Shift edges of the whole block (run ``s9``)
    :header-rows: 1
 
    * - Phase group
@@ -406,7 +403,7 @@ random data. It is shared between the levels, because their drops add along
 the supply path (specification, section Power grid and static IR drop). The
 drop in the package and above the bumps is not included.
 
-.. list-table:: Drop shares at 1.25 times each workload's power (runs ``p5`` and ``t11``)
+.. list-table:: Drop shares at 1.25 times each workload's power (run ``s9``)
    :header-rows: 1
 
    * - Level
@@ -419,16 +416,16 @@ drop in the package and above the bumps is not included.
      - 0.063%
    * - Top, counted from the bumps
      - 2.5%
-     - 1.683%
-     - 1.681%
+     - 1.682%
+     - 1.680%
    * - Whole block, the sum of both
      - 3.0%
-     - 1.959%
-     - 1.745%
+     - 1.958%
+     - 1.743%
 
-At its own power the block takes 133.5 mW with back-to-back cues (sign-off
-run ``t11``, typical corner). The top's analysis of the shift workload counts
-each partition at its cue power, so its 131.2 mW and its drop are upper
+At its own power the block takes 133.4 mW with back-to-back cues (sign-off
+run ``s9``, typical corner). The top's analysis of the shift workload counts
+each partition at its cue power, so its 131.1 mW and its drop are upper
 bounds. With the partitions at their own shift power of 4.56 mW the block
 takes about 36 mW in shift. The Static drop summary gives each rail, the
 worst instances and the drop maps. Every SRAM figure rests on the macro's
@@ -440,7 +437,7 @@ Hand-off views
 You gather the hand-off views from the final databases of both levels, and
 name the runs that built them as the table of runs does::
 
-    make handoff HANDOFF_PARTITION_RUN=p5 HANDOFF_TOP_RUN=t11
+    make handoff HANDOFF_PARTITION_RUN=s9 HANDOFF_TOP_RUN=s9
 
 They go to ``build/handoff/zfe/`` and ``build/handoff/zfe_partition/``, or
 under the folder that you set in ``HANDOFF_OUT``. The target reads the
@@ -488,6 +485,10 @@ same names with ``zfe_partition``.
        models are written.
    * - ``zfe.chains.tsv``
      - Scan chain map, as described under Chain map above.
+   * - ``SIGNOFF.txt``
+     - Sign-off's verdict on the database that the views come from, and
+       whether the level is signed off. The target fails when sign-off's
+       report gives no verdict on that database.
    * - ``MANIFEST.tsv``
      - Each file with its content, source, commit, run and SHA-256. The
        commit is that of the checkout that ran the target, marked ``-dirty``
@@ -521,24 +522,21 @@ frames wait for cues and cues for frames, and the range FFT must buffer while
 ``cube_tready`` is 0. After a reset a cue waits until a complete frame has
 arrived, so the SoC must send one.
 
-The block is not signed off. The partition passes its sign-off (run ``p5``).
-The top's sign-off of run ``t11`` and the project's own scripts miss the
-items below, each of which stands in ``signoff/pending``. The Timing summary
-gives every mode and corner.
+The block is not signed off. The partition passes its sign-off (run ``s9``,
+as ``p5``). The top's sign-off of run ``s9``, the release run, and the
+project's own scripts miss the items below, each of which stands in
+``signoff/pending``; the release notes give the best figure of each and its
+cause. The Timing summary gives every mode and corner.
 
-* Setup in ``func`` at SS misses by 59.6 ps on 10 endpoints, on paths into
-  the angle zoom's ``report_reg`` and the enables of the cue issue's context
-  clock gates, and hold at FF
-  by 9.2 ps on 4 endpoints. In ``shift`` and ``capture``, setup misses by
-  20.4 ps (the test clock controller's ``shift_applied`` into a bank gate's
-  enable) and hold at FF by 56.7 ps on 222 functional inputs, as given
-  above.
-* The whole block's clock skew is 110.8 ps at SS and 112.3 ps at FF against
-  100 ps (``make targets``), and sign-off's port skew misses as given above.
-* 57 pins exceed the slew limit at SS, and 35 register clock pins exceed
+* Setup in ``func`` at SS misses by 44.4 ps on 10 endpoints, the worst from
+  ``threshold[4]_reg`` into the angle zoom's ``report_reg``, and hold at FF
+  by 15.3 ps on 9 endpoints. In ``shift`` and ``capture``, setup misses by
+  10.8 ps (the test clock controller's ``shift_applied`` into the column
+  gates' scan enables) and hold at FF by 26.1 ps on 9, as given above.
+* The whole block's clock skew is 116.4 ps at SS against 100 ps
+  (``make targets``; 93.2 ps at FF passes), and sign-off's port skew misses
+  as given above.
+* 71 pins exceed the slew limit at SS, and 23 register clock pins exceed
   60 ps at TT.
-* The routed top has 18 routing markers where two scan port spans cross
-  ``u_partition_5`` on M7, which sign-off's routing and LVS checks fail.
 * Flat timing of the whole block (``make flat-timing``) fails in the block
-  sessions of every mode with the slacks above; every partition session
-  passes.
+  sessions of every mode; every partition session passes.

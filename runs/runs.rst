@@ -282,6 +282,26 @@ list the command's own figures.
      - 0
      - detailed route byte for byte as ``t12``'s (3,328 s, 2 markers); the second retry 3 markers
      - the top's layout took 3 hours 5 minutes
+   * - ``s9``
+     - ``make signoff`` on a clean clone, both levels, 8 threads, empty HOME: the release run of 1.0; then ``signoff run --release`` at both levels
+     - 2e7ff7e, flow 0a70a4d
+     - partition SIGNOFF PASS, 28 passed (``--release`` too); top SIGNOFF OPEN, 27 passed, open slack, clocks, electrical (``--release``: SIGNOFF FAIL on the same); 10 steps passed, 2 failed (flat timing, targets), 20:59 to 01:56
+     - partition +8.84 (sign-off); top after global route -457.0, routed -316.6, -180.2 after the SLVT swaps, final -44.4 (flow); sign-off func -44.4 on 10 endpoints (``threshold[4]_reg`` to ``u_angle_zoom.report_reg``), shift and capture -10.8 on 11
+     - -181.4 in sign-off (func, SS)
+     - partition +9.44 ps; top sign-off func -15.3 ps at FF on 9, shift and capture -26.1 ps on 9 (``cube_tvalid`` into ``u_cube_port.main_valid_reg``)
+     - 0
+     - detailed route 2 markers (3,877 s); the ECO's third retry 2, its delay, slew and detour routes 0; sign-off routing, DRC and LVS pass
+     - whole block clock 480.8/116.4 ps at SS, 338.4/93.2 ps at FF on the final database; 71 pins over the slew limit at SS; 80 hold buffers, 138 slew drivers, 10 detour runs moved
+   * - ``t14``
+     - top on ``s9``'s build to the clock tree, with two more passes of ``repair_design`` after global route, 6 threads, niced beside ``s9``
+     - 2e7ff7e, flow 0a70a4d with the passes
+     - the ECO's delay step when the session ended
+     - after global route -457.0; routed -255.4; -72.1 after the SLVT swaps (flow)
+     - -6,200.2 after global route, -244.6 after the SLVT swaps (flow)
+     - routed +2.6 ps at SS, -3.4 ps at FF (flow)
+     - 0
+     - detailed route 4 markers (4,855 s); the ECO's third retry 4
+     - 11 pins over the slew limit after global route (3 tie nets), against 76 in ``s9``
 
 The records below explain the runs that decided something.
 
@@ -314,3 +334,5 @@ The records below explain the runs that decided something.
 * ``top_clock_leaf.rst``: the ECO's clock leaves, runs of detoured
   repeaters and marker nets in its retries (``t13a``, ``t13``, ``t13c``,
   ``s8``).
+* ``top_clock_leaf.rst`` also gives the release run ``s9``.
+* ``top_groute_passes.rst``: repair passes after global route (``t14``).

@@ -169,4 +169,50 @@ What stays open from these runs
   database took shift's worst slack from -171.7 to -73.9 ps with 431
   swaps; it is not in the flow.
 * Every build of these runs was lost with the machine. The release run
-  ``s9`` rebuilds from commit 0a70a4d.
+  ``s9`` rebuilt from commit 0a70a4d.
+
+Run s9: the release run
+-----------------------
+
+``make signoff`` from a clean clone of 0a70a4d with an empty build folder,
+8 threads and an empty HOME, from 20:59 to 01:56, with ``signoff run
+--release`` at both levels on its databases. It is the third closure attempt
+after the clock plan, with the changes of this record in the ECO.
+
+* The partition: SIGNOFF PASS, 28 passed, with ``p5``'s figures; the
+  release bars pass too.
+* The top's detailed route: 2 markers in 3,877 s. The ECO's second retry
+  left 3 markers at the detection FIFO's fence corner, as in ``t13a`` and
+  ``s8``; its third retry took their nets and routed with 2, so the repairs
+  stayed. The clock repair moved ``part_cube_valid[4]_reg`` and ``push_reg``
+  to near leaves, removed a tree buffer left without loads and sized 3
+  drivers. The delay step added 80 hold buffers (0 endpoints left), the slew
+  step made 138 drivers stronger and added 3 tie cells, and the detour step
+  moved 10 runs of repeaters (the worst before it ``wire6217`` and
+  ``wire6216`` at -21.5 ps), each route with 0 markers.
+* Final database, in the flow's timing: setup -44.4 ps at SS (t13 -201.9 ps,
+  t12 -50.9 ps), hold -28.3 ps at FF.
+* Sign-off: SIGNOFF OPEN, 27 passed, open slack, clocks and electrical.
+  Func setup -44.4 ps on 10 endpoints (``threshold[4]_reg`` to
+  ``u_angle_zoom.report_reg``, through ``wire6340`` and ``wire6339`` as in
+  ``t12``; the detour plan did not list them), func hold -15.3 ps at FF on 9 (``cube_tvalid`` into
+  ``u_cube_port.main_valid_reg``), shift and capture setup -10.8 ps on 11
+  (``u_test_clock.shift_applied_reg`` to a column gate's scan enable) and
+  hold -26.1 ps at FF on 9; port skew 67.0 ps at SS on 2 of 251 registers
+  (``u_cube_port.ready_reg_reg`` at 473.6 ps against the mean of 406.7 ps);
+  clock slew 78.4 ps at TT on 23 pins (t12: 131.8 ps on 35); 71 pins over
+  the slew limit at SS (t12: 60), the worst ``wire6327/A`` at 0.44 ns.
+  ``--release`` gives SIGNOFF FAIL on the same three checks.
+* ``make targets``: 28 of 29 pass; the whole block's clock is 480.8/116.4 ps
+  at SS and 338.4/93.2 ps at FF (t12: 105.8 and 85.8 ps), from
+  ``u_angle_zoom.running_reg`` (364.4 ps) to ``part_cube_valid[4]_reg``
+  (480.8 ps), the register that the clock repair moved to a near leaf, which
+  on ``t12``'s database had come at 459.2 ps.
+* Flat timing fails in the 6 block sessions (func setup -61.3 ps, shift and
+  capture -47.2 ps; hold -15.3 and -26.1 ps at FF); the scan shift
+  simulation, chain maps and four-state simulation pass.
+
+The ECO's clock leaf moves took the clock slew miss down and the detour runs
+the worst path's run, but the window at SS and the port skew did not close,
+and the slew class grew. Run ``t14`` (``runs/top_groute_passes.rst``) takes
+the slew class at its cause, at global route.

@@ -245,6 +245,24 @@ PYTHON
     echo "handoff: $level: sign-off in $signoff_dir/$level did not time $database"
   fi
 
+  # Sign-off's verdict on this database, so that the views of a level that
+  # is not signed off say so
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", ""))' "$report" 2>/dev/null)
+  if [ -z "$verdict" ] || [ "$same_layout" -ne 1 ]; then
+    fail SIGNOFF.txt "sign-off verdict of this level" "$report gives no verdict on $database"
+  else
+    {
+      echo "SIGNOFF $verdict: $level, sign-off of $database (run $run, commit $commit)"
+      if [ "$verdict" = PASS ]; then
+        echo "This level is signed off."
+      else
+        echo "This level is not signed off: its views come from its routed database as it stands."
+        echo "signoff/pending gives each open item."
+      fi
+    } > "$dir/SIGNOFF.txt"
+    record SIGNOFF.txt "sign-off verdict of this level" "$report"
+  fi
+
   # Parasitics of each corner that sign-off timed, taken only from a sign-off
   # of this final database
   spefs=("$signoff_dir/$level"/parasitics/*.spef)

@@ -99,7 +99,10 @@ def read_level(workload, level, folder):
     if "power_mw" not in figures or "macro_power_mw" not in figures:
         error(f"{folder}/report.json has no figure power_mw or macro_power_mw")
         return None
-    result = {"folder": folder, "database": database, "power_mw": figures["power_mw"],
+    if not report.get("verdict"):
+        error(f"{folder}/report.json gives no verdict")
+        return None
+    result = {"folder": folder, "database": database, "verdict": report["verdict"], "power_mw": figures["power_mw"],
               "macro_mw": figures["macro_power_mw"], "status": checks["ir"]["status"],
               "notes": checks["ir"].get("notes", []) + checks["power"].get("notes", []),
               "workload": next((item["text"] for item in checks["power"]["items"] if item["name"] == "total"), ""),
@@ -399,6 +402,19 @@ def main():
         "bound. Static drop is linear in the current, so the 1.25 times figures are 1.25 times the "
         "analysed ones, as ``make targets`` takes them. The SRAM power in every figure rests on the "
         "macro's abstract model and is an estimate.")
+
+    # Say which level the whole sign-off signed off; the cue workload's
+    # folders hold each level's whole sign-off, the shift workload's only
+    # its power and ir checks
+    for level in LEVELS:
+        verdict = levels["cues"][level]["verdict"]
+        if verdict == "PASS":
+            text += paragraph(f"The whole sign-off of ``{level}`` on run ``{runs[level]}`` gives SIGNOFF PASS: "
+                              f"the level is signed off.")
+        else:
+            text += paragraph(f"The whole sign-off of ``{level}`` on run ``{runs[level]}`` gives SIGNOFF {verdict}: "
+                              f"the level is not signed off, and its figures here are those of its routed "
+                              f"database as it stands.")
 
     # List each workload's runs
     rows = []

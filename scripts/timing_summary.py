@@ -48,7 +48,20 @@ def signoff_database(folder):
         error(f"{folder}/report.json was made from another {database} than the one in the build")
         return None
     say(f"{folder}/report.json is of {database} ({report['inputs'][database][:12]}), verdict {report.get('verdict')}")
-    return database, report["inputs"][database][:12], report.get("version", "?")
+    verdict = report.get("verdict")
+    if not verdict:
+        error(f"{folder}/report.json gives no verdict")
+        return None
+    return database, report["inputs"][database][:12], report.get("version", "?"), verdict
+
+
+# Say whether sign-off signed the level off, since the figures of a level
+# that it did not come from a routed database that is not signed off
+def signed_off_sentence(level, verdict):
+    if verdict == "PASS":
+        return f"Sign-off's verdict is SIGNOFF PASS: ``{level}`` is signed off."
+    return (f"Sign-off's verdict is SIGNOFF {verdict}: ``{level}`` is not signed off, and these figures are those "
+            f"of its routed database as it stands.")
 
 
 # Split a report_checks listing into paths
@@ -295,11 +308,11 @@ def main():
         "25 ps of setup and 10 ps of hold uncertainty and 5% derates, and times the top with the partition's "
         "Liberty views. Flat timing reads the netlists and parasitics of both levels together.")
     for level, run, folder in (("zfe_partition", partition_run, arguments.partition), ("zfe", top_run, arguments.top)):
-        database, digest, version = databases[level]
+        database, digest, version, verdict = databases[level]
         title = f"Sign-off of ``{level}``, run ``{run}``"
         text += [title, "-" * len(title), ""]
         text += paragraph(f"From ``{folder}/timing``, written by signoff {version} on ``{database}`` "
-                          f"(SHA-256 ``{digest}``).")
+                          f"(SHA-256 ``{digest}``). {signed_off_sentence(level, verdict)}")
         text += table(summary_rows(levels[level]), columns)
         text += path_sections(f"Worst paths of ``{level}``", levels[level], "~")
 
