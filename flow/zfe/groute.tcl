@@ -66,6 +66,20 @@ proc repair_routed {} {
   detailed_placement -max_displacement {500 100}
   global_route -end_incremental -congestion_report_file [stage_dir groute]/reports/congestion_repair.rpt
   estimate_parasitics -global_routing
+  # The repair estimates the nets that it makes by their Steiner trees, which
+  # run straight over the partitions, and the incremental route then takes
+  # them round through the channels: after one pass 76 pins still broke the
+  # slew limit. Further passes of repair_design see those nets routed; a
+  # second pass left 20. repair_timing is not run again, since on its
+  # second incremental route the router stopped on GRT-0228.
+  for {set pass 2} {$pass <= 3} {incr pass} {
+    report_stage groute repair[expr {$pass - 1}]
+    global_route -start_incremental
+    repair_design
+    detailed_placement -max_displacement {500 100}
+    global_route -end_incremental -congestion_report_file [stage_dir groute]/reports/congestion_repair$pass.rpt
+    estimate_parasitics -global_routing
+  }
 }
 if {[info exists ::env(GROUTE_REPAIR)] && $::env(GROUTE_REPAIR) eq "0"} {
   puts "groute: repair after global route is off (GROUTE_REPAIR)"
