@@ -893,6 +893,18 @@ of run ``t11``). The distribution is built by construction:
   no wider spacing rule. The trunk, the branches, the gates and the roots
   are held in place while it runs, because it moves a net's driver toward
   its loads.
+* A register whose clock pin lies more than 40 um from the tree buffer that
+  drives it goes to a copy of that buffer beside it, driven from the same
+  net, so that it keeps its level of the tree; a buffer left without loads
+  goes. The tree builder puts its lowest buffers at the points of its
+  H-tree, and where such a point lies in the central channel it drove
+  registers of the column channels 60 to 77 um away, whose clock pins read
+  up to 78.4 ps of slew at TT after routing (run ``s9``). Run ``t15b`` made
+  47 copies for 335 registers, and its sign-off read no clock pin over the
+  limit. A buffer one level below the far registers instead put them up to
+  20 ps late (run ``t15a``). One copy takes all far registers of a net, so
+  a register far from the others on the same net stays far from its copy
+  (``push_reg`` in ``t15b``, which the ECO's clock repair then moved).
 * The top's registers are then balanced in groups: the registers below each
   bank gate, and those below each first buffer of a tree. A bank gate whose
   registers' arrival is more than half a buffer late moves one buffer nearer
@@ -953,7 +965,11 @@ or where that is already the strongest of its kind puts a repeater halfway
 along the wire to the pins over the limit, where a clock pin sees more than
 62 ps of slew at SS (sign-off's 60 ps at TT read 0.92 to 0.95 times SS on
 run ``t9``). A buffer beside the far pins, as run ``t10`` placed, clocked
-four registers 94 ps later than the tree and broke setup and hold there.
+four registers 94 ps later than the tree and broke setup and hold there. A
+net that also drives tree buffers or gates is left as it is: a change of
+its pins or driver routes it again, and on run ``s9`` the move of one
+register off such a net took its wire from 3.0 to 8.4 kOhm and the cube
+port's leaf behind it 46 ps later.
 The session then adds hold buffers, and routes the touched nets and the nets of any router marker
 again. That route is kept only when it leaves no more markers than detailed
 route did. When the router stops on a pin that it finds no access point for,

@@ -293,15 +293,55 @@ list the command's own figures.
      - detailed route 2 markers (3,877 s); the ECO's third retry 2, its delay, slew and detour routes 0; sign-off routing, DRC and LVS pass
      - whole block clock 480.8/116.4 ps at SS, 338.4/93.2 ps at FF on the final database; 71 pins over the slew limit at SS; 80 hold buffers, 138 slew drivers, 10 detour runs moved
    * - ``t14``
-     - top on ``s9``'s build to the clock tree, with two more passes of ``repair_design`` after global route, 6 threads, niced beside ``s9``
+     - top on ``s9``'s build to the clock tree, with two more passes of ``repair_design`` after global route, 6 threads, niced beside ``s9``; its ECO ended in the next session on the saved database, then final and the top's sign-off at 2 cores
      - 2e7ff7e, flow 0a70a4d with the passes
-     - the ECO's delay step when the session ended
-     - after global route -457.0; routed -255.4; -72.1 after the SLVT swaps (flow)
-     - -6,200.2 after global route, -244.6 after the SLVT swaps (flow)
-     - routed +2.6 ps at SS, -3.4 ps at FF (flow)
+     - top SIGNOFF FAIL, 25 passed: routing and LVS (one short) and rebuilt (the worktree ran no bump step) fail, slack, clocks and electrical open; no flat timing
+     - after global route -457.0; routed -255.4; -72.1 after the SLVT swaps; final -35.9 (flow); sign-off func -35.9 on 2 endpoints
+     - -6,200.2 after global route, -244.6 after the SLVT swaps, final -312.3 (flow); -44.9 in sign-off
+     - sign-off func -17.6 ps at FF on 17 (``chain_sum[77]_reg`` into ``peak_sum[17]_reg``), shift -2.0 ps, capture -17.6 ps
      - 0
-     - detailed route 4 markers (4,855 s); the ECO's third retry 4
-     - 11 pins over the slew limit after global route (3 tie nets), against 76 in ``s9``
+     - detailed route 4 markers (4,855 s); the ECO's third retry 4, its detour route 1, a short at the detection FIFO's fence that sign-off's routing and LVS fail
+     - 11 pins over the slew limit after global route (3 tie nets), against 76 in ``s9``; sign-off 24 pins at SS, clock slew 81.25 ps at TT on 39 pins, port skew passes; whole block 460.5/95.1 ps at SS and 319.3/70.8 ps at FF on the final database
+   * - ``s10``
+     - ``make signoff`` on a clean clone, both levels, 8 threads, empty HOME
+     - 2e7ff7e, flow 3566984
+     - partition SIGNOFF PASS, 28 passed; top SIGNOFF FAIL, 25 passed: routing and LVS fail (one short), slack, clocks and electrical open; 10 steps passed, 2 failed (top sign-off, flat timing), 02:24 to 07:04
+     - partition +8.84 (sign-off); top sign-off func -35.9 on 2 endpoints, as ``t14``
+     - -44.9 in sign-off (func, SS)
+     - partition +9.44 ps; top sign-off func -17.6 ps at FF on 17, as ``t14``
+     - 0
+     - global route reports and detailed route counts as ``t14``'s (4 markers, 3,653 s); sign-off's one short as ``t14``'s
+     - every target of ``make targets`` passes (29 of 29): whole block 460.5/95.1 ps at SS, 319.3/70.8 ps at FF; flat timing 6 of 12 sessions fail
+   * - ``t15a``
+     - top on ``s9``'s build to placement, the tree with a buffer below each far register's driver, 1 thread
+     - 2e7ff7e, flow 3566984 with the change
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - whole block's skew at the tree 108.1 ps at SS against 87.6 ps; 335 registers on 47 buffers
+   * - ``t15b``
+     - as ``t15a``, with a copy of the far registers' driver, driven from its net, in place of the buffer below it; detailed route at 6 threads; then the ECO with the clock repair's tree nets left alone, final, the bump step, ``signoff run -j 5`` and flat timing in the same worktree
+     - 2e7ff7e, flow 3566984 with the changes (the flow of the commit that adds this row)
+     - top SIGNOFF FAIL, 27 passed: record fails (``runs/signoff.csv`` held ``t12``'s figures), slack, clocks and electrical open; routing, DRC and LVS pass; flat timing 5 of 12 sessions fail
+     - after global route -331.5; final -25.7 (flow); sign-off func -1.4 on 1 endpoint, shift and capture -25.7 on 8 and 7
+     - -1,515.3 after global route, final -95.8 (flow)
+     - sign-off func met; shift and capture -1.5 ps at FF on 16 (``cube_tdest[0]`` into ``u_cube_port.main_dest[0]_reg``)
+     - 0
+     - detailed route 0 markers (3,502 s); every route of the ECO 0
+     - clock slew met in sign-off (``t14``: 39 pins); port skew 47.0 ps at SS; 76 pins over the slew limit at SS; whole block 482.5/112.4 ps at SS and 330.3/80.6 ps at FF on the final database
+   * - ``t15c``
+     - as ``t15b``, with one copy for each cluster of far registers within 30 um, 4 threads
+     - 2e7ff7e, flow 3566984 with the changes
+     - global route, whose repair stopped in the router (GRT-0183), the unrepaired database kept
+     - routed -114.1 before repair (flow)
+     - -3,663.0 before repair (flow)
+     - not read
+     - 0
+     - not run
+     - 49 copies; not judged
 
 The records below explain the runs that decided something.
 
@@ -336,3 +376,6 @@ The records below explain the runs that decided something.
   ``s8``).
 * ``top_clock_leaf.rst`` also gives the release run ``s9``.
 * ``top_groute_passes.rst``: repair passes after global route (``t14``).
+* ``top_clock_copies.rst``: the causes of the top's open items, the end of
+  ``t14``, and trials of copies of far leaves' drivers at the tree (``t15a``,
+  ``t15b``, ``t15c``).

@@ -74,11 +74,15 @@ The same change takes the worst path after detailed route from -316.6 to
 the slew of these nets. Detailed route left 4 markers against 2, and the
 ECO's retries kept the same 4.
 
-What was not run
-----------------
+What was not run, and its end
+-----------------------------
 
-``t14`` was routing its ECO's delay buffers when the session ended, so it
-has no final database, no sign-off and no flat timing, and its figures
-after the ECO's later steps are not known. The change to
-``flow/zfe/groute.tcl`` comes after the release commit; the next full run,
-``make signoff`` from a clean checkout at that flow, judges it whole.
+``t14`` was routing its ECO's delay buffers when the session ended. The next
+session ran the rest of its ECO on the saved database, its final stage and
+the top's sign-off; those figures are in ``runs/top_clock_copies.rst``.
+Sign-off then read func setup -35.9 ps on 2 endpoints and 24 pins over the
+slew limit at SS (``s9``: -44.4 ps on 10 and 71 pins), with one short left
+by the ECO's last route. ``t14`` ran no flat timing, and of ``make targets``
+only the whole block's clock script. The change to ``flow/zfe/groute.tcl``
+comes after the release commit; run ``s10``, ``make signoff`` from a clean
+checkout at that flow, judges it whole.

@@ -358,6 +358,89 @@ if {[llength $delay_buffers] > 0} {
   puts "clock: [llength $delay_buffers] balancing buffers removed"
 }
 
+# Give the registers that a tree buffer drives from far away a copy of that
+# buffer beside them, driven from the same net, so that they keep its level
+# of the tree, before the balancing counts their arrival. The tree builder
+# puts the lowest buffers of a tree at the points of its H-tree, and where
+# such a point lies in the central channel it drives registers of the
+# column channels to the south directly: on run s9,
+# clkbuf_3_7__f_clock_top_clk_c_1_net_regs stood 60 to 77 um from its 16
+# registers, which read 72 to 78 ps of clock slew at TT after routing
+# against 60 ps. There, no register pin within 40 um of its driver (cell
+# origins) read more than 39.5 ps at TT, and pins 60 um and more away read
+# up to 78.4 ps. The ECO's clock repair later moved one such register,
+# part_cube_valid[4]_reg, 71 um from clkbuf_2_1__f_clock_top_clk_c_0_net_regs,
+# to a near leaf; the router then took that buffer's net again, from 3.0 to
+# 8.4 kOhm, and the cube port's leaf behind it came 46 ps later. A first
+# trial with a buffer one level below the far registers' driver (run t15a)
+# put them up to 20 ps late and took the whole block's skew at the tree
+# from 87.6 to 108.1 ps at SS.
+proc split_far_leaves {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set split 0
+  set moved 0
+  set removed 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far [list $inst CLK]
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    drive_from_buffer clock_leaf_$split [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet] $far
+    puts "clock: [llength $far] registers of $name more than $reach_um um from [$driver getName] on its copy clock_leaf_$split"
+    incr split
+    incr moved [llength $far]
+    # A driver left without loads goes
+    if {[llength [$net getITerms]] == 1} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm Y] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "clock: $moved registers far from their tree buffer on $split copies of it beside them, $removed buffers left without loads removed"
+}
+split_far_leaves $clock_leaf_reach
+
 # Balance the top's registers to the partitions' registers. The partition's
 # timing view gives its own insertion, and the top's registers are aimed at
 # the partitions' pin arrival plus the mean of that insertion, or later where

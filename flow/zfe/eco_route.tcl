@@ -170,6 +170,7 @@ proc repair_clock_slew {} {
   set sized 0
   set buffered 0
   set moved 0
+  set kept 0
   set first_nets -1
   for {set pass 1} {$pass <= $::eco_clock_passes} {incr pass} {
     set nets [dict create]
@@ -190,6 +191,25 @@ proc repair_clock_slew {} {
       break
     }
     dict for {name net} $nets {
+      # A net that also drives tree buffers or gates is left as it is: a
+      # change of its pins or its driver routes it again, and its subtree's
+      # arrival moves with it. On run s9 this step moved part_cube_valid[4]_reg
+      # off clknet_2_1__leaf_clock_top_clk_c_0_net_regs, whose route then
+      # went from 3.0 to 8.4 kOhm, and the cube port's leaf behind it came
+      # 46 ps later at SS (port skew 67.0 ps, hold at FF into
+      # u_cube_port.main_valid_reg -15.3 ps).
+      set tree_loads 0
+      foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match ICG* [$master getName]])} {
+          incr tree_loads
+        }
+      }
+      if {$tree_loads > 0} {
+        puts "eco: $name drives $tree_loads tree cells, left as it is"
+        incr kept
+        continue
+      }
       # Registers first: each that a near leaf takes is off the net
       set left {}
       foreach pin [dict get $over $name] {
@@ -238,7 +258,7 @@ proc repair_clock_slew {} {
       incr buffered
     }
   }
-  puts "eco: clock slew over $::eco_clock_slew ps on $first_nets nets, $moved registers moved to a near leaf, $sized drivers sized up, $buffered repeaters added"
+  puts "eco: clock slew over $::eco_clock_slew ps on $first_nets nets, $moved registers moved to a near leaf, $sized drivers sized up, $buffered repeaters added, $kept tree nets left"
 }
 
 proc route_repairs {} {

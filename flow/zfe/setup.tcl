@@ -61,6 +61,9 @@ set free_clock_span 20
 # arrival get a later one, through at most this many buffers
 set port_clock_window 15
 set port_clock_stages 8
+# Registers farther than this many um from the tree buffer that drives them
+# get a leaf buffer of their own
+set clock_leaf_reach 40
 
 # Repair margins in ps
 set setup_margin 5
