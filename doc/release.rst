@@ -11,8 +11,8 @@ of run ``s9``.
 The release run
 ---------------
 
-Every figure of this page, of the README, of the timing and drop summaries
-and of the chain maps comes from run ``s9``: ``make signoff`` on a clean
+Every figure of this page, and of the README, the timing and drop summaries
+and the chain maps at the release commit, comes from run ``s9``: ``make signoff`` on a clean
 clone of commit 0a70a4d with an empty build folder, at 8 threads and with an
 empty HOME (from 20:59 to 01:56 on 25 and 26 December 2026, 4 hours 57 minutes). The release commit's
 ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` are those of 0a70a4d. It
@@ -143,6 +143,12 @@ of ``runs/`` give each attempt.
        hold and tree buffers add to both levels (specification, Sizes).
 
 After the release, run ``t14`` changed the top's global route stage
-(``runs/top_groute_passes.rst``): after the ECO's threshold voltage swaps it
-reads -72.1 ps against ``s9``'s -180.2 ps. It did not reach its final
-database, and its change is not in 1.0.
+(``runs/top_groute_passes.rst``), and run ``s10``, ``make signoff`` from a
+clean checkout at that flow, gave the same top. Every target of ``make
+targets`` passes there, the whole block's clock among them, and func setup
+reads -35.9 ps. But the ECO's last route left one short, so routing and LVS
+fail. Run ``t15b`` then copied each tree buffer beside its far registers:
+routing and LVS pass, clock slew is met and func setup reads -1.4 ps, while
+the whole block's skew reads 112.4 ps at SS and 76 pins miss the slew limit
+(``runs/top_clock_copies.rst``). Neither change is in 1.0, and the README
+gives the state at each later commit.
