@@ -325,7 +325,7 @@ list the command's own figures.
    * - ``t15b``
      - as ``t15a``, with a copy of the far registers' driver, driven from its net, in place of the buffer below it; detailed route at 6 threads; then the ECO with the clock repair's tree nets left alone, final, the bump step, ``signoff run -j 5`` and flat timing in the same worktree
      - 2e7ff7e, flow 3566984 with the changes (the flow of the commit that adds this row)
-     - top SIGNOFF FAIL, 27 passed: record fails (``runs/signoff.csv`` held ``t12``'s figures), slack, clocks and electrical open; routing, DRC and LVS pass; flat timing 5 of 12 sessions fail
+     - top SIGNOFF FAIL, 27 passed: record fails (``runs/signoff.csv`` held ``t12``'s figures), slack, clocks and electrical open; routing, DRC and LVS pass; a second sign-off with ``--record`` (``-j 3``, its own ``--out``) wrote its figures into ``runs/signoff.csv`` and gave SIGNOFF OPEN, 27 passed; flat timing 5 of 12 sessions fail
      - after global route -331.5; final -25.7 (flow); sign-off func -1.4 on 1 endpoint, shift and capture -25.7 on 8 and 7
      - -1,515.3 after global route, final -95.8 (flow)
      - sign-off func met; shift and capture -1.5 ps at FF on 16 (``cube_tdest[0]`` into ``u_cube_port.main_dest[0]_reg``)

@@ -226,7 +226,11 @@ this record hash to the stamps of its clock tree, global route and detailed
 route stages. Its ECO and final stages ran with one more line in
 ``flow/zfe/setup.tcl``, ``t15c``'s cluster span, which no stage after the
 tree reads; with that line the stamps of those stages match too. Flat
-timing ran beside sign-off.
+timing ran beside sign-off. That sign-off gave SIGNOFF FAIL with 27 checks
+passed: record failed, since ``runs/signoff.csv`` held run ``t12``'s
+figures. A second sign-off with ``--record`` (``-j 3``, its own ``--out``)
+wrote ``t15b``'s figures there and gave SIGNOFF OPEN with 27 checks passed,
+with slack, clocks and electrical open.
 
 .. list-table::
    :header-rows: 1
