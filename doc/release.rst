@@ -150,5 +150,7 @@ reads -35.9 ps. But the ECO's last route left one short, so routing and LVS
 fail. Run ``t15b`` then copied each tree buffer beside its far registers:
 routing and LVS pass, clock slew is met and func setup reads -1.4 ps, while
 the whole block's skew reads 112.4 ps at SS and 76 pins miss the slew limit
-(``runs/top_clock_copies.rst``). Neither change is in 1.0, and the README
-gives the state at each later commit.
+(``runs/top_clock_copies.rst``). Run ``s11``, ``make signoff`` from a clean
+checkout at that flow, gave the same top byte for byte, with SIGNOFF OPEN
+at the top (``runs/top_slew_split.rst``). Neither change is in 1.0, and the
+README gives the state at each later commit.

@@ -342,6 +342,26 @@ list the command's own figures.
      - 0
      - not run
      - 49 copies; not judged
+   * - ``s11``
+     - ``make signoff`` on a clean clone, both levels, 8 threads, empty HOME
+     - 2e7ff7e, flow 23c168b
+     - partition SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 27 passed: slack, clocks and electrical open; 10 steps passed, 2 failed (flat timing, targets), 08:11 to 11:37
+     - partition +8.84 (sign-off); top sign-off func -1.4 on 1, shift and capture -25.7 on 8 and 7, as ``t15b``
+     - -1.4 in sign-off (func, SS)
+     - partition +9.44 ps; top sign-off func met, shift and capture -1.5 ps at FF on 16, as ``t15b``
+     - 0
+     - every database from floorplan to final equal to ``t15b``'s (MD5); sign-off routing, DRC and LVS pass
+     - ``make targets`` 28 of 29: whole block 482.5/112.4 ps at SS (fail), 330.3/80.6 ps at FF; flat timing 5 of 12 sessions fail; 76 pins over the slew limit at SS
+   * - ``t16``
+     - ``s11``'s detailed route database; the ECO with a second hold session in shift's constraints and the slew step's repeaters halfway along routed wires of 100 um or more, in a worktree at 6 threads; its slew route tried with three kinds of guides; final, bump step, ``signoff run -j 7 --record``
+     - 2e7ff7e, flow 23c168b with the changes, not in the commit that adds this row
+     - top SIGNOFF FAIL, 26 passed (third trial): levels fails, the worktree holding no sign-off of the partition; slack, clocks and electrical open
+     - sign-off func -8.4 on 2, shift and capture -65.8 on 89 and 87 (the scan enable's split net on M2 to M5)
+     - -8.4 in sign-off (func, SS)
+     - sign-off met in every mode
+     - 0
+     - the slew route's first trial refused (DRT-0218), the second stopped after 30 minutes in one worker, the third 0 markers; every other route of the ECO 0
+     - 3 pins over the slew limit at SS, 1 at TT, 23 at FF; port skew 47.5 ps
 
 The records below explain the runs that decided something.
 
@@ -379,3 +399,6 @@ The records below explain the runs that decided something.
 * ``top_clock_copies.rst``: the causes of the top's open items, the end of
   ``t14``, and trials of copies of far leaves' drivers at the tree (``t15a``,
   ``t15b``, ``t15c``).
+* ``top_slew_split.rst``: the clean run at the leaf copies, the causes of
+  its open items, and repeaters halfway along long routed wires with a hold
+  session in shift (``s11``, ``t16``).

@@ -9,7 +9,7 @@ hit. It is built in ASAP7 for 1.2 GHz as six identical hardened partitions
 (`zfe_partition`, five multiply-accumulate lanes and eight 256x64 SRAMs each)
 under one top (`zfe`), with scan shift staggered over three clock phases.
 
-![Routed top, run s10](doc/images/zfe_final.png)
+![Routed top, run s11](doc/images/zfe_final.png)
 
 The routed top: six partitions, the south row mirrored, with the top's logic
 in the central channel and the two column channels, the cue and cube ports
@@ -18,39 +18,38 @@ picture, the top's clock tree and the drop maps are in `doc/images`.
 
 ## Targets
 
-Two runs give the figures below, and each row names its run. Run s10 is
-`make signoff` from a clean checkout of commit 3566984 (RTL of commit
-2e7ff7e) with an empty build folder, an empty HOME and 8 threads; the
+Run s11 gives the figures below where a row names no other run. It is
+`make signoff` from a clean checkout of commit 23c168b (RTL of commit
+2e7ff7e) with an empty build folder, an empty HOME and 8 threads, and the
 timing and drop summaries, the chain maps and the pictures of `doc/` come
-from it. Run t15b is the top at this checkout's flow, which adds copies of
-far leaves' drivers at the clock tree (`runs/top_clock_copies.rst`). It was
-built from s9's placement in a worktree, whose stamps equal those of a clean
-run up to detailed route, with sign-off and flat timing but no `make
-targets`. No `make signoff` from a clean checkout has run at this flow. The
-partition figures of both runs equal those of runs p5 and s9. The bench
-figures come from commit a047480. The runs are described in `runs/`, and
-release 1.0, made from run s9, in `doc/release.rst`.
+from it. Its top's detailed route and final databases equal those of run
+t15b byte for byte. Run s10, at the flow before the copies of far leaves'
+drivers at the clock tree, gives the figures that a row names it for. The
+partition figures equal those of runs p5, s9 and s10. The bench figures
+come from commit a047480. The runs are described in `runs/`
+(`runs/top_slew_split.rst` for s11), and release 1.0, made from run s9, in
+`doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion and skew, whole block | 595 ps, 100 ps | s10: 460.5 ps and 95.1 ps at SS, 319.3 ps and 70.8 ps at FF (pass); t15b: 482.5 ps and **112.4 ps** at SS (fail), 330.3 and 80.6 ps at FF | `make targets`, s10; the clock script, t15b |
-| Core clock insertion and skew, partition | 595 ps, 100 ps | 191.4 ps and 49.0 ps at SS, 124.0 and 31.6 ps at FF | `make targets`, s10 |
-| Core clock | 833 ps | partition setup +8.84 ps at SS; top func setup **-1.4 ps** at SS on 1 endpoint in t15b (s10: -35.9 ps on 2); shift and capture **-25.7 ps** on 8 and 7 in t15b (s10: met) | sign-off, s10 and t15b |
-| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top in t15b: func met, shift and capture **-1.5 ps** at FF on 16 (`cube_tdest[0]` into `u_cube_port.main_dest[0]_reg`); s10: func **-17.6 ps** at FF on 17 (`chain_sum[77]_reg` into `peak_sum[17]_reg`), shift -2.0 ps, capture -17.6 ps | sign-off, s10 and t15b |
-| Slew | sign-off's limits | partition met; top **76 pins** over 0.32 ns at SS in t15b (s10: 24), clock pins met in t15b (s10: **81.25 ps** at TT on 39 against 60 ps) | sign-off, s10 and t15b |
-| SLVT share of cells | at most 35% | 17.8% partition, 11.5% top | `make targets`, s10 |
-| Hold buffers | at most 8% of cell area | 2.8% partition, 2.7% top | `make targets`, s10 |
-| Partition starting utilization | 53% | 53.6% at global placement | `make targets`, s10 |
-| Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets`, s10 |
-| Outline | top at most 125,000 um², partition at most 17,100 um² | 473.04 x 261.36 um (123,634 um²); partition 142.128 x 118.8 um (16,885 um²) | sign-off, s10 |
-| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.276% (cue workload) and 0.063% (continuous shift); top 1.682% and 1.680%, whole block 1.958% and 1.744% | `make targets`, s10 |
-| Shift edge share | at most 40% of flops | 33.5% (group C) | chain maps, s10 |
-| Chain length and spread | at most 250 flops, within 10% | 211 flops, 2.9% (205 to 211) | chain maps, s10 |
+| Core clock insertion and skew, whole block | 595 ps, 100 ps | s11: 482.5 ps and **112.4 ps** at SS (fail), 330.3 and 80.6 ps at FF; s10: 460.5 ps and 95.1 ps at SS, 319.3 ps and 70.8 ps at FF (pass) | `make targets`, s11 and s10 |
+| Core clock insertion and skew, partition | 595 ps, 100 ps | 191.4 ps and 49.0 ps at SS, 124.0 and 31.6 ps at FF | `make targets`, s11 |
+| Core clock | 833 ps | partition setup +8.84 ps at SS; top func setup **-1.4 ps** at SS on 1 endpoint (s10: -35.9 ps on 2); shift and capture **-25.7 ps** on 8 and 7 (s10: met) | sign-off, s11 and s10 |
+| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top: func met, shift and capture **-1.5 ps** at FF on 16 (`cube_tdest[0]` into `u_cube_port.main_dest[0]_reg`); s10: func **-17.6 ps** at FF on 17 (`chain_sum[77]_reg` into `peak_sum[17]_reg`), shift -2.0 ps, capture -17.6 ps | sign-off, s11 and s10 |
+| Slew | sign-off's limits | partition met; top **76 pins** over 0.32 ns at SS (s10: 24), clock pins met (s10: **81.25 ps** at TT on 39 against 60 ps) | sign-off, s11 and s10 |
+| SLVT share of cells | at most 35% | 17.8% partition, 11.2% top | `make targets`, s11 |
+| Hold buffers | at most 8% of cell area | 2.8% partition, 2.8% top | `make targets`, s11 |
+| Partition starting utilization | 53% | 53.6% at global placement | `make targets`, s11 |
+| Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets`, s11 |
+| Outline | top at most 125,000 um², partition at most 17,100 um² | 473.04 x 261.36 um (123,634 um²); partition 142.128 x 118.8 um (16,885 um²) | sign-off, s11 |
+| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.276% (cue workload) and 0.063% (continuous shift); top 1.683% and 1.681%, whole block 1.959% and 1.744% | `make targets`, s11 |
+| Shift edge share | at most 40% of flops | 33.5% (group C) | chain maps, s11 |
+| Chain length and spread | at most 250 flops, within 10% | 211 flops, 2.9% (205 to 211) | chain maps, s11 |
 | Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
-| Partition cells | about 24,000 | 24,930 at synthesis, 26,575 placed | s10 (as p5) |
+| Partition cells | about 24,000 | 24,930 at synthesis, 26,575 placed | s11 (as p5) |
 | Top cells | about 15,000; sign-off's size check 45,000 at synthesis | 25,034 at synthesis with the issue window's copies kept; 29,327 at final in t11 as the SLVT target counts them; 30,508 placed after the ECO in t10 without fill, decap and taps (by unit in the specification's Sizes) | s10, t11, t10 |
 | Block cells placed | about 159,000 and 48 SRAMs | 189,958 and 48 SRAMs in t10 (top 30,508, six partitions of 26,575), 19% over: the top's own logic is 9,906 cells above its estimate at synthesis, and repair, hold and clock-tree buffers add 15,472 at both levels | p5, t10 |
-| Bench | every run passes | 12 of 12 on the RTL; on the routed top sign-off's gate-level check passes 24 of 24 items | s10, t15b |
+| Bench | every run passes | 12 of 12 on the RTL; on the routed top sign-off's gate-level check passes 24 of 24 items | s10, s11 |
 | Mutants | 26 of 30, 14 of 20 | partition 29 of 30, 14 of 20; top 28 of 30, 17 of 20 | s3, function checks |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | function checks at a047480 |
 
@@ -58,51 +57,43 @@ release 1.0, made from run s9, in `doc/release.rst`.
 
 Release 1.0 is made from run s9 (`doc/release.rst`). The partition is
 **signed off**: `signoff run signoff/zfe_partition.toml` gives SIGNOFF PASS
-with 28 checks passed in s9 and again in s10. The top is **not signed off**.
+with 28 checks passed in s9, s10 and s11. The top is **not signed off**.
 
-* Run s10, `make signoff` from a clean checkout of 3566984 (the flow with
-  the repair passes after global route, run t14), took 4 hours 40 minutes
-  and passed 10 of 12 steps. Every target of `make targets` passes, the
-  whole block's clock among them, for the first time. The top's sign-off
-  gives SIGNOFF FAIL with 25 checks passed: routing and LVS fail on one short
-  that the ECO's last route left at the detection FIFO's fence, and slack,
-  clocks and electrical are open. Flat timing fails in 6 of 12 sessions.
-  Its top's global route reports, detailed route counts and sign-off items
-  equal those of run t14 (`runs/top_clock_copies.rst`).
-* Run t15b, this checkout's flow, copies each tree buffer beside its far
-  registers at the clock tree, and the ECO's clock repair leaves nets that
-  drive tree cells alone. Its first sign-off gave SIGNOFF FAIL with 27
-  checks passed: record failed, because `runs/signoff.csv` held run t12's
-  figures and t15b's setup and hold had moved by more than its tolerance. A
-  second sign-off with `--record` and its own `--out` wrote t15b's figures
-  into `runs/signoff.csv` and gave SIGNOFF OPEN with 27 checks passed, and
-  slack, clocks and electrical open. Routing, DRC and LVS pass. Clock slew is met.
-  Func setup misses by 1.4 ps on one endpoint. Flat timing fails in 5 of 12
-  sessions. The whole block's skew misses at SS (112.4 ps).
+* Run s11, `make signoff` from a clean checkout of 23c168b, took 3 hours
+  26 minutes at 8 threads and passed 10 of 12 steps. The top's sign-off
+  gives SIGNOFF OPEN with 27 checks passed, and slack, clocks and electrical
+  open; routing, DRC and LVS pass, and clock slew is met. Flat timing fails
+  in 5 of 12 sessions, and `make targets` passes 28 of 29: the whole block's
+  skew at SS (112.4 ps) fails. Its top's databases equal those of run t15b,
+  built from s9's placement in a worktree, so t15b's figures stand for a
+  clean checkout.
+* Run s10, at the flow before the copies of far leaves' drivers (commit
+  3566984), passed every target of `make targets`, the whole block's clock
+  among them, but its top's sign-off failed routing and LVS on one short
+  that the ECO's last route left.
 
-Four closure attempts after the clock plan (t11, t12, s9 and s10, with t15b
-after them) have missed the items below. They stay open in `signoff/pending`
-with their best figures and causes. The hand-off views of release 1.0 come
-from s9's routed databases, the best that pass routing and LVS with a clean
-checkout; `make signoff` writes them from its own build.
+Five closure attempts after the clock plan (t11, t12, s9, s10 and s11) have
+missed the items below. They stay open in `signoff/pending` with their best
+figures and causes. The hand-off views of release 1.0 come from s9's routed
+databases; `make signoff` writes them from its own build.
 
 | Item | State |
 |---|---|
 | Specification, interface, design review table, integration notes | closed (`doc/`); the clock plan's review rows C1, C3, C5 and C6 are open where marked |
 | RTL of partition and top, at full size | closed, `LANES` = 5, frozen at 2e7ff7e |
-| Reference model, cases and testbench | closed, twelve runs pass on the RTL and on the routed top (s10, t15b); the test clock controller's bench asserts the scan enable in func mode, in CI |
+| Reference model, cases and testbench | closed, twelve runs pass on the RTL and on the routed top (s10, s11); the test clock controller's bench asserts the scan enable in func mode, in CI |
 | Mutants and coverage | closed at the bars at both levels, in CI and in sign-off |
-| Partition to GDS and sign-off | closed, SIGNOFF PASS (s10, as p5 and s9) |
-| Top clock to 595 ps and 100 ps | s10: met, 460.5/95.1 ps at SS and 319.3/70.8 ps at FF; **open** at this flow: t15b 482.5/112.4 ps at SS, its late end `g_column[0].u_column.operand[6]_reg` on a branch that the copies do not touch, whose routed wires read 29 ps more than in t14 |
-| Top setup and hold | **open**: t15b func setup -1.4 ps on 1 endpoint, shift and capture setup -25.7 ps (the scan enable tree of the column gates) and hold -1.5 ps at FF; s10 func setup -35.9 ps on 2 and func hold -17.6 ps at FF on 17 (a tree root net that the ECO's router moved) |
-| Top slew | **open**: t15b 76 pins over the limit at SS (s10: 24), clock pins met (s10: 81.25 ps at TT on 39, far registers of the tree's lowest buffers) |
-| Top port skew | **open** in t15b: 47.0 ps at SS against 41.65 ps (`u_cube_port.ready_reg_reg`); met in s10 |
-| Top routing, DRC and LVS | pass in t15b (detailed route and every ECO route without a marker); **fail** in s10, one short between `_01605_` and `_01669_` on M2 |
-| Comparison with the RTL | closed: passes in s10's and t15b's sign-off (equiv and rtl) |
-| Flat timing | **open**: t15b fails in 5 of 12 sessions (func setup -45.5 ps at SS across into `u_partition_5`, shift and capture setup -25.7 ps, hold -1.5 ps), s10 in 6 |
-| Targets | s10: 29 of 29 pass; t15b ran only the whole block's clock script |
-| Hand-off views and reports | closed: `make handoff` (both levels, every view, a manifest with each level's verdict), `make reports TOP_RUN=s10 PARTITION_RUN=s10` (timing and drop summaries), chain maps, integration notes |
-| `make signoff` from a clean checkout | run s10 at 3566984: 10 of 12 steps pass (top sign-off and flat timing fail), 4 hours 40 minutes at 8 threads; none at this flow yet |
+| Partition to GDS and sign-off | closed, SIGNOFF PASS (s11, as p5, s9 and s10) |
+| Top clock to 595 ps and 100 ps | **open**: s11 482.5/112.4 ps at SS and 330.3/80.6 ps at FF; its late end is the 11 registers of `clknet_leaf_9_clock_top_clk_a_0_net_regs` behind the tree's repeater `wire4624`; s10, at the flow before the copies, met it (460.5/95.1 ps at SS) |
+| Top setup and hold | **open**: s11 func setup -1.4 ps on 1 endpoint, shift and capture setup -25.7 ps (the scan enable's first net, 300 um of wire) and hold -1.5 ps at FF (`cube_tdest[0]`); s10 func setup -35.9 ps on 2 and func hold -17.6 ps at FF on 17 (a tree root net that the ECO's router moved) |
+| Top slew | **open**: s11 76 pins over the limit at SS, the ends of long nets of repeaters whose drivers the ECO sized up (s10: 24); clock pins met (s10: 81.25 ps at TT on 39) |
+| Top port skew | **open** in s11: 47.0 ps at SS against 41.65 ps (`u_cube_port.ready_reg_reg`, on a leaf 92 um from its driver); met in s10 |
+| Top routing, DRC and LVS | pass in s11 (detailed route and every ECO route without a marker); **fail** in s10, one short between `_01605_` and `_01669_` on M2 |
+| Comparison with the RTL | closed: passes in s10's and s11's sign-off (equiv and rtl) |
+| Flat timing | **open**: s11 fails in 5 of 12 sessions (func setup -45.5 ps at SS from `part_cube_valid[5]_reg` into `u_partition_5`, over a net with 380.7 ps of slew at the partition's pin; shift and capture setup -25.7 ps, hold -1.5 ps), s10 in 6 |
+| Targets | s11: 28 of 29 pass (the whole block's skew at SS fails); s10: 29 of 29 |
+| Hand-off views and reports | closed: `make handoff` (both levels, every view, a manifest with each level's verdict), `make reports TOP_RUN=s11 PARTITION_RUN=s11` (timing and drop summaries), chain maps, integration notes |
+| `make signoff` from a clean checkout | run s11 at 23c168b: 10 of 12 steps pass (flat timing and targets fail; the top's sign-off gives SIGNOFF OPEN), 3 hours 26 minutes at 8 threads; run s10 at 3566984: 10 of 12 |
 
 ## Using the repository
 
