@@ -224,6 +224,7 @@ $(T)/eco/zfe.odb: $(T)/eco/inputs.sha $(T)/eco/droute.spef
 	@$(call run,$(@D),eco_unbuffer_remove,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=remove THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_unbuffer.tcl)
 	@$(call run,$(@D),eco_delay_setup,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=setup THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
 	@$(call run,$(@D),eco_delay_hold,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=hold THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
+	@$(call run,$(@D),eco_delay_hold_shift,env DESIGN=zfe FLOW_SDC=constraints/zfe_shift.sdc STEP=hold DELAY_MODE=shift THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_delay.tcl)
 	@$(call run,$(@D),eco_slew_list,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=list THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
 	@$(call run,$(@D),eco_slew_apply,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) STEP=apply THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_slew.tcl)
 	@$(call run,$(@D),eco_slew_retry,env DESIGN=zfe FLOW_SDC=$(TOP_SDC) RETRY=slew THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/zfe/eco_retry.tcl)

@@ -988,15 +988,29 @@ ECO read -25.9 ps on ``det_tready`` where sign-off read -160.3 ps. Two last
 steps of the top's ECO follow, each in sessions of one corner: hold buffers
 come off paths within the setup margin where the hold slack through them,
 less their delay, keeps 20 ps at FF; then delay buffers go ahead of the data
-pins that still miss hold, where setup slack at SS leaves room; and last the
-slew misses are mended without new nets, so that no later step makes one.
+pins that still miss hold, where setup slack at SS leaves room, first in
+the functional constraints and then, in a session of its own, in those of
+``shift``, whose port budgets count from the free-clock registers' arrival
+(run ``t15b`` left -1.5 ps at FF in ``shift`` and ``capture`` after the
+functional session alone); and last the slew misses are mended.
 On run ``t10`` the delay buffers came after the slew step, and the worst pin
 over the slew limit was a delay buffer's input (483 ps). For the slew misses a
 session that extracts lists each net with a pin over 94% of the 320 ps limit
 at SS, and plans a stronger cell of its driver's family and flavour, or a
-tie cell beside each load of a tie net; a fresh session carries the plan
-out, legalises only the changed cells, and routes their nets within their
-old guides, with guides added from each moved pin's gcell to where it was.
+tie cell beside each load of a tie net. Where the routed wire from the
+driver to the worst pin is 100 um or longer, it plans instead a BUFx8 of the
+driver's flavour at the point halfway along that wire, which takes the loads
+whose wire passes that point: a stronger driver does not shorten the wire,
+and on run ``t15b`` sign-off still read 76 pins over the limit after the
+sizing, the worst ``wire4588/A`` at 662.8 ps behind a BUFx24 over 425 um of
+routed wire. A fresh session carries the plan out, legalises only the
+changed and new cells, and routes their nets within their old guides, with
+guides added from each moved pin's gcell to where it was. The two nets of a
+split get guides over their own sides of the old wire, each piece on the
+layer that it took, and over their pins: with every layer offered the
+router took M2 to M5 where the old wire had run on M6 and M7, and the scan
+enable's first net took 217 ps where the whole had taken 172 ps (run
+``t16``).
 Swaps made in the session that had extracted broke the route on untouched
 nets, and a global route of the changed nets sent nets of partition pins
 round the central channel (on run ``t9``'s ECO database, one net went from

@@ -353,15 +353,15 @@ list the command's own figures.
      - every database from floorplan to final equal to ``t15b``'s (MD5); sign-off routing, DRC and LVS pass
      - ``make targets`` 28 of 29: whole block 482.5/112.4 ps at SS (fail), 330.3/80.6 ps at FF; flat timing 5 of 12 sessions fail; 76 pins over the slew limit at SS
    * - ``t16``
-     - ``s11``'s detailed route database; the ECO with a second hold session in shift's constraints and the slew step's repeaters halfway along routed wires of 100 um or more, in a worktree at 6 threads; its slew route tried with three kinds of guides; final, bump step, ``signoff run -j 7 --record``
-     - 2e7ff7e, flow 23c168b with the changes, not in the commit that adds this row
-     - top SIGNOFF FAIL, 26 passed (third trial): levels fails, the worktree holding no sign-off of the partition; slack, clocks and electrical open
-     - sign-off func -8.4 on 2, shift and capture -65.8 on 89 and 87 (the scan enable's split net on M2 to M5)
-     - -8.4 in sign-off (func, SS)
-     - sign-off met in every mode
+     - ``s11``'s detailed route database; the ECO with a second hold session in shift's constraints and the slew step's repeaters halfway along routed wires of 100 um or more, in a worktree at 6 threads; its slew route tried with four kinds of guides, the fourth kept; final, bump step, ``signoff run -j 12 --record``, flat timing and the clock script
+     - 2e7ff7e, flow of the commit that adds this row
+     - top SIGNOFF OPEN, 27 passed (fourth trial): slack, clocks and electrical open; routing, DRC and LVS pass
+     - sign-off func met, shift and capture -6.5 on 4 and 4 (third trial: func -8.4, shift -65.8)
+     - 0.0 in sign-off (func, SS)
+     - sign-off met in every mode (+3.9 ps)
      - 0
-     - the slew route's first trial refused (DRT-0218), the second stopped after 30 minutes in one worker, the third 0 markers; every other route of the ECO 0
-     - 3 pins over the slew limit at SS, 1 at TT, 23 at FF; port skew 47.5 ps
+     - the slew route's first trial refused (DRT-0218), the second stopped after 30 minutes in one worker, the third and fourth 0 markers; every other route of the ECO 0
+     - 75 pins over the slew limit at SS on six nets (third trial: 3); port skew 46.6 ps; whole block 483.0/112.5 ps at SS, 330.7/81.0 ps at FF; flat timing 3 of 12 sessions fail (func setup -12.8 ps, shift and capture -9.5 ps, all at SS)
 
 The records below explain the runs that decided something.
 

@@ -1,21 +1,21 @@
 name,figure,value
 zfe,bench_cue_cycles,1638
 zfe,bench_lanes,5
-zfe,cell_area_um2,4647.4
+zfe,cell_area_um2,4671.08
 zfe,core_area_um2,122052
 zfe,cue_lane_cycles,8190
 zfe,die_area_um2,123634
 zfe,excepted_endpoints,92
 zfe,exceptions,10
-zfe,hold_slack_ns,-0.001522
+zfe,hold_slack_ns,0.003904
 zfe,max_delays_ns,0.833
 zfe,multicycles,7
 zfe,period_ns,0.833
-zfe,power_mw,133.667
-zfe,setup_slack_ns,-0.025741
+zfe,power_mw,133.72
+zfe,setup_slack_ns,-0.006515
 zfe,synth_cells,25034
 zfe,timed_endpoints,52944
-zfe,wire_length_um,369241
+zfe,wire_length_um,369057
 zfe_partition,bench_cue_cycles,1638
 zfe_partition,bench_lanes,5
 zfe_partition,cell_area_um2,3199.81

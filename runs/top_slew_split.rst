@@ -81,8 +81,7 @@ Run t16: repeaters halfway along long routed wires, and hold in shift
 ---------------------------------------------------------------------
 
 Two changes to the ECO, run from ``s11``'s detailed route database (the
-same file as ``t15b``'s) in a worktree at 6 threads. They are not in the
-flow of the commit that adds this record:
+same file as ``t15b``'s) in a worktree at 6 threads:
 
 * The slew step plans, for a net whose routed wire from the driver to the
   worst pin is 100 um or longer, a BUFx8 of the driver's flavour at the
@@ -151,3 +150,58 @@ repeater ``eco_split_93`` in the west column channel, and from
 ``place3789/Y`` to ``place3788/Y`` the path takes 217 ps against 172 ps
 before. The split nets had been routed on M2 to M5 where the old wire ran
 on M6 and M7, since their guides offered every layer over every piece.
+
+Trial 4 gives each piece of the old wire a guide on the layer that it took,
+with the layers below it at its two ends, where vias joined it, and keeps
+the repeater's pins on M1 to M7. It ran from the same database as trial 3,
+the copy taken after the shift hold session, with the same plan of 124
+nets: the slew step's route took 889 s and left 0 markers, the detour step
+listed 5 endpoints within 0 ps of setup at SS and moved 1 run, and its route
+left 0 markers. The ECO's sessions up to the shift hold session ran by
+``make`` and the rest, in the recipe's order, by a script; the flow of the
+commit that adds trial 4 is this one. Sign-off ran with ``-j 12 --record``
+after the partition's sign-off of ``s11`` had been copied into the worktree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``s11``
+     - ``t16``, trial 4
+   * - Verdict
+     - SIGNOFF OPEN, 27 passed
+     - SIGNOFF OPEN, 27 passed; routing, DRC and LVS pass
+   * - Func setup
+     - -1.4 ps on 1
+     - met
+   * - Shift and capture setup
+     - -25.7 ps on 8 and 7
+     - -6.5 ps on 4 and 4 (the same column gates' scan enable)
+   * - Hold, every mode, SS and FF
+     - shift and capture -1.5 ps at FF on 16
+     - met
+   * - Pins over the slew limit, SS / TT / FF
+     - 76 / 61 / 71 (worst ``wire4588/A`` 662.8 ps)
+     - 75 / 70 / 78 (worst ``_34731_/C`` 348.3 ps)
+   * - Port skew at SS
+     - 47.0 ps
+     - 46.6 ps
+   * - Whole block's clock at SS / FF (the clock script)
+     - 482.5/112.4 ps, 330.3/80.6 ps
+     - 483.0/112.5 ps, 330.7/81.0 ps
+   * - Flat timing
+     - 5 of 12 sessions fail
+     - 3 of 12 sessions fail, all at SS: func setup -12.8 ps (the same path through ``eco_split_91``), shift and capture setup -9.5 ps
+
+The 75 pins of trial 4 lie on six nets: three nets of 37 to 91 loads over
+36 to 53 um (``net3944`` from ``place3945``, BUFx10, 61 loads, 348.3 ps;
+``net3939``; ``net4206``) whose drivers the step sized up, which in trial 3
+stayed under the limit, and three long nets, two of them cue broadcast
+nets from INVx4 drivers over 393 um of straight way, whose first half the
+driver still drives unsized (``column_zoom_start[0]``, 327.8 ps). The
+router's routes of these nets differ between trials 3 and 4, whose plans are
+the same. The scan enable's first net, split by ``eco_split_93`` in the west column
+channel, now takes 159 ps from ``place3789/Y`` to ``place3788/Y`` against
+172 ps in ``s11``, and the column gates' scan enable arrives 19 ps earlier:
+they miss by 6.5 ps, behind the tree's two last levels of 44 and 50 loads
+(209 ps).

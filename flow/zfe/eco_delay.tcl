@@ -22,6 +22,16 @@ set delay_cell BUFx2_ASAP7_75t_R
 set setup_per_buffer 80
 # Longest chain ahead of one pin
 set chain_limit 4
+# A second hold session in the constraints of the shift mode (DELAY_MODE=shift,
+# with FLOW_SDC=constraints/zfe_shift.sdc) mends the misses of the test
+# modes, whose port budgets count from the free-clock registers' arrival: on
+# run t15b sign-off read -1.5 ps at FF in shift and capture on 16 endpoints
+# (cube_tdest[0] to u_cube_port.main_dest[0]_reg) after a func-mode hold
+# session that left none. Its buffers take names of their own.
+set prefix eco_delay
+if {[info exists ::env(DELAY_MODE)]} {
+  set prefix eco_delay_$::env(DELAY_MODE)
+}
 
 if {$step eq "setup"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -91,7 +101,7 @@ foreach name $endpoints {
   while {[get_property $pin slack_min] < $hold_margin && $chain < min($chain_limit, $room)} {
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_cell] 0] -net $net -load_pins [list $pin] \
-      -location $location -buffer_name eco_delay_$added -net_name eco_delay_net_$added
+      -location $location -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
     incr chain
     incr added
   }
@@ -133,11 +143,17 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $dir/reports/congestion_delay.rpt
+global_route -end_incremental -congestion_report_file $dir/reports/congestion_${prefix}.rpt
 puts "eco: [dict size $nets] nets to route for the delay buffers"
-if {[catch {route_detailed $dir/reports/eco_delay_drc.rpt} message]} {
+if {[catch {route_detailed $dir/reports/${prefix}_drc.rpt} message]} {
   puts "eco: the delay buffers' route stopped, the database without them stays: [lindex [split $message \n] 0]"
   exit
 }
 check_placement -verbose
-save_stage eco
+# A session in another mode's constraints keeps the stage's own constraints
+if {[info exists ::env(DELAY_MODE)]} {
+  write_db [stage_db eco]
+  puts "flow: $::design saved at eco, its constraints kept"
+} else {
+  save_stage eco
+}

@@ -128,11 +128,6 @@ proc way_point {way share} {
   return [lindex $way end]
 }
 
-proc centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # A repeater's driver and load pins, where each of its two nets joins only
 # it and one other pin; otherwise "". With open_end, its output net may have
 # several loads, and the load returned is "".
@@ -172,22 +167,6 @@ proc repeater_ends {inst {open_end 0}} {
     }
   }
   return $ends
-}
-
-# The database's pin of a timer's pin name; the database keeps the brackets
-# of instance names escaped
-proc find_iterm {name} {
-  set split [string last / $name]
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    return ""
-  }
-  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  return [expr {$iterm eq "NULL" ? "" : $iterm}]
 }
 
 # A run of repeaters, as {instance index} pairs along a path's pins and

@@ -6,6 +6,14 @@
 # STEP=list extracts the routed database and writes a plan: for each net
 # with a pin over the threshold, a stronger cell of its driver's family and
 # threshold voltage, or, for a tie cell's net, a tie cell beside each load.
+# Where the routed wire from the driver to that pin is long, a repeater goes
+# halfway along it instead and drives the loads beyond, since a stronger
+# driver does not shorten the wire: on run t15b the step had sized up
+# wire4589 to a BUFx24, which still drove wire4588/A at 662.8 ps at SS over
+# 141 um of straight way (425 um routed), and the scan enable's first net,
+# net3788, sized up from BUFx12f to BUFx16f, still took 147 ps over 300 um
+# of wire to the column gates' branch, which missed setup in shift by
+# 25.7 ps.
 # STEP=apply carries the plan out in a fresh session, legalises the changed
 # and new cells with every other cell fixed, and routes their nets again
 # within their old guides.
@@ -35,6 +43,11 @@ set slew_threshold [expr {0.94 * $slew_limit}]
 # A driver is made stronger by the ratio of its worst pin's slew to the limit
 # times this margin, rounded up to the next drive of its family
 set slew_margin 1.3
+# Routed length from the driver to the worst pin, in um, from which the net
+# gets a repeater halfway along its wire, and that repeater's cell in the
+# driver's threshold voltage
+set slew_split_length 100.0
+set slew_split_cell BUFx8
 set plan_file $dir/eco_slew.txt
 
 # Cells of one family: same function, same threshold voltage, the drive as
@@ -51,6 +64,108 @@ proc family_masters {stem flavour} {
   return [lsort -integer -index 0 [lsort -integer -index 1 $found]]
 }
 
+# Where a net's routed wire from its driver to a pin is at least
+# slew_split_length long: that length in um, the point halfway along it and
+# the loads whose wire passes that point, as names of instance and pin;
+# otherwise ""
+proc split_point {net load} {
+  set graph [route_graph $net]
+  if {$graph eq ""} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  lassign [route_tree $graph [route_node $graph $driver]] distance parent
+  set end [route_node $graph $load]
+  if {![dict exists $distance $end]} {
+    return ""
+  }
+  set length [dict get $distance $end]
+  if {$length < $::slew_split_length * $::dbu} {
+    return ""
+  }
+  # The first node beyond half the length, going up from the pin
+  set half [expr {$length / 2.0}]
+  set beyond $end
+  while {[dict get $distance [dict get $parent $beyond]] > $half} {
+    set beyond [dict get $parent $beyond]
+  }
+  set before [dict get $parent $beyond]
+  lassign $before x1 y1
+  lassign $beyond x2 y2
+  set t [expr {($half - [dict get $distance $before]) / double([dict get $distance $beyond] - [dict get $distance $before])}]
+  set x [expr {round($x1 + $t * ($x2 - $x1))}]
+  set y [expr {round($y1 + $t * ($y2 - $y1))}]
+  # Loads whose way up to the driver passes the node beyond half
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set node [route_node $graph $iterm]
+    while {$node ne "" && $node ne $beyond} {
+      set node [expr {[dict exists $parent $node] ? [dict get $parent $node] : ""}]
+    }
+    if {$node eq $beyond} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return [list [expr {$length / double($::dbu)}] $x $y $loads $beyond]
+}
+
+# The pieces of a net's routed wire on either side of a split at the node
+# beyond half: those below that node, which the repeater's net takes, and the
+# others, which stay with the driver; the piece that holds the split point
+# goes to both. Each piece as {x1 y1 x2 y2 layer}.
+proc split_pieces {net beyond} {
+  set graph [route_graph $net]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [route_tree $graph [route_node $graph $driver]] distance parent
+  set near {}
+  set far {}
+  dict for {node up} $parent {
+    if {$up eq ""} {
+      continue
+    }
+    set layer M2
+    foreach edge [dict get $graph $node] {
+      if {[lindex $edge 0] eq $up} {
+        set layer [lindex $edge 2]
+      }
+    }
+    set piece [list {*}$node {*}$up $layer]
+    if {$node eq $beyond} {
+      lappend near $piece
+      lappend far $piece
+      continue
+    }
+    set walk $node
+    while {$walk ne "" && $walk ne $beyond} {
+      set walk [dict get $parent $walk]
+    }
+    if {$walk eq $beyond} {
+      lappend far $piece
+    } else {
+      lappend near $piece
+    }
+  }
+  return [list $near $far]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
 if {$step eq "list"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $dir/eco_slew.spef
@@ -59,8 +174,9 @@ if {$step eq "list"} {
   read_flow_constraints
   set_propagated_clock [all_clocks]
 
-  # Worst slew over the threshold on each net
+  # Worst slew over the threshold on each net, and its pin
   set worst [dict create]
+  set worst_pin [dict create]
   set over 0
   foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
@@ -78,6 +194,7 @@ if {$step eq "list"} {
     set name [[$iterm getNet] getName]
     if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
       dict set worst $name $slew
+      dict set worst_pin $name $iterm
     }
   }
   puts "eco: $over pins over $slew_limit ps at SS, [dict size $worst] nets over [format %.0f $slew_threshold] ps"
@@ -114,6 +231,16 @@ if {$step eq "list"} {
     if {![regexp {^(.+?)x(\d+)f?_ASAP7_75t_(SL|L|R)$} $master -> stem drive flavour]} {
       puts "$text, driver $master of no family, left"
       incr left
+      continue
+    }
+    set split [split_point $net [dict get $worst_pin $name]]
+    if {$split ne ""} {
+      lassign $split length x y loads beyond
+      set cell ${slew_split_cell}_ASAP7_75t_$flavour
+      lappend plan [list split $name $x $y $cell $loads $beyond]
+      puts [format "%s, %.0f um of wire to %s: a %s at %.1f %.1f um drives %d of %d loads" $text \
+        $length [[[dict get $worst_pin $name] getInst] getName]/[[[dict get $worst_pin $name] getMTerm] getName] $cell \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads] [expr {[llength [$net getITerms]] - 1}]]
       continue
     }
     set target [expr {$drive * $slew / $slew_limit * $slew_margin}]
@@ -201,6 +328,17 @@ proc add_guide {net layer via box term} {
   }
 }
 
+# Guides over one box on every routing layer from M2 to the top one given
+proc guide_stack {net box {top M7}} {
+  foreach layer {M2 M3 M4 M5 M6 M7} next {M3 M4 M5 M6 M7 M7} {
+    if {$layer eq $top} {
+      add_guide $net $layer $layer $box 0
+      break
+    }
+    add_guide $net $layer $next $box 0
+  }
+}
+
 # Where each pin of a cell to be changed lies now, by cell and pin name
 proc record_pins {inst} {
   foreach iterm [$inst getITerms] {
@@ -219,9 +357,66 @@ foreach inst [$block getInsts] {
 set old_pins [dict create]
 set sized 0
 set ties 0
+set splits 0
 set new_nets {}
 foreach item $plan {
   lassign $item kind name master
+  if {$kind eq "split"} {
+    # A repeater halfway along the wire drives the loads beyond it on a net
+    # of its own. Each of the two nets gets guides over its own side of the
+    # old wire, each piece on its own layer with the layers below it at its
+    # ends, and over each of its pins; the repeater's pins' guides reach back
+    # to the planned point. With a copy of the old net's guides on both nets,
+    # one worker of the router's first pass ran for over 30 minutes (second
+    # trial on run t16); with every piece on M2 to M7 the router took the
+    # lower layers, and the scan enable's first net, split in two, took
+    # 217 ps where the whole had taken 172 ps on M6 and M7 (third trial).
+    lassign $item kind name x y master loads beyond
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 94 "planned net $name not found"
+    }
+    lassign [split_pieces $net $beyond] near_pieces far_pieces
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_split_$splits]
+    set split_net [odb::dbNet_create $block eco_split_net_$splits]
+    foreach load $loads {
+      set iterm [find_iterm $load]
+      if {$iterm eq ""} {
+        utl::error FLW 95 "planned load $load not found"
+      }
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    $buffer setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $buffer setPlacementStatus PLACED
+    $net clearGuides
+    foreach target [list $net $split_net] pieces [list $near_pieces $far_pieces] {
+      foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2 layer
+        add_guide $target $layer $layer [gcell_box [odb::new_Rect [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+          [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]] 0
+        # The layers below the piece at its two ends, where vias joined it
+        foreach point [list [list $x1 $y1] [list $x2 $y2]] {
+          lassign $point px py
+          guide_stack $target [gcell_box [odb::new_Rect $px $py [expr {$px + 1}] [expr {$py + 1}]]] $layer
+        }
+      }
+      foreach iterm [$target getITerms] {
+        set box [gcell_box [$iterm getBBox]]
+        add_guide $target M1 M2 $box 1
+        guide_stack $target $box
+      }
+    }
+    set point [gcell_box [odb::new_Rect $x $y [expr {$x + 1}] [expr {$y + 1}]]]
+    dict set old_pins eco_split_$splits/A $point
+    dict set old_pins eco_split_$splits/Y $point
+    incr splits
+    continue
+  }
   if {$kind eq "size"} {
     set cell [get_cells -quiet $name]
     if {[llength $cell] != 1} {
@@ -265,7 +460,7 @@ foreach item $plan {
     }
   }
 }
-puts "eco: $sized drivers made stronger, $ties tie cells added"
+puts "eco: $sized drivers made stronger, $splits repeaters put halfway along long wires, $ties tie cells added"
 global_connect
 
 # Cells that were there keep their place: only new and resized cells are legalised
@@ -305,6 +500,12 @@ foreach inst [$block getInsts] {
     add_guide $net M2 M2 $span 0
     add_guide $net M2 M3 $span 0
     add_guide $net M3 M3 $span 0
+    # A repeater's pins reach the old wire at its planned point on whichever
+    # layer the wire took there: with M1 to M3 alone the router refused the
+    # split nets' guides as unconnected (DRT-0218, first trial on run t16)
+    if {[string match eco_split_* $name]} {
+      guide_stack $net $span
+    }
     incr added
   }
 }

@@ -22,9 +22,14 @@ Run s11 gives the figures below where a row names no other run. It is
 `make signoff` from a clean checkout of commit 23c168b (RTL of commit
 2e7ff7e) with an empty build folder, an empty HOME and 8 threads, and the
 timing and drop summaries, the chain maps and the pictures of `doc/` come
-from it. Its top's detailed route and final databases equal those of run
-t15b byte for byte. Run s10, at the flow before the copies of far leaves'
-drivers at the clock tree, gives the figures that a row names it for. The
+from it. Its top's databases equal those of run t15b byte for byte. Run
+t16 is the top at this checkout's flow, whose ECO puts repeaters halfway
+along long routed wires and adds a hold session in the shift mode's
+constraints: its ECO ran from s11's detailed route database in a worktree,
+with sign-off, flat timing and the whole block's clock script, but no `make
+signoff` from a clean checkout has run at this flow. Run s10, at the flow
+before the copies of far leaves' drivers at the clock tree, gives the
+figures that a row names it for. The
 partition figures equal those of runs p5, s9 and s10. The bench figures
 come from commit a047480. The runs are described in `runs/`
 (`runs/top_slew_split.rst` for s11), and release 1.0, made from run s9, in
@@ -32,11 +37,11 @@ come from commit a047480. The runs are described in `runs/`
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion and skew, whole block | 595 ps, 100 ps | s11: 482.5 ps and **112.4 ps** at SS (fail), 330.3 and 80.6 ps at FF; s10: 460.5 ps and 95.1 ps at SS, 319.3 ps and 70.8 ps at FF (pass) | `make targets`, s11 and s10 |
+| Core clock insertion and skew, whole block | 595 ps, 100 ps | s11: 482.5 ps and **112.4 ps** at SS (fail), 330.3 and 80.6 ps at FF; t16: 483.0 and **112.5 ps** at SS, 330.7 and 81.0 ps at FF; s10: 460.5 ps and 95.1 ps at SS, 319.3 ps and 70.8 ps at FF (pass) | `make targets`, s11 and s10; the clock script, t16 |
 | Core clock insertion and skew, partition | 595 ps, 100 ps | 191.4 ps and 49.0 ps at SS, 124.0 and 31.6 ps at FF | `make targets`, s11 |
-| Core clock | 833 ps | partition setup +8.84 ps at SS; top func setup **-1.4 ps** at SS on 1 endpoint (s10: -35.9 ps on 2); shift and capture **-25.7 ps** on 8 and 7 (s10: met) | sign-off, s11 and s10 |
-| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top: func met, shift and capture **-1.5 ps** at FF on 16 (`cube_tdest[0]` into `u_cube_port.main_dest[0]_reg`); s10: func **-17.6 ps** at FF on 17 (`chain_sum[77]_reg` into `peak_sum[17]_reg`), shift -2.0 ps, capture -17.6 ps | sign-off, s11 and s10 |
-| Slew | sign-off's limits | partition met; top **76 pins** over 0.32 ns at SS (s10: 24), clock pins met (s10: **81.25 ps** at TT on 39 against 60 ps) | sign-off, s11 and s10 |
+| Core clock | 833 ps | partition setup +8.84 ps at SS; top in t16: func met, shift and capture **-6.5 ps** at SS on 4 and 4; s11: func **-1.4 ps** on 1, shift and capture **-25.7 ps** on 8 and 7; s10: func -35.9 ps on 2 | sign-off, t16, s11 and s10 |
+| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top in t16: met in every mode (+3.9 ps); s11: func met, shift and capture **-1.5 ps** at FF on 16 (`cube_tdest[0]` into `u_cube_port.main_dest[0]_reg`); s10: func -17.6 ps at FF on 17 | sign-off, t16, s11 and s10 |
+| Slew | sign-off's limits | partition met; top in t16 **75 pins** over 0.32 ns at SS on six nets, worst 348.3 ps; s11 **76 pins**, worst 662.8 ps (s10: 24); clock pins met (s10: 81.25 ps at TT on 39 against 60 ps) | sign-off, t16, s11 and s10 |
 | SLVT share of cells | at most 35% | 17.8% partition, 11.2% top | `make targets`, s11 |
 | Hold buffers | at most 8% of cell area | 2.8% partition, 2.8% top | `make targets`, s11 |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets`, s11 |
@@ -67,6 +72,14 @@ with 28 checks passed in s9, s10 and s11. The top is **not signed off**.
   skew at SS (112.4 ps) fails. Its top's databases equal those of run t15b,
   built from s9's placement in a worktree, so t15b's figures stand for a
   clean checkout.
+* Run t16, this checkout's flow, ran the ECO from s11's detailed route
+  database in a worktree. Its top's sign-off gives SIGNOFF OPEN with 27
+  checks passed: func setup and hold in every mode are met, shift and
+  capture setup miss by 6.5 ps on 4 endpoints, 75 pins on six nets miss
+  the slew limit (the worst by 28 ps, where s11's worst missed by 343 ps),
+  and port skew misses by 5 ps. Routing, DRC and LVS pass. Flat timing fails in 3 of
+  12 sessions, all at SS: func setup -12.8 ps, shift and capture -9.5 ps
+  (`runs/top_slew_split.rst`).
 * Run s10, at the flow before the copies of far leaves' drivers (commit
   3566984), passed every target of `make targets`, the whole block's clock
   among them, but its top's sign-off failed routing and LVS on one short
@@ -85,15 +98,15 @@ databases; `make signoff` writes them from its own build.
 | Mutants and coverage | closed at the bars at both levels, in CI and in sign-off |
 | Partition to GDS and sign-off | closed, SIGNOFF PASS (s11, as p5, s9 and s10) |
 | Top clock to 595 ps and 100 ps | **open**: s11 482.5/112.4 ps at SS and 330.3/80.6 ps at FF; its late end is the 11 registers of `clknet_leaf_9_clock_top_clk_a_0_net_regs` behind the tree's repeater `wire4624`; s10, at the flow before the copies, met it (460.5/95.1 ps at SS) |
-| Top setup and hold | **open**: s11 func setup -1.4 ps on 1 endpoint, shift and capture setup -25.7 ps (the scan enable's first net, 300 um of wire) and hold -1.5 ps at FF (`cube_tdest[0]`); s10 func setup -35.9 ps on 2 and func hold -17.6 ps at FF on 17 (a tree root net that the ECO's router moved) |
-| Top slew | **open**: s11 76 pins over the limit at SS, the ends of long nets of repeaters whose drivers the ECO sized up (s10: 24); clock pins met (s10: 81.25 ps at TT on 39) |
-| Top port skew | **open** in s11: 47.0 ps at SS against 41.65 ps (`u_cube_port.ready_reg_reg`, on a leaf 92 um from its driver); met in s10 |
-| Top routing, DRC and LVS | pass in s11 (detailed route and every ECO route without a marker); **fail** in s10, one short between `_01605_` and `_01669_` on M2 |
-| Comparison with the RTL | closed: passes in s10's and s11's sign-off (equiv and rtl) |
-| Flat timing | **open**: s11 fails in 5 of 12 sessions (func setup -45.5 ps at SS from `part_cube_valid[5]_reg` into `u_partition_5`, over a net with 380.7 ps of slew at the partition's pin; shift and capture setup -25.7 ps, hold -1.5 ps), s10 in 6 |
+| Top setup and hold | **open**: t16 shift and capture setup -6.5 ps on 4 (the scan enable tree's last levels into the column gates), func setup and all hold met; s11 func setup -1.4 ps on 1, shift and capture setup -25.7 ps and hold -1.5 ps at FF |
+| Top slew | **open**: t16 75 pins on six nets at SS (worst 348.3 ps: three nets of 37 to 91 loads and three long nets); s11 76 pins, the ends of long routed wires (worst 662.8 ps); clock pins met |
+| Top port skew | **open**: t16 46.6 ps and s11 47.0 ps at SS against 41.65 ps (`u_cube_port.ready_reg_reg`, on a leaf 92 um from its driver); met in s10 |
+| Top routing, DRC and LVS | pass in s11 and t16 (detailed route and every ECO route without a marker); **fail** in s10, one short between `_01605_` and `_01669_` on M2 |
+| Comparison with the RTL | closed: passes in s11's and t16's sign-off (equiv and rtl) |
+| Flat timing | **open**: t16 fails in 3 of 12 sessions, all at SS (func setup -12.8 ps from `part_cube_valid[5]_reg` into `u_partition_5`, shift and capture setup -9.5 ps), every session at FF passes; s11 fails in 5 (func -45.5 ps, over a net with 380.7 ps of slew at the partition's pin), s10 in 6 |
 | Targets | s11: 28 of 29 pass (the whole block's skew at SS fails); s10: 29 of 29 |
 | Hand-off views and reports | closed: `make handoff` (both levels, every view, a manifest with each level's verdict), `make reports TOP_RUN=s11 PARTITION_RUN=s11` (timing and drop summaries), chain maps, integration notes |
-| `make signoff` from a clean checkout | run s11 at 23c168b: 10 of 12 steps pass (flat timing and targets fail; the top's sign-off gives SIGNOFF OPEN), 3 hours 26 minutes at 8 threads; run s10 at 3566984: 10 of 12 |
+| `make signoff` from a clean checkout | run s11 at 23c168b: 10 of 12 steps pass (flat timing and targets fail; the top's sign-off gives SIGNOFF OPEN), 3 hours 26 minutes at 8 threads; none at this checkout's flow (t16) yet |
 
 ## Using the repository
 
