@@ -152,5 +152,8 @@ routing and LVS pass, clock slew is met and func setup reads -1.4 ps, while
 the whole block's skew reads 112.4 ps at SS and 76 pins miss the slew limit
 (``runs/top_clock_copies.rst``). Run ``s11``, ``make signoff`` from a clean
 checkout at that flow, gave the same top byte for byte, with SIGNOFF OPEN
-at the top (``runs/top_slew_split.rst``). Neither change is in 1.0, and the
-README gives the state at each later commit.
+at the top (``runs/top_slew_split.rst``). Run ``t16`` then put repeaters
+halfway along long routed wires in the ECO and added a hold session in the
+shift mode's constraints: func setup and every hold are met, and shift and
+capture setup read -6.5 ps. None of these changes is in 1.0, and the README
+gives the state at each later commit.

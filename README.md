@@ -29,10 +29,9 @@ constraints: its ECO ran from s11's detailed route database in a worktree,
 with sign-off, flat timing and the whole block's clock script, but no `make
 signoff` from a clean checkout has run at this flow. Run s10, at the flow
 before the copies of far leaves' drivers at the clock tree, gives the
-figures that a row names it for. The
-partition figures equal those of runs p5, s9 and s10. The bench figures
+figures that a row names it for. The partition figures equal those of runs p5, s9 and s10. The bench figures
 come from commit a047480. The runs are described in `runs/`
-(`runs/top_slew_split.rst` for s11), and release 1.0, made from run s9, in
+(`runs/top_slew_split.rst` for s11 and t16), and release 1.0, made from run s9, in
 `doc/release.rst`.
 
 | Target | Limit | Measured | Run |
@@ -77,16 +76,16 @@ with 28 checks passed in s9, s10 and s11. The top is **not signed off**.
   checks passed: func setup and hold in every mode are met, shift and
   capture setup miss by 6.5 ps on 4 endpoints, 75 pins on six nets miss
   the slew limit (the worst by 28 ps, where s11's worst missed by 343 ps),
-  and port skew misses by 5 ps. Routing, DRC and LVS pass. Flat timing fails in 3 of
-  12 sessions, all at SS: func setup -12.8 ps, shift and capture -9.5 ps
-  (`runs/top_slew_split.rst`).
+  and port skew misses by 5 ps. Routing, DRC and LVS pass. Flat timing
+  fails in 3 of 12 sessions, all at SS: func setup -12.8 ps, shift and
+  capture -9.5 ps (`runs/top_slew_split.rst`).
 * Run s10, at the flow before the copies of far leaves' drivers (commit
   3566984), passed every target of `make targets`, the whole block's clock
   among them, but its top's sign-off failed routing and LVS on one short
   that the ECO's last route left.
 
-Five closure attempts after the clock plan (t11, t12, s9, s10 and s11) have
-missed the items below. They stay open in `signoff/pending` with their best
+Five closure attempts after the clock plan (t11, t12, s9, s10 and s11, with
+t16 after them) have missed the items below. They stay open in `signoff/pending` with their best
 figures and causes. The hand-off views of release 1.0 come from s9's routed
 databases; `make signoff` writes them from its own build.
 
