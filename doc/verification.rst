@@ -79,7 +79,10 @@ was taken in exactly that cycle. The offset therefore holds for every accepted
 A reset operation drops ``rst_n`` at a chosen sixteenth of a cycle, holds it
 for a chosen number of cycles, and either drops the pending stream beats (an
 upstream reset with the engine) or keeps offering them through the reset (an
-engine reset alone).
+engine reset alone). It can instead drop ``rst_n`` 1/16 of a cycle after the
+rising edge at which ``scan_frame`` rises, and it can set ``test_mode`` and
+``scan_en`` with the fall or a chosen number of cycles after it, in which case
+``rst_n`` stays low for the chosen length after the change.
 
 Every run starts with a reset of the minimum length, 16 cycles, and the
 program starts its streams during it, so the first beat of every run is
@@ -255,6 +258,65 @@ three seeds (``scripts/test_clock_bench.sh``).
 
 A copy of the controller whose ``scan_enable`` omits ``test_mode`` fails the
 assertion at cycle 15 with seed 1.
+
+Scan exit run
+-------------
+
+The bench has a thirteenth run, ``scan_exit``, which takes the engine from
+functional traffic into a scan test and back. The design description does not
+list it, because the sign-off command takes at most twelve runs. You run it
+with::
+
+    scripts/scan_exit_bench.sh [--rtl DIR]
+
+The script builds ``zfe_tb`` with ``--assert`` in ``build/bench/scan_exit``,
+from the files of the design description and the write-corrected kit SRAM
+model, and runs ``+test=scan_exit`` under a time limit.
+It passes only when the last line is ``BENCH PASS`` and the log holds no failed
+assertion, error or ``BENCH FAIL``. With ``--rtl DIR``, or ``ZFE_RTL``, the
+design files come from another copy of the RTL.
+
+.. list-table:: Steps of the scan exit run
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+     - Checked
+   * - Functional
+     - One frame at one beat a cycle, then four back-to-back cues.
+     - The four detections.
+   * - Entry
+     - Four more cues. About 650 cycles after the first is taken, with
+       ``cube_tvalid`` and ``cue_tvalid`` at 0, ``rst_n`` falls 1/16 of a
+       cycle after the edge at which ``scan_frame`` rises, with ``test_mode``
+       and ``scan_en`` rising at the same time. ``rst_n`` rises 16 cycles
+       later.
+     - No detection of these four cues.
+   * - Shift and capture
+     - 300 cycles of shift with random ``scan_in`` and random stream inputs,
+       then three capture frames 60 cycles apart. ``scan_en`` changes at the
+       falling edge in state 0 of a frame.
+     - ``scan_frame`` one cycle in six, no stream handshake, and the test
+       clock controller's assertion on the ``scan_en`` window.
+   * - Exit
+     - ``rst_n`` falls, ``test_mode`` and ``scan_en`` fall two cycles later,
+       and ``rst_n`` rises 16 cycles after that.
+     - The ports open at the sixth edge.
+   * - Functional
+     - A cue and a new frame wait at the ports as they open, then three more
+       cues.
+     - The four detections, with cue numbers from 0.
+
+Every RTL assertion acts through the whole run. The units' checks rest while
+``test_mode`` is 1 or the synchronized reset is low, so after a scan test
+they act again only once the reset that ends it has reached the units. An
+RTL whose checks ignore test mode stops at the lockstep assertion of
+``zfe_column`` (``g_tags_west``) 57 cycles after ``rst_n`` rises in the entry
+step, and one whose checks rest only while ``test_mode`` is 1 stops at the
+same assertion one cycle after ``test_mode`` falls in the exit step. The
+checks of ``zfe_dup_filter``, ``zfe_angle_zoom`` and ``zfe_det_fifo`` are
+not reached in this run's test-mode cycles, so the run tests only the
+column's.
 
 Points the model settles
 ------------------------

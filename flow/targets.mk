@@ -60,11 +60,12 @@ targets:
 # Status 1 is a failed target, 2 a target that could not be measured.
 CASES := tests/cases/targets
 SELFTEST := $(TARGET_DIR)/selftest
-SELFTEST_RUNS := clock slvt hold_buffers utilization channels ir ir_no_check scan_long_chain scan_uneven \
+SELFTEST_RUNS := clock slvt hold_buffers hold_buffers_delay utilization channels ir ir_no_check scan_long_chain scan_uneven \
 	scan_edge_share scan_unparsed ir_good scan_good
 case.clock = $(call target_openroad,$(SELFTEST),clock,zfe_partition,$(PARTITION_CLOCK_STAGE),slow,$(CASES)/clock_slow_sram_gate.tcl)
 case.slvt = $(call target_openroad,$(SELFTEST),slvt,zfe_partition,place,,$(CASES)/slvt_everywhere.tcl)
 case.hold_buffers = $(call target_openroad,$(SELFTEST),hold_buffers,zfe,place,,$(CASES)/hold_buffers_excess.tcl)
+case.hold_buffers_delay = $(call target_openroad,$(SELFTEST),hold_buffers,zfe,place,,$(CASES)/hold_buffers_delay.tcl)
 case.utilization = $(call target_openroad,$(SELFTEST),utilization,zfe_partition,place,,$(CASES)/utilization_crowded.tcl)
 case.channels = $(call target_openroad,$(SELFTEST),channels,zfe,place,,$(CASES)/channels_wide_column.tcl)
 case.ir = $(call target_tclsh,$(SELFTEST),ir) cues $(CASES)/ir_good/zfe_partition.json $(CASES)/ir_good/zfe.json \
@@ -79,6 +80,7 @@ case.scan_good = $(call target_tclsh,$(SELFTEST),scan) $(CASES)/scan_good/zfe_pa
 expect.clock = 1 clock_insertion_slow_ps.*FAIL
 expect.slvt = 1 slvt_share_pct.*FAIL
 expect.hold_buffers = 1 hold_buffer_area_pct.*FAIL
+expect.hold_buffers_delay = 1 hold_buffer_area_pct.*FAIL
 expect.utilization = 1 utilization_pct.*FAIL
 expect.channels = 1 widest_channel_um.*FAIL
 expect.ir = 1 shift/zfe_ir_drop_pct.*FAIL

@@ -58,10 +58,18 @@ OP_MODE = 0x13
 OP_SHIFT = 0x14
 OP_PRINT = 0x15
 OP_CUE_AT = 0x16
+OP_FRAME_SCAN_EN = 0x17
 
 CUBE_START = 0x01
 CUBE_LAST = 0x02
 CUBE_RATE = 0x10
+
+RESET_FLUSH_CUBE = 0x01
+RESET_FLUSH_CUE = 0x02
+RESET_MODE = 0x04
+RESET_AT_FRAME = 0x08
+
+SHIFT_CHAINS_UNCHECKED = 0x01
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -387,6 +395,7 @@ class Scenario:
         self.segments = []
         self.epoch_results = []
         self.notes = []
+        self.cut_from = None
 
     # instruction emission
     def emit(self, op, flags=0, a=0, b=0, data=0, comment=""):
@@ -494,8 +503,8 @@ class Scenario:
         self.emit(OP_UNCHECKED, comment="detections of this epoch are not checked")
         self.checked = False
 
-    def reset(self, length=16, offset=4, flush_cube=True, flush_cue=True):
-        if offset % 8 == 0:
+    def reset(self, length=16, offset=4, flush_cube=True, flush_cue=True, mode=None, mode_delay=0, at_frame=False):
+        if offset % 8 == 0 and not at_frame:
             raise ScenarioError("a reset edge must not meet a clock edge")
         held_cube = [b for b in self.cube_beats if b["pos"] >= self.cube_confirmed]
         held_cue = [b for b in self.cue_beats if b["pos"] >= self.cue_confirmed]
@@ -504,19 +513,45 @@ class Scenario:
         if not flush_cue and any(b["data"] >> 63 for b in held_cue):
             raise ScenarioError("a held cue beat across a reset is a header")
         self.finish_epoch()
-        flags = (1 if flush_cube else 0) | (2 if flush_cue else 0)
-        self.emit(OP_RESET, flags, length, offset,
-                  comment="reset for %d cycles, falling %d/16 of a cycle after a falling edge%s%s"
-                  % (length, offset, ", cube flushed" if flush_cube else ", cube held",
-                     ", cue flushed" if flush_cue else ", cue held"))
+        flags = (RESET_FLUSH_CUBE if flush_cube else 0) | (RESET_FLUSH_CUE if flush_cue else 0)
+        data = 0
+        if mode is not None:
+            flags |= RESET_MODE
+            data = (mode_delay << 8) | (mode[1] << 1) | mode[0]
+        if at_frame:
+            flags |= RESET_AT_FRAME
+            offset = 0
+        fall = ("falling just after the edge at which scan_frame rises" if at_frame
+                else "falling %d/16 of a cycle after a falling edge" % offset)
+        if mode is None:
+            held = "reset for %d cycles, %s" % (length, fall)
+        else:
+            later = "%d cycles later" % mode_delay if mode_delay else "at once"
+            held = ("reset %s, test_mode %d and scan_en %d %s, then held for %d cycles"
+                    % (fall, mode[0], mode[1], later, length))
+        self.emit(OP_RESET, flags, length, offset, data=data,
+                  comment="%s%s%s" % (held, ", cube flushed" if flush_cube else ", cube held",
+                                      ", cue flushed" if flush_cue else ", cue held"))
         if flush_cube:
             self.cube_confirmed = self.cube_enqueued
         if flush_cue:
             self.cue_confirmed = self.cue_enqueued
         self.epoch += 1
         self.checked = True
+        self.cut_from = None
         self.cube_beats = []
         self.cue_beats = []
+
+    def cut(self):
+        """Cues queued from here on are still running at the next reset, so they report nothing."""
+        self.cut_from = self.cue_enqueued
+
+    def shift(self, cycles, chains=True):
+        self.emit(OP_SHIFT, 0 if chains else SHIFT_CHAINS_UNCHECKED, a=cycles,
+                  comment="shift for %d cycles%s" % (cycles, "" if chains else ", chains not checked"))
+
+    def scan_en_at_frame(self, value):
+        self.emit(OP_FRAME_SCAN_EN, a=value, comment="scan_en %d in state 0 of the next test frame" % value)
 
     def end(self):
         self.finish_epoch()
@@ -577,6 +612,8 @@ class Scenario:
         blocked = False
         results = []
         for packet in decode_packets(self.cue_beats):
+            if self.cut_from is not None and packet["beat"]["pos"] >= self.cut_from:
+                break
             if packet["type"] == CONFIG_TYPE:
                 if not blocked:
                     config = decode_config(packet["beats"][0], packet["beats"][1])
@@ -1182,8 +1219,70 @@ def case_handover(frames):
     return s
 
 
+def case_scan_exit(frames):
+    s = Scenario("scan_exit", frames, "test mode entered in mid-cue, shift and capture, then left by a reset")
+    rng = np.random.default_rng(13)
+    before, after = frames[0], frames[1]
+
+    # one frame and four cues, all reported
+    s.say("before")
+    s.cube(before, gaps=0)
+    s.wait_cube()
+    s.cue_gaps(0)
+    for target in range(4):
+        window, zoom = aim(before, target, rng)
+        s.cue(window, zoom, far_hit(window))
+    s.wait_dets()
+
+    # four more cues, the first reading the SRAMs when test mode is entered
+    s.say("cut")
+    s.cut()
+    window, zoom = aim(before, 4, rng)
+    s.cue(window, zoom, far_hit(window))
+    s.wait_cue()
+    for target in (5, 6, 7):
+        window, zoom = aim(before, target, rng)
+        s.cue(window, zoom, far_hit(window))
+    s.wait_cue()
+    s.wait_cycles(645)
+
+    # enter test mode at a frame start
+    s.say("test")
+    s.reset(mode=(1, 1), at_frame=True)
+
+    # shift, then capture frames between shifts
+    s.shift(300, chains=False)
+    for _ in range(3):
+        s.scan_en_at_frame(0)
+        s.shift(6, chains=False)
+        s.scan_en_at_frame(1)
+        s.shift(60, chains=False)
+
+    # leave test mode within a reset
+    s.say("exit")
+    s.reset(offset=5, mode=(0, 0), mode_delay=2)
+
+    # a cue and a frame wait at the ports as they open, then three more cues
+    s.say("after")
+    window, zoom = aim(after, 0, rng)
+    s.cue(window, zoom, far_hit(window))
+    s.cube(after, gaps=0)
+    s.wait_cube()
+    for target in (1, 2, 3):
+        window, zoom = aim(after, target, rng)
+        s.cue(window, zoom, far_hit(window))
+    s.end()
+
+    if [len(results) for results in s.epoch_results] != [4, 0, 4]:
+        raise ScenarioError("scan_exit: the epochs hold %s cues" % [len(r) for r in s.epoch_results])
+    if not all(entry["reported"] for results in s.epoch_results for entry in results):
+        raise ScenarioError("scan_exit: a cue outside the cut is not reported")
+    return s
+
+
 CASES = [case_workload, case_shift, case_reset_traffic, case_reset_min, case_fence, case_peaks,
-         case_packets, case_duplicates, case_backpressure, case_config, case_cube_rate, case_handover]
+         case_packets, case_duplicates, case_backpressure, case_config, case_cube_rate, case_handover,
+         case_scan_exit]
 
 
 def write_frames(frames, folder):

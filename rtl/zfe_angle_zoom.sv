@@ -148,6 +148,11 @@ module zfe_angle_zoom (
 
   // Arm the assertions once reset has acted, because a random start can
   // hold any state before it. The register serves only the assertions.
+  // Each check also rests while the top is in test mode or its reset pin is
+  // low, because scan data leaves any state and a test is left only through
+  // a reset that acts on the units while rst_n is still low. The checks read
+  // both from zfe by name, because a port, even one that only assertions
+  // read, changes synthesis's mapping of the top.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -159,7 +164,7 @@ module zfe_angle_zoom (
   // The previous cue's zoom must be done before the next peak arrives.
   always_ff @(posedge clk) begin
     if (checks_armed & rst_n & peak_valid) begin
-      assert (!loading & !running);
+      assert (zfe.test_mode | !zfe.sync_rst_n | (!loading & !running));
     end
   end
 

@@ -35,6 +35,11 @@ module zfe_column #(
 
   // Arm the assertions once reset has acted, because a random start can
   // hold any state before it. The register serves only the assertions.
+  // Each check also rests while the top is in test mode or its reset pin is
+  // low, because scan data leaves any state and a test is left only through
+  // a reset that acts on the units while rst_n is still low. The checks read
+  // both from zfe by name, because a port, even one that only assertions
+  // read, changes synthesis's mapping of the top.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -252,7 +257,7 @@ module zfe_column #(
     // Nothing arrives from the west of the first column.
     always_ff @(posedge clk) begin
       if (checks_armed) begin
-        assert ({west_valid, west_bin, west_gate} == 7'd0);
+        assert (zfe.test_mode | !zfe.sync_rst_n | ({west_valid, west_bin, west_gate} == 7'd0));
       end
     end
 
@@ -285,7 +290,7 @@ module zfe_column #(
 
     always_ff @(posedge clk) begin
       if (checks_armed & rst_n & check_line[OWN_DELAY-1][6]) begin
-        assert ({west_valid, west_bin, west_gate} == check_line[OWN_DELAY-1]);
+        assert (zfe.test_mode | !zfe.sync_rst_n | ({west_valid, west_bin, west_gate} == check_line[OWN_DELAY-1]));
       end
     end
 
@@ -334,11 +339,11 @@ module zfe_column #(
     if (checks_armed & rst_n) begin
       if (res_valid) begin
         for (int part = 0; part < 8; part++) begin
-          assert (cell_result[16*part+15] == cell_result[16*part+14]);
+          assert (zfe.test_mode | !zfe.sync_rst_n | (cell_result[16*part+15] == cell_result[16*part+14]));
         end
-        assert (slot_age[res_gate] >= 6'(SLOT_LIFE));
+        assert (zfe.test_mode | !zfe.sync_rst_n | (slot_age[res_gate] >= 6'(SLOT_LIFE)));
       end
-      assert (!(peak_strobe & readout_shift));
+      assert (zfe.test_mode | !zfe.sync_rst_n | (!(peak_strobe & readout_shift)));
     end
   end
 

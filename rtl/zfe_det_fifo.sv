@@ -98,6 +98,11 @@ module zfe_det_fifo (
   // register as an entry.
   // Arm the assertions once reset has acted, because a random start can
   // hold any state before it. The register serves only the assertions.
+  // Each check also rests while the top is in test mode or its reset pin is
+  // low, because scan data leaves any state and a test is left only through
+  // a reset that acts on the units while rst_n is still low. The checks read
+  // both from zfe by name, because a port, even one that only assertions
+  // read, changes synthesis's mapping of the top.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -108,7 +113,7 @@ module zfe_det_fifo (
 
   always_ff @(posedge clk) begin
     if (checks_armed & rst_n & push) begin
-      assert ((stored < 2'(STORE_DEPTH)) | pop);
+      assert (zfe.test_mode | !zfe.sync_rst_n | ((stored < 2'(STORE_DEPTH)) | pop));
     end
   end
 

@@ -265,6 +265,11 @@ module zfe_dup_filter (
 
   // Arm the assertions once reset has acted, because a random start can
   // hold any state before it. The register serves only the assertions.
+  // Each check also rests while the top is in test mode or its reset pin is
+  // low, because scan data leaves any state and a test is left only through
+  // a reset that acts on the units while rst_n is still low. The checks read
+  // both from zfe by name, because a port, even one that only assertions
+  // read, changes synthesis's mapping of the top.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -275,12 +280,12 @@ module zfe_dup_filter (
 
   always_ff @(posedge clk) begin
     if (checks_armed & rst_n) begin
-      assert (!(result_valid & busy));
+      assert (zfe.test_mode | !zfe.sync_rst_n | (!(result_valid & busy)));
       if (busy & store_write) begin
-        assert (7'(store_number - busy_number) < 7'(HISTORY - COMPARES + 1));
+        assert (zfe.test_mode | !zfe.sync_rst_n | (7'(store_number - busy_number) < 7'(HISTORY - COMPARES + 1)));
       end
       if (checking) begin
-        assert (offset < 4'(HISTORY));
+        assert (zfe.test_mode | !zfe.sync_rst_n | (offset < 4'(HISTORY)));
       end
     end
   end

@@ -32,6 +32,9 @@ step function_partition signoff run signoff/zfe_partition.toml -j 2 --only lock,
 step fourstate bash scripts/fourstate.sh
 step test_clock bash scripts/test_clock_bench.sh
 
+# the bench's scan exit run, functional traffic into a scan test and back with the assertions on
+step scan_exit bash scripts/scan_exit_bench.sh
+
 # the bench's chain check, seen to pass good chains and fail two broken ones
 step bench_scan bash scripts/bench_scan_check.sh --out build/ci/bench_scan
 

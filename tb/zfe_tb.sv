@@ -50,6 +50,7 @@ module zfe_tb;
   localparam logic [7:0] OP_SHIFT = 8'h14;
   localparam logic [7:0] OP_PRINT = 8'h15;
   localparam logic [7:0] OP_CUE_AT = 8'h16;
+  localparam logic [7:0] OP_FRAME_SCAN_EN = 8'h17;
 
   // ports
   logic clk = 1'b0;
@@ -130,6 +131,7 @@ module zfe_tb;
   int epoch_dets = 0;
   longint frame_seen_cycle = -1;
   logic scan_checking = 1'b0;
+  logic frame_before = 1'b0;
   longint shift_start_cycle = 0;
   int scan_sample = 0;
   logic [SCAN_PORTS-1:0] scan_in_record [SCAN_SAMPLES];
@@ -144,6 +146,10 @@ module zfe_tb;
   int resets_done = 0;
   real reset_offset_ns = 0.0;
   int reset_length = RESET_CYCLES;
+  logic reset_at_frame = 1'b0;
+  logic reset_mode_change = 1'b0;
+  logic [1:0] reset_mode = '0;
+  int reset_mode_delay = 0;
 
   // driver state, written only at falling edges
   int pc = 0;
@@ -179,6 +185,8 @@ module zfe_tb;
   logic resetting = 1'b0;
   longint random_left = 0;
   longint shift_left = 0;
+  logic chains_unchecked = 1'b0;
+  longint scan_en_cycle = -1;
   int scan_hold = 0;
   longint wait_until = 0;
   logic waiting = 1'b0;
@@ -233,6 +241,8 @@ module zfe_tb;
   // reset, asynchronous to the clock
   // the first fall comes before the first clock edge, so the asynchronous clear acts at once
   initial begin
+    logic frame_low;
+    logic frame_rose;
     rst_n = 1'b1;
     #0;
     #(period_ns / 8.0);
@@ -241,8 +251,35 @@ module zfe_tb;
     rst_n = 1'b1;
     forever begin
       wait (reset_requests != resets_done);
-      #(reset_offset_ns);
-      rst_n = 1'b0;
+
+      // fall just after the edge at which scan_frame rises, or at the chosen sixteenth
+      if (reset_at_frame) begin
+        frame_low = 1'b0;
+        frame_rose = 1'b0;
+        while (!frame_rose) begin
+          @(posedge clk);
+          #(period_ns / 16.0);
+          frame_rose = frame_low && scan_frame;
+          frame_low = !scan_frame;
+        end
+        rst_n = 1'b0;
+        $display("cycle %0d: rst_n fell 1/16 of a cycle after the edge at which scan_frame rose", cycle);
+        $display("cycle %0d: %0d cycles after the last cue handshake, cube_tvalid %b cue_tvalid %b det_tvalid %b",
+                 cycle, cycle - cue_taken_cycle, cube_tvalid, cue_tvalid, det_tvalid);
+      end else begin
+        #(reset_offset_ns);
+        rst_n = 1'b0;
+      end
+
+      // change the mode while rst_n is low
+      if (reset_mode_change) begin
+        if (cube_tvalid || cue_tvalid) fail("a stream is valid at a change of mode");
+        if (reset_mode_delay > 0) #(period_ns * reset_mode_delay);
+        test_mode = reset_mode[0];
+        scan_en = reset_mode[1];
+        $display("cycle %0d: test_mode %b and scan_en %b with rst_n low", cycle, test_mode, scan_en);
+      end
+
       #(period_ns * reset_length);
       rst_n = 1'b1;
       resets_done = resets_done + 1;
@@ -371,23 +408,33 @@ module zfe_tb;
     // shift checks
     if (scan_checking) begin
       if ($isunknown(scan_out)) fail($sformatf("scan_out is unknown (%b)", scan_out));
-      if (scan_sample < SCAN_SAMPLES) begin
+      if (scan_sample < SCAN_SAMPLES && !chains_unchecked) begin
         scan_in_record[scan_sample] = scan_in;
         scan_out_record[scan_sample] = scan_out;
         scan_out_raised = scan_out_raised | scan_out;
         scan_sample = scan_sample + 1;
         if (scan_sample == SCAN_SAMPLES) check_chains();
       end
-      if (scan_frame) begin
+    end
+
+    // test frames
+    // scan_frame is held at 1 through a reset and for the synchronizer's edges
+    // after it, so frames count from the first rise that follows.
+    if (!rst_n) frame_seen_cycle = -1;
+    if (scan_checking && rst_n && test_mode) begin
+      if (scan_frame && frame_before && frame_seen_cycle >= 0) begin
+        fail("scan_frame stayed 1 for two cycles");
+      end else if (scan_frame && !frame_before) begin
         if (frame_seen_cycle >= 0 && cycle - frame_seen_cycle != 6)
           fail($sformatf("scan_frame came %0d cycles after the previous one", cycle - frame_seen_cycle));
         frame_seen_cycle = cycle;
-      end else if (frame_seen_cycle >= 0 && cycle - frame_seen_cycle >= 6) begin
+      end else if (!scan_frame && frame_seen_cycle >= 0 && cycle - frame_seen_cycle >= 6) begin
         fail("scan_frame missed its cycle");
       end else if (frame_seen_cycle < 0 && cycle - shift_start_cycle > 12) begin
         fail("scan_frame never rose");
       end
     end
+    frame_before = scan_frame;
 
     if (cycle > RUN_LIMIT) fail("watchdog: the run is too long");
     if (cycle % 20000 == 0) $display("cycle %0d: %0d beats, %0d cue beats, %0d detections", cycle, cube_taken, cue_taken, det_taken);
@@ -434,6 +481,7 @@ module zfe_tb;
       OP_WAIT_DETS: return "wait for detections";
       OP_WAIT_STALL: return "wait for cue_tready to stay 0";
       OP_RESET: return "reset";
+      OP_FRAME_SCAN_EN: return "wait for a test frame";
       default: return $sformatf("operation %02x", op);
     endcase
   endfunction
@@ -527,7 +575,7 @@ module zfe_tb;
       $display("FIGURE lanes %0d", LANES);
       if (span * LANES > 8192 * count) fail($sformatf("%0d cues take %0d cycles, above 8192/LANES each", count, span));
     end
-    if (scan_checking && scan_sample < SCAN_SAMPLES)
+    if (scan_checking && !chains_unchecked && scan_sample < SCAN_SAMPLES)
       fail($sformatf("the shift ended after %0d of the %0d cycles that the chain check needs", scan_sample,
                      SCAN_SAMPLES));
     $display("%0d beats, %0d cue beats, %0d detections in %0d cycles", cube_taken, cue_taken, det_taken, cycle);
@@ -613,8 +661,21 @@ module zfe_tb;
             reset_offset_ns = period_ns * real'(b) / 16.0;
             flush_cube = flags[0];
             flush_cue = flags[1];
+            reset_mode_change = flags[2];
+            reset_at_frame = flags[3];
+            reset_mode = word[1:0];
+            reset_mode_delay = int'(word[31:8]);
             reset_requests = reset_requests + 1;
-            $display("cycle %0d: reset for %0d cycles, falling %0d/16 of a cycle after this falling edge", cycle, a, b);
+            if (flags[3])
+              $display("cycle %0d: reset at the next rise of scan_frame", cycle);
+            else
+              $display("cycle %0d: reset for %0d cycles, falling %0d/16 of a cycle after this falling edge", cycle, a, b);
+            if (flags[2] && reset_mode_delay == 0)
+              $display("cycle %0d: test_mode %b and scan_en %b as rst_n falls, then %0d cycles low", cycle, word[0],
+                       word[1], a);
+            else if (flags[2])
+              $display("cycle %0d: test_mode %b and scan_en %b %0d cycles after rst_n falls, then %0d cycles low",
+                       cycle, word[0], word[1], reset_mode_delay, a);
           end
           if (resets_done == reset_requests && epoch == reset_epoch + 1) begin
             resetting = 1'b0;
@@ -681,6 +742,7 @@ module zfe_tb;
           if (!waiting) begin
             waiting = 1'b1;
             shift_left = a;
+            if (flags[0]) chains_unchecked = 1'b1;
             $display("cycle %0d: shift for %0d cycles", cycle, shift_left);
           end
           if (shift_left == 0) begin
@@ -703,6 +765,18 @@ module zfe_tb;
             cue_at_cycle = cycle + 1;
             $display("cycle %0d: next cue timed for cycle %0d, %0d after the cue before", cycle, cue_at_cycle,
                      cue_at_cycle - cue_taken_cycle);
+            pc = pc + 1;
+          end else begin
+            blocked = 1'b1;
+          end
+        end
+        // A falling edge with scan_frame at 1 lies in state 0, inside the window in
+        // which the tester may change scan_en.
+        OP_FRAME_SCAN_EN: begin
+          if (rst_n && scan_frame && cycle != scan_en_cycle) begin
+            scan_en = word[88];
+            scan_en_cycle = cycle;
+            $display("cycle %0d: scan_en %b in state 0 of a test frame", cycle, scan_en);
             pc = pc + 1;
           end else begin
             blocked = 1'b1;
