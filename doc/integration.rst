@@ -266,6 +266,8 @@ test runs as follows.
    Frame ``k+1`` then captures, with all three groups clocked together at
    its time 0, and shifting resumes in frame ``k+2``.
 #. Shift again to unload the response while the next pattern is loaded.
+#. Leave test mode as the interface's Test section gives, with ``test_mode``
+   falling while ``rst_n`` is low.
 
 A chain shifts at its group's next scan clock edge, so ``scan_out`` of a
 group B or C chain stays valid into the next frame, as the table shows. The

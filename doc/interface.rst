@@ -104,7 +104,8 @@ one channel and chirp. Sample ``s`` (0 to 3) of a beat belongs to gate
 Q in the high byte, both signed two's complement.
 
 The first beat of a frame has ``cube_tuser[10]`` at 1 and the last has
-``cube_tlast`` at 1. The engine keeps exactly one frame. A beat with
+``cube_tlast`` at 1. A beat with both marks is a frame of one beat. The
+engine keeps exactly one frame. A beat with
 ``cube_tdest`` above 11 is accepted and discarded whole, so its marks are
 ignored too. A frame counts as complete when its last beat has been written,
 because the engine does not count beats.
@@ -123,9 +124,11 @@ cues by their handshakes:
   last beat has been written.
 * While no frame is open, and so after a reset, beats are accepted and
   discarded until a beat with the frame start mark. After a reset, cues wait
-  until a complete frame has been written.
+  until a complete frame has been written, and no frame start waits for them,
+  even one taken in the same cycle.
 * A beat with the frame start mark while a frame is open begins a new frame.
-  The open frame is abandoned, and cues wait for the new frame's last beat.
+  The open frame is abandoned, its beats stay written, and cues wait for the
+  new frame's last beat.
 
 With no cue waiting, the cube stream is accepted at one beat a cycle. Because
 ``cube_tready`` is registered, it falls for at least one cycle after a first
@@ -371,7 +374,9 @@ cycles leave margin over that. The SRAMs keep their contents.
   ``rst_n`` falls, and ``cube_tready``, ``cue_tready`` and ``det_tvalid`` stay
   0 from then until the logic behind them has left reset. A transfer that
   completes before the ports close is lost with the rest of the engine's
-  state. The ports are driven by registers on ``clk``, so they never change
+  state. A cube beat taken at the last edge before ``rst_n`` falls or later,
+  or a first beat still waiting, may or may not be written to the SRAMs.
+  Earlier beats are written. The ports are driven by registers on ``clk``, so they never change
   between clock edges.
 * After ``rst_n`` rises, ``cube_tready`` and ``cue_tready`` rise after the
   fifth rising edge of ``clk``, so the first transfer can complete at the
@@ -390,7 +395,8 @@ cycle in six, and lets the tester find the counter's phase.
 
 With ``test_mode`` at 1, the scan clocks of the three phase groups pulse once
 in six cycles, and the three streams are closed (``cube_tready``,
-``cue_tready`` and ``det_tvalid`` at 0). A pulse in state ``s`` is the gated
+``cue_tready`` and ``det_tvalid`` at 0). The streams close at the first rising
+edge of ``clk`` after ``test_mode`` rises. A pulse in state ``s`` is the gated
 rising edge that starts state ``s``. In shift, group A pulses in state 0, B in
 state 1 and C in state 2. In capture, all three pulse in state 0. ``scan_en``
 is registered at the edge that ends state 3 and applied at the edge that ends
@@ -399,6 +405,10 @@ frame boundary, between the C pulse and the next A pulse. ``scan_frame`` is
 also 1 during reset, because the counter is then held in state 0. The tester drives ``scan_in``
 and ``scan_en`` and samples ``scan_out`` against its phase group's scan clock,
 located by ``scan_frame``.
+
+To leave test mode, set ``test_mode`` to 0 with ``rst_n`` low, and keep
+``rst_n`` low for at least 16 cycles after that. Test mode leaves the SRAM
+contents undefined.
 
 .. list-table:: Scan chains by phase group
    :header-rows: 1

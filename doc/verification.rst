@@ -350,9 +350,9 @@ What is not tested
   no run checks them. Examples are an SRAM read that no lane takes, which
   shows only in the power figures, and the valid mark of an idle lane in the
   last round of a cue, which is scanned after the cue's last cell has left.
-* A frame with missing beats, a beat written twice within one frame, and
-  ``cube_tuser[10]`` with ``cube_tlast`` on one beat are not generated,
-  because their outcome is not specified beyond the memory contents.
+* A frame with missing beats and a beat written twice within one frame are
+  not generated, because their outcome is not specified beyond the memory
+  contents.
 * An absolute difference of exactly 32,768 in the Doppler or angle compare is
   not generated.
 

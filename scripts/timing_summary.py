@@ -306,7 +306,8 @@ def main():
         "the least slack, the TNS the sum of the negative endpoint slacks, and an endpoint fails when its "
         "slack is negative. Sign-off times each level on its extracted parasitics with propagated clocks, "
         "25 ps of setup and 10 ps of hold uncertainty and 5% derates, and times the top with the partition's "
-        "Liberty views. Flat timing reads the netlists and parasitics of both levels together.")
+        "Liberty views. Flat timing reads the netlists and parasitics of both levels together. Paths through "
+        "an SRAM macro rest on its typical-only timing view with a 10% derate, so their figures are estimates.")
     for level, run, folder in (("zfe_partition", partition_run, arguments.partition), ("zfe", top_run, arguments.top)):
         database, digest, version, verdict = databases[level]
         title = f"Sign-off of ``{level}``, run ``{run}``"

@@ -39,14 +39,14 @@ come from commit a047480. The runs are described in `runs/`
 | Core clock insertion and skew, whole block | 595 ps, 100 ps | s11: 482.5 ps and **112.4 ps** at SS (fail), 330.3 and 80.6 ps at FF; t16: 483.0 and **112.5 ps** at SS, 330.7 and 81.0 ps at FF; s10: 460.5 ps and 95.1 ps at SS, 319.3 ps and 70.8 ps at FF (pass) | `make targets`, s11 and s10; the clock script, t16 |
 | Core clock insertion and skew, partition | 595 ps, 100 ps | 191.4 ps and 49.0 ps at SS, 124.0 and 31.6 ps at FF | `make targets`, s11 |
 | Core clock | 833 ps | partition setup +8.84 ps at SS; top in t16: func met, shift and capture **-6.5 ps** at SS on 4 and 4; s11: func **-1.4 ps** on 1, shift and capture **-25.7 ps** on 8 and 7; s10: func -35.9 ps on 2 | sign-off, t16, s11 and s10 |
-| Hold at SS and FF, three modes | met | partition +9.44 ps at FF; top in t16: met in every mode (+3.9 ps); s11: func met, shift and capture **-1.5 ps** at FF on 16 (`cube_tdest[0]` into `u_cube_port.main_dest[0]_reg`); s10: func -17.6 ps at FF on 17 | sign-off, t16, s11 and s10 |
+| Hold at SS and FF, three modes | met | partition +9.44 ps at FF (estimate); top in t16: met in every mode (+3.9 ps); s11: func met, shift and capture **-1.5 ps** at FF on 16 (`cube_tdest[0]` into `u_cube_port.main_dest[0]_reg`); s10: func -17.6 ps at FF on 17 | sign-off, t16, s11 and s10 |
 | Slew | sign-off's limits | partition met; top in t16 **75 pins** over 0.32 ns at SS on six nets, worst 348.3 ps; s11 **76 pins**, worst 662.8 ps (s10: 24); clock pins met (s10: 81.25 ps at TT on 39 against 60 ps) | sign-off, t16, s11 and s10 |
 | SLVT share of cells | at most 35% | 17.8% partition, 11.2% top | `make targets`, s11 |
 | Hold buffers | at most 8% of cell area | 2.8% partition, 2.8% top | `make targets`, s11 |
 | Partition starting utilization | 53% | 53.6% at global placement | `make targets`, s11 |
 | Top channels | at most 12 um, 6 um north and south | 11.88 um, 5.94 um | `make targets`, s11 |
 | Outline | top at most 125,000 um², partition at most 17,100 um² | 473.04 x 261.36 um (123,634 um²); partition 142.128 x 118.8 um (16,885 um²) | sign-off, s11 |
-| Static IR drop at 1.25 times each workload | at most 3% (partition 0.5%) | partition 0.276% (cue workload) and 0.063% (continuous shift); top 1.683% and 1.681%, whole block 1.959% and 1.744% | `make targets`, s11 |
+| Static IR drop at 1.25 times each workload (estimate) | at most 3% (partition 0.5%) | partition 0.276% (cue workload) and 0.063% (continuous shift); top 1.683% and 1.681%, whole block 1.959% and 1.744% | `make targets`, s11 |
 | Shift edge share | at most 40% of flops | 33.5% (group C) | chain maps, s11 |
 | Chain length and spread | at most 250 flops, within 10% | 211 flops, 2.9% (205 to 211) | chain maps, s11 |
 | Cue throughput | 8,192 lane cycles a cue | 1,638 cycles at 5 lanes, 8,190 | bench `+test=workload` |
