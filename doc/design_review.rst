@@ -226,7 +226,7 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        later (``runs/top_clock_copies.rst``). Run ``s10`` met the limit;
        runs ``t15b`` and ``s11`` read 47.0 ps at SS (the same register at
        462.6 ps against the mean of 415.6 ps, on a leaf 92 um from its
-       driver).
+       driver), and run ``s13`` 46.6 ps.
      - Sign-off's port skew check of each run.
    * - C4
      - The aim puts the partitions' registers, as the partition's target
@@ -251,8 +251,8 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        moves to a near leaf of its own root first; run ``s9``'s sign-off
        read 78.4 ps at TT on 23 pins (``g_column[2].u_column.own_line[34]_reg``),
        and run ``s10`` 81.25 ps on 39, registers 60 um and more from the
-       tree's lowest buffers. Runs ``t15b`` and ``s11``, whose tree copies
-       such a buffer beside its far registers, met the limit.
+       tree's lowest buffers. Runs ``t15b``, ``s11`` and ``s13``, whose tree
+       copies such a buffer beside its far registers, met the limit.
      - The ECO's clock slew report and sign-off's clock slew check.
    * - C6
      - The free-clock registers hang on a chain of 17 BUFx4 that the tree
@@ -281,7 +281,8 @@ their record in ``runs/``. A run marked as planned does not exist yet.
        -26.1 ps on 9 in shift and capture hold. Run ``s10`` reads 95.1 ps
        at SS and 70.8 ps at FF (both met) and -2.0 and -17.6 ps in shift
        and capture hold; runs ``t15b`` and ``s11`` 112.4 and 80.6 ps, and
-       -1.5 ps on 16 in shift and capture hold. Aiming the
+       -1.5 ps on 16 in shift and capture hold; run ``s13``, whose ECO adds
+       a hold session in shift, 112.5 and 81.0 ps with hold met. Aiming the
        chain on the routed database, a free clock feed built like the
        branches, or shift and capture port
        budgets counted from the scan clocks' registers, would mend it.

@@ -376,8 +376,8 @@ cycles leave margin over that. The SRAMs keep their contents.
   completes before the ports close is lost with the rest of the engine's
   state. A cube beat taken at the last edge before ``rst_n`` falls or later,
   or a first beat still waiting, may or may not be written to the SRAMs.
-  Earlier beats are written. The ports are driven by registers on ``clk``, so they never change
-  between clock edges.
+  Earlier beats are written. The ports are driven by registers on ``clk``,
+  so they never change between clock edges.
 * After ``rst_n`` rises, ``cube_tready`` and ``cue_tready`` rise after the
   fifth rising edge of ``clk``, so the first transfer can complete at the
   sixth, and it is taken. When ``rst_n`` rises within the synchronizer's setup

@@ -155,5 +155,8 @@ checkout at that flow, gave the same top byte for byte, with SIGNOFF OPEN
 at the top (``runs/top_slew_split.rst``). Run ``t16`` then put repeaters
 halfway along long routed wires in the ECO and added a hold session in the
 shift mode's constraints: func setup and every hold are met, and shift and
-capture setup read -6.5 ps. None of these changes is in 1.0, and the README
-gives the state at each later commit.
+capture setup read -6.5 ps. Commit 337cfbf then kept the RTL's assertions
+to functional mode, which changed no netlist, and run ``s13``, ``make
+signoff`` from a clean checkout at that flow, gave ``t16``'s sign-off
+figures (``runs/test_mode_checks.rst``). None of these changes is in 1.0,
+and the README gives the state at each later commit.

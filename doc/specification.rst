@@ -1226,9 +1226,12 @@ The engine does not correct the following cases.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2e7ff7e: the files of ``rtl/`` have not changed
-since, and the first full pass at both levels was built from them. The runs
-of that pass called for one more change that is not made:
+The RTL is frozen at commit 337cfbf: the files of ``rtl/`` have not changed
+since. The first full pass at both levels was built from commit 2e7ff7e,
+whose RTL differs only in the assertions, which commit 337cfbf keeps to
+functional mode because the bench's ``scan_exit`` run failed on them. Both
+synthesize to the same netlists. The runs of that pass called for one more
+change that is not made:
 
 * The top's own logic is 24,906 cells and 6,258 flops at synthesis against
   the plan's 15,000 and 2,500. Placed in the central channel it fills about

@@ -362,6 +362,26 @@ list the command's own figures.
      - 0
      - the slew route's first trial refused (DRT-0218), the second stopped after 30 minutes in one worker, the third and fourth 0 markers; every other route of the ECO 0
      - 75 pins over the slew limit at SS on six nets (third trial: 3); port skew 46.6 ps; whole block 483.0/112.5 ps at SS, 330.7/81.0 ps at FF; flat timing 3 of 12 sessions fail (func setup -12.8 ps, shift and capture -9.5 ps, all at SS)
+   * - ``s12``
+     - ``make signoff`` on a clean clone of the first mend of the assertions (a ``test_mode`` port on four units), 8 threads, empty HOME; stopped at detailed route
+     - the first mend, flow of ``t16``
+     - partition as ``s11``; top global route 0 overflow, its repair stopped in the router (GRT-0183 on ``net3050``), the unrepaired database kept
+     - routed -127.6 before repair (flow)
+     - -3,611.6 before repair (flow)
+     - -2.9 ps at FF before repair (flow)
+     - 0
+     - not run
+     - 28,555 cells routed; the top's netlist 24,575 cells at synthesis against 25,040; the mend replaced
+   * - ``s13``
+     - ``make signoff`` on a clean clone of dd81dab, both levels, 8 threads, empty HOME
+     - 337cfbf (netlists equal to 2e7ff7e's), flow of ``t16``
+     - partition SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 27 passed: slack, clocks and electrical open; 10 steps passed, 2 failed (flat timing, targets), 22:21 to 01:39
+     - sign-off func +7.7, shift and capture -6.5 on 4 and 4, as ``t16``
+     - -14.2 (flow, final)
+     - sign-off met in every mode (+3.9 ps), as ``t16``
+     - 0
+     - detailed route 0 markers; every route of the ECO 0; sign-off routing, DRC and LVS pass
+     - ``make targets`` 28 of 29: whole block 483.0/112.5 ps at SS (fail); hold buffers 3.03% top, 2.84% partition; 75 pins over the slew limit at SS; port skew 46.6 ps; flat timing 3 of 12 sessions fail
 
 The records below explain the runs that decided something.
 
@@ -402,3 +422,6 @@ The records below explain the runs that decided something.
 * ``top_slew_split.rst``: the clean run at the leaf copies, the causes of
   its open items, and repeaters halfway along long routed wires with a hold
   session in shift (``s11``, ``t16``).
+* ``test_mode_checks.rst``: the assertions in test mode, the first mend's
+  clean run that stopped at global route, and the clean run at the slew
+  split flow (``s12``, ``s13``).
