@@ -1,6 +1,10 @@
 # Hold buffers over the limit
 # The hold buffer target must fail here: buffers named as hold repair names
-# them are added until they take a tenth of the cell area.
+# them are added until they take a tenth of the cell area. A case that sets
+# buffer_names first adds buffers of those names in turn.
+if {![info exists buffer_names]} {
+  set buffer_names {hold}
+}
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set area 0
@@ -12,6 +16,7 @@ foreach inst [$block getInsts] {
 }
 set count [expr {int(0.1 * $area / ([$buffer getWidth] * [$buffer getHeight])) + 1}]
 for {set index 0} {$index < $count} {incr index} {
-  odb::dbInst_create $block $buffer hold[expr {900000 + $index}]
+  set prefix [lindex $buffer_names [expr {$index % [llength $buffer_names]}]]
+  odb::dbInst_create $block $buffer $prefix[expr {900000 + $index}]
 }
-puts "case: $count hold buffers added"
+puts "case: $count buffers named $buffer_names<N> added"
