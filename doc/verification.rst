@@ -316,7 +316,8 @@ step, and one whose checks rest only while ``test_mode`` is 1 stops at the
 same assertion one cycle after ``test_mode`` falls in the exit step. The
 checks of ``zfe_dup_filter``, ``zfe_angle_zoom`` and ``zfe_det_fifo`` are
 not reached in this run's test-mode cycles, so the run tests only the
-column's.
+column's. The run checks no scan chain, since ``scan_in`` changes once a
+frame at no particular phase.
 
 Points the model settles
 ------------------------
